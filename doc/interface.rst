@@ -1,0 +1,453 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports and registers of
+``danube_duc``. A testbench written from it alone must be able to check the
+block. Times are counted in rising edges of ``clk`` unless ``aclk`` is named.
+"Sampled at edge t" means the value that a register clocked by that edge
+takes in.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 1.0 GHz
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - south
+     - AXI4-Lite clock, ``clk`` divided by two outside the block, rising edges aligned with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Reset of the ``clk`` domain, active low
+   * - ``aresetn``
+     - in
+     - 1
+     - async
+     - south
+     - Reset of the ``aclk`` domain, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in scan test, 0 in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - 1 during scan shift
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - both
+     - south
+     - Scan chains. Chains 0 to 6 hold ``clk`` registers, chain 7 the ``aclk`` registers
+   * - ``cb_valid``, ``cb_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - west
+     - Carrier bus handshake
+   * - ``cb_data``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - Eight bins. Slot ``j`` is ``cb_data[32j+31:32j]``, I in the low 16 bits, Q in the high 16 bits
+   * - ``cb_carrier``
+     - in
+     - 4
+     - ``clk``
+     - west
+     - Carrier of the beat
+   * - ``cb_block``
+     - in
+     - 4
+     - ``clk``
+     - west
+     - Block tag of the beat
+   * - ``ifft_rd_req``, ``ifft_rd_path``, ``ifft_rd_addr``
+     - in
+     - 1, 1, 9
+     - ``clk``
+     - east
+     - Read request for word ``ifft_rd_addr`` of path ``ifft_rd_path``
+   * - ``ifft_rd_data``, ``ifft_rd_data_valid``
+     - out
+     - 64, 1
+     - ``clk``
+     - east
+     - Read response
+   * - ``ifft_block_ready``
+     - out
+     - 2
+     - ``clk``
+     - east
+     - Bit P is high while the read buffer of path P may be read
+   * - ``ifft_smp_valid``, ``ifft_smp_path``, ``ifft_smp_first``, ``ifft_smp_data``
+     - in
+     - 1, 1, 1, 64
+     - ``clk``
+     - east
+     - Time samples returned by the IFFT engine, two a beat
+   * - ``smp_valid``, ``smp_path``, ``smp_first``, ``smp_data``
+     - out
+     - 1, 1, 1, 64
+     - ``clk``
+     - north
+     - Time samples to the crest-reduction block, two a beat
+   * - ``axi_*``
+     - both
+     -
+     - ``aclk``
+     - south
+     - AXI4-Lite slave, 13-bit addresses, 32-bit data, no PROT signals
+   * - ``irq``
+     - out
+     - 1
+     - ``aclk``
+     - south
+     - Interrupt, active high, level
+
+A sample or bin is a pair of 16-bit two's complement numbers, I in bits 15:0
+and Q in bits 31:16. On the 64-bit buses the earlier sample, or the bin at
+the even position, is in bits 31:0.
+
+Carrier bus
+-----------
+
+A beat is transferred at each rising edge of ``clk`` at which ``cb_valid``
+and ``cb_ready`` are both high. ``cb_ready`` comes from a register and never
+depends on ``cb_valid`` in the same cycle. While ``cb_valid`` is high and
+``cb_ready`` low, the source must hold the beat. The block can take one beat
+every cycle for a short burst and one beat every ``8/LANES`` cycles (two with
+the four lanes built) when sustained.
+
+A beat carries eight bins of carrier ``cb_carrier`` in the bit-reversed order
+in which the FFT emits them. Beat ``b`` of an N-point carrier holds, in slot
+``j``, the bin ``k = bitrev(8b + j)`` reversed over ``log2(N)`` bits. For
+N = 128, beat 0 holds bins 0, 64, 32, 96, 16, 80, 48 and 112 in slots 0 to 7.
+Each carrier's beats arrive in beat order, 0 to N/8 - 1.
+
+Block order
+~~~~~~~~~~~
+
+The source sends every beat of block ``t``, for both paths, before any beat of
+block ``t+1``. Within a block the beats of different carriers may interleave
+freely. The tag ``cb_block`` is the same on every beat of a block and differs
+between consecutive blocks. Its value has no other meaning.
+
+The intake keeps the tag of the open block and, once that block has ended, of
+the last one. Each transferred beat is judged in this order:
+
+#. No block is open and no tag is held (after a reset): the beat opens a
+   block with its tag.
+#. The beat has the tag of the last block while another block is open, or
+   while no block is open: it is a late beat. It is dropped and counted in
+   ``LATE``.
+#. No block is open and the tag differs from the last one: the beat opens a
+   block.
+#. A block is open and the tag differs from the open block's: the open block
+   is closed as it stands, counted in ``EARLY_CLOSE``, and the beat opens the
+   next block.
+#. The beat belongs to the open block.
+
+When a block opens, every carrier whose ``ENABLE`` bit is set becomes active
+for that block, and every other carrier inactive. Within the block a beat of
+an inactive carrier is dropped and counted in ``INACTIVE``, and a beat beyond
+a carrier's N/8 is dropped and counted in ``BEYOND``. The other beats are
+accepted. When every active carrier has delivered its N/8 beats, the block is
+complete and ends, and no block is open until the next beat with a new tag.
+A block with no active carrier never completes. It ends when the next block
+opens, or when software writes ``CONTROL.CLOSE``.
+
+A beat that opens a block waits inside the block until the previous block has
+been handed to the IFFT engine (swapped). ``cb_ready`` falls while it waits.
+This holds even when the beat itself is dropped, so that every block, empty
+or not, reaches the engine exactly once.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each accepted beat is masked and added into the fill buffer of its carrier's
+path. For slot ``j`` of beat ``b``:
+
+* The coefficient ``c`` is 16-bit Q1.15, taken from mask word
+  ``(MASK_BASE + b) mod 256``. Slots 0 to 3 use mask memory 0, bits
+  ``16j+15:16j``. Slots 4 to 7 use mask memory 1, bits ``16(j-4)+15:16(j-4)``.
+* I and Q are each multiplied by ``c``. The product ``(x*c + 2^14) >> 15``
+  (arithmetic shift) is saturated to -32768 to 32767.
+* The bin index ``k`` is as above, its signed frequency ``ks`` is ``k`` for
+  ``k < N/2`` and ``k - N`` otherwise, and its position is
+  ``p = (4*OFFSET + ks) mod 1024``.
+* The masked bin is added to position ``p`` of the path's fill buffer, I and Q
+  separately, each sum saturated to -32768 to 32767.
+
+Updates to one position take effect in the order in which their beats were
+transferred on the bus. Because sums saturate, this order can matter. Two
+carriers may cover the same positions, and their bins then add.
+
+IFFT link
+---------
+
+Readout
+~~~~~~~
+
+Each path has a read buffer of 512 words. Word ``w`` holds position ``2w`` in
+bits 31:0 and position ``2w+1`` in bits 63:32. The engine reads with
+``ifft_rd_req``, ``ifft_rd_path`` and ``ifft_rd_addr``, at most one request a
+cycle, with no handshake. A request sampled at edge ``t`` is answered by
+``ifft_rd_data_valid`` and ``ifft_rd_data``, sampled by the engine at edge
+``t+5``. This latency is exact, whatever the other traffic, and the responses
+come in request order.
+
+* The first read of a word returns its sum and marks it for clearing. The
+  block writes zero to it in a later free cycle.
+* Every later read of that word before the next swap returns zero.
+* A word that the engine does not read keeps its sum, and the buffer is
+  filled on top of it two blocks later.
+* A request to path P sampled while ``ifft_block_ready[P]`` is low (sampled at
+  the same edge) returns zero, touches no word and is counted in ``RD_ERROR``.
+
+Block ready and swap
+~~~~~~~~~~~~~~~~~~~~
+
+After reset both bits of ``ifft_block_ready`` are low. At a swap the fill and
+read buffers of both paths exchange, and both bits go high at the same edge.
+Bit P goes low at the edge that samples the 512th request to path P since the
+swap, so it reads low from the next edge on. It stays low until the next swap,
+which comes at least one cycle later.
+
+A swap takes place when all of these hold:
+
+* the block in the fill buffer has ended (complete, closed by the next block,
+  or closed by ``CONTROL.CLOSE``),
+* every update of that block has been written,
+* each path has had 512 requests since the last swap, the last of them has
+  reached its bank, and every word that they marked has been cleared.
+
+After reset both buffers are empty and count as read, so the first block
+swaps as soon as it has ended and its updates are written. The engine must
+read both paths every block.
+
+Returned samples
+~~~~~~~~~~~~~~~~
+
+The engine returns 1,024 samples for each block and path as 512 beats of two
+samples, at most one beat a cycle, with ``ifft_smp_first`` high on the first
+beat of a block of that path. There is no handshake. The beats of the two
+paths may interleave.
+
+Sample output
+-------------
+
+The discard gate counts the beats of each path from ``ifft_smp_first``. It
+drops beats 0 to 127 (samples 0 to 255) and passes beats 128 to 511 (samples
+256 to 1,023) to the ``smp_`` port, unchanged and in order, two cycles later:
+a beat sampled at edge ``t`` appears sampled at edge ``t+2``. ``smp_first`` is
+high on beat 128. Beats after beat 511 without a new ``ifft_smp_first``, and
+beats before the first ``ifft_smp_first`` after reset, are dropped. There is
+no handshake.
+
+AXI4-Lite
+---------
+
+The slave takes one transfer at a time. A write needs both its address and
+its data. When a write address and a read address wait together, the write
+goes first. A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
+and returns SLVERR. An address outside the map returns SLVERR, and a read of
+it returns zero. Responses return in a few ``aclk`` cycles, and a write's
+effect is visible to a read that follows its response.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4455_4301
+     - Fixed identifier
+   * - 0x004
+     - ``CONTROL``
+     - W
+     - 0
+     - [0] ``CLOSE``: writing 1 ends the open block as it stands. Reads as 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``READY`` (the bank clear after ``rst_n`` is done), [1] ``OPEN``
+       (a block is open at the intake), [3:2] ``FILL`` (fill buffer 0 empty,
+       1 filling, 2 ended and waiting for the swap), [4] ``SELECT`` (buffer
+       set being filled), [6:5] ``BLOCK_READY`` (as ``ifft_block_ready``),
+       [7] ``CLOSE_PENDING``, [11:8] ``TAG`` (tag of the open or last block)
+   * - 0x00C
+     - ``ENABLE``
+     - RW
+     - 0
+     - [15:0] carrier enables, taken when a block opens
+   * - 0x010
+     - ``ACTIVE``
+     - RO
+     - 0
+     - [15:0] carriers active in the open block, 0 when no block is open
+   * - 0x014
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``SWAP``: a swap took place. [1] ``ERROR``: an error counter counted
+   * - 0x018
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [1:0] enables for ``IRQ_STATUS``. ``irq`` is high while an enabled status bit is set
+   * - 0x020
+     - ``INACTIVE``
+     - RO, write clears
+     - 0
+     - [15:0] beats of inactive carriers, saturating
+   * - 0x024
+     - ``BEYOND``
+     - RO, write clears
+     - 0
+     - [15:0] beats beyond a carrier's N/8, saturating
+   * - 0x028
+     - ``LATE``
+     - RO, write clears
+     - 0
+     - [15:0] late beats, saturating
+   * - 0x02C
+     - ``EARLY_CLOSE``
+     - RO, write clears
+     - 0
+     - [15:0] blocks closed by the next block before they were complete, saturating
+   * - 0x030
+     - ``RD_ERROR``
+     - RO, write clears
+     - 0
+     - [15:0] read requests to a path that was not ready, saturating
+   * - 0x034
+     - ``SWAPS``
+     - RO
+     - 0
+     - [15:0] swaps since reset, wrapping
+   * - 0x100 + 4c
+     - ``CARRIER[c]``
+     - RW
+     - 0
+     - [0] ``PATH``, [5:4] ``SIZE`` (N = 128, 256, 512, 1,024 for 0 to 3),
+       [15:8] ``OFFSET`` in units of four bins, [23:16] ``MASK_BASE``
+   * - 0x1000 + 0x800s + 8w
+     - ``MASK[s][w]`` low
+     - W
+     -
+     - Staged low half of mask word ``w`` of memory ``s``
+   * - 0x1004 + 0x800s + 8w
+     - ``MASK[s][w]`` high
+     - W
+     -
+     - High half. Writes the 64-bit word ``{high, staged low}``
+
+Register rules:
+
+* A write to ``CARRIER[c]`` while ``ENABLE[c]`` or ``ACTIVE[c]`` is set
+  returns SLVERR and changes nothing.
+* There is one staging register for both mask memories. A write to a high
+  half commits whatever it holds. Write the low half first, then the high
+  half of the same word.
+* A mask word is written in a cycle in which the lanes do not read the mask
+  memories, so a beat in flight uses the old or the new word of each memory.
+  The order between a mask write and the beats around it is free. The write
+  response is sent once the word is written.
+* The mask memories are write-only. A read of the mask space returns SLVERR.
+* Writing ``CLOSE`` while no block is open has no effect. While a close is
+  pending, a further one has no effect.
+* ``ENABLE`` can be written at any time. It acts when the next block opens.
+* A counter and ``IRQ_STATUS.ERROR`` count at the edge at which the beat or
+  request is judged. Writing any value to a counter clears it, and a count in
+  the same cycle is lost.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` assert asynchronously and are released through a
+two-stage synchronizer in their own domain. Each may be asserted alone or
+with the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Afterwards
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Every ``clk`` register: intake, lanes, banks' queues and pipelines,
+       buffer control, readout, discard gate and the register file
+     - The block writes zero to every word of the banks in 256 cycles, then
+       raises ``STATUS.READY``. No block is open and no tag is held. Both
+       buffers are empty and count as read. The mask memories keep their
+       contents
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - The AXI4-Lite slave, including a transfer in progress
+     - The slave is idle. The register file keeps its contents
+
+While a domain is in reset, its handshake outputs are low from the assertion
+on: ``cb_ready``, ``ifft_rd_data_valid``, ``ifft_block_ready``, ``smp_valid``
+and every ``axi_*ready`` and ``axi_*valid``. The ``clk`` domain counts as in
+reset until ``STATUS.READY`` rises, at most 262 cycles after ``rst_n`` is
+first sampled high.
+Until then:
+
+* ``cb_ready`` and ``ifft_block_ready`` stay low, read requests are ignored
+  and return nothing, and returned samples are dropped.
+* The AXI4-Lite slave accepts no transfer. A transfer that it had accepted
+  before ``rst_n`` asserted is answered with SLVERR (and zero data for a
+  read). A register write in such a transfer may or may not have taken effect
+  before the reset, and the reset then clears it.
+
+After ``aresetn`` alone the register file and the datapath run on. A transfer
+that the slave had passed to the register file before the reset completes
+there, but its response is lost. The first transfer after the reset is served
+normally.
+
+Scan
+----
+
+With ``test_mode`` high, both resets reach the registers straight from their
+pins. With ``scan_en`` high, every scan register shifts from ``scan_in[i]``
+towards ``scan_out[i]`` on its clock, and the clock gates pass the clock. The
+flip-flops of the scan cells have only an inverted output, so a chain's
+output may be the inverse of the pattern shifted in, depending on the number
+of inversions in the chain. Shifting destroys the memory contents. After scan
+test, assert ``rst_n``, wait for ``STATUS.READY``, and load the mask memories
+and the carrier table again.

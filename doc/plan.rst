@@ -1,0 +1,411 @@
+Danube-duc specification
+========================
+
+Danube-duc combines up to sixteen frequency-domain carriers into two
+1,024-bin spectra, one for each transmit path, and hands each spectrum to an
+outside IFFT engine once per block. It is a flat hard macro, ``danube_duc``,
+closed in ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). What the ports
+and registers do is in :doc:`interface`. This page gives the design behind
+them: units, pipeline, memories, clocks, resets and the budgets. The
+floorplan, clock trees and power grid are in :doc:`floorplan`, and the notes
+for the chip's integrator in :doc:`integration`.
+
+Data flow
+---------
+
+A beat from the carrier bus passes the intake, which looks up its carrier and
+judges its tag. Accepted beats are issued to the mask lanes, which multiply
+each bin by its coefficient from the mask memories, while the bin mapper
+computes where each bin goes. The bank scheduler collects the masked beat and
+hands each bin to the queue of its accumulation bank. Each bank adds the bin
+into its word by read-modify-write. Buffer control swaps the fill and read
+buffers once a block is complete and read. The readout serves the engine's
+read requests from the read buffers, and the discard gate passes the
+engine's time samples on to the north port.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Cycles
+   * - Intake
+     - ``duc_intake``
+     - West port registers, skid buffer, carrier table lookup, beat counter
+       per carrier, block tag check, issue of beats in lane groups
+     - 3
+   * - Mask memory
+     - ``duc_mask_memory``
+     - Two mask SRAMs, coefficient fetch, mask writes
+     - 2
+   * - Mask lane (x ``LANES``)
+     - ``duc_mask_lane``
+     - Bin times coefficient, rounding and saturation, I and Q
+     - 3
+   * - Bin mapper
+     - ``duc_bin_mapper``
+     - Bin index, signed frequency, position, word, bank and row of each slot
+     - 3, beside the lanes
+   * - Bank scheduler
+     - ``duc_bank_scheduler``
+     - Beat assembly, block boundaries, one bin per bank per cycle in beat order
+     - 1 to 2
+   * - Accumulation bank (x8)
+     - ``duc_accumulation_bank``
+     - Update queue, read-modify-write with forwarding, readout priority,
+       pending-clear map, clears
+     - 3
+   * - Buffer control
+     - ``duc_buffer_control``
+     - Fill state, release of both paths, swap, reset clear
+     -
+   * - Readout
+     - ``duc_readout``
+     - East request registers, block ready, read data convergence, east output registers
+     - 5
+   * - Discard gate
+     - ``duc_discard_gate``
+     - Drops the first 256 samples of each block and path
+     - 2
+   * - AXI slave
+     - ``duc_axi_slave``
+     - AXI4-Lite protocol on ``aclk``
+     -
+   * - Registers
+     - ``duc_registers``
+     - Register file, carrier table, counters, mask write staging, on ``clk``
+     -
+   * - Wrappers
+     - ``duc_sram_256x64``, ``duc_clock_gate``, ``duc_reset_sync``
+     - SRAM, integrated clock gate, reset synchronizer
+     -
+
+``LANES`` sets the size. It may be 2, 3 or 4. A beat is issued in
+``GROUPS = ceil(8/LANES)`` lane groups on consecutive cycles, group ``g``
+holding slots ``g*LANES`` to ``g*LANES + LANES - 1`` (slots past 7 are
+empty). The built design has ``LANES = 4``, chosen from the cell count of the
+first synthesis (see runs/).
+
+Number formats
+--------------
+
+A bin or sample is 16-bit I and 16-bit Q in two's complement, I in the low
+half. A coefficient is Q1.15. The masked value of ``x`` is
+``(x*c + 2^14) >> 15``, an arithmetic shift, saturated to 16 bits. The only
+product that saturates is -32768 times -32768. Sums in the banks are 16-bit
+saturating adds on I and Q separately.
+
+Placement of bins
+-----------------
+
+The FFT emits bins in bit-reversed order. Slot ``j`` of beat ``b`` of an
+N-point carrier holds ``k = k0 + bitrev3(j)*N/8``, where ``k0`` is ``b``
+reversed over ``log2(N/8)`` bits. The signed frequency is ``ks = k`` for
+``k < N/2`` and ``k - N`` otherwise, and the position is
+``p = (4*OFFSET + ks) mod 1024``. The word is ``w = p >> 1``, and ``p[0]``
+selects the half.
+
+The eight positions of a beat are ``base + s*N/8`` for ``s = -4 .. 3``, all
+of one parity, so the eight words form a progression of stride ``N/16``
+(8, 16, 32 or 64 words). A plain ``w mod 8`` bank puts the whole beat in one
+bank. The bank is therefore
+
+``bank = w[2:0] ^ w[5:3] ^ w[8:6]``, ``row = w[8:3]``.
+
+The reference model enumerates every size, offset and beat (every case there
+is) and counts the bins of a beat in each bank. The result, printed by
+``make model-banks``, is at most two bins per bank for N = 128 to 512 and one
+for N = 1,024. The scheduler therefore needs at most two cycles per beat.
+
+Pipeline
+--------
+
+Intake
+~~~~~~
+
+The west port register takes ``cb_data``, ``cb_carrier`` and ``cb_block``
+at every transfer. ``cb_ready`` comes from a register: it is high while the
+two-entry skid buffer behind the port register has room for every beat that
+may still arrive. In the second stage the intake reads the carrier table,
+judges the tag as :doc:`interface` states, counts the carrier's beat and
+marks the beat with ``keep`` (accepted), ``start`` (opens a block) and
+``end`` (completes a block, or carries a close). A dropped beat goes no
+further unless it opens a block, in which case it goes on with ``keep`` low
+so that the boundary reaches the scheduler. A ``CONTROL.CLOSE`` becomes a
+beat with ``keep`` low and ``end`` high in a cycle with no beat. Every field
+that later stages need (path, size, offset, beat index, mask address) travels
+with the beat, so the table may change as soon as the last beat of a carrier
+has passed the second stage.
+
+The third stage issues beats. It holds a credit count, one for each beat that
+the scheduler's beat buffer can still take, and issues a beat only with a
+credit. An issue is a mask fetch (``fetch_valid``) in cycle ``c`` followed by
+the lane groups in cycles ``c+2`` to ``c+1+GROUPS``, with the tags on group 0.
+The next fetch comes no earlier than ``c+GROUPS``, so the lanes never stall.
+
+Mask memory and lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The fetch presents the mask address to both SRAMs in cycle ``c``. The read
+data is registered at the end of ``c+1`` in the coefficient register, which
+lies in the channel between the two mask SRAMs, and holds the beat's eight
+coefficients for its groups. A mask write takes the SRAM port in a cycle with
+no fetch.
+
+Each lane registers its bin and coefficient, multiplies, and registers the
+rounded and saturated result: three cycles from group input to
+``masked_bins``. The mapper computes the same three cycles for the tags and
+presents, with the last group of each beat, the bank, row and half of all
+eight slots.
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+The scheduler collects the groups of a beat into its beat buffer, which has
+four entries (the credits). From the head beat it hands at most one bin to
+each bank per cycle: in the first cycle the lowest slot for each bank, in the
+second the rest. A bin waits while its bank's queue is full. Beats leave the
+buffer in order.
+
+The scheduler also carries the block boundaries to buffer control, whose
+fill state is ``EMPTY``, ``OPEN`` or ``ENDED``:
+
+* A head beat with ``start`` waits while the state is ``ENDED``. In ``OPEN``
+  it ends the open block (state ``ENDED``) and waits. In ``EMPTY`` it opens
+  the block (state ``OPEN``) and its bins go to the queues.
+* After the last bin of a beat with ``end`` has been queued, the state becomes
+  ``ENDED``. A close beat (``keep`` low) does this at once.
+
+Accumulation bank
+~~~~~~~~~~~~~~~~~
+
+Each bank holds one ``fakeram_256x64`` with the address
+``{path, buffer, row[5:0]}``, the buffer being ``fill_select`` for updates and
+its inverse for readout and clears. Every port cycle is one of, in this
+priority:
+
+#. ``sweep``: the reset clear, a write of zero to ``sweep_address``.
+#. ``read``: a readout read from the east request register.
+#. ``writeback``: the oldest merged update in the write queue.
+#. ``clear``: a write of zero to the lowest marked word of the read buffer.
+#. ``update read``: the head of the update queue, if fewer than three updates
+   are between their read and their write.
+
+An update is read in cycle ``e``. The SRAM data is registered at ``e+1``
+(the bank's read register, shared with readout, since each cycle has at most
+one read). In the cycle after ``e+1`` the merge adds the bin into its half and
+the result enters the three-entry write queue at ``e+2``. It is written at the
+first writeback cycle from ``e+3`` on. With readout idle, updates run as three
+reads and three writes, two port cycles an update.
+
+Forwarding: the merge takes, in place of the read register, the youngest
+write-queue entry for the same word, or else the word written by a writeback
+at ``e+1``. Every update that was read before ``e`` and written after ``e`` is
+one of these, so the merge always sees the latest value. No other stall or
+bypass exists. The bins of one beat never share a word, and updates of one
+word leave the bank in queue order, which is beat order.
+
+A readout read of word ``(path, row)`` sets that word's bit in the bank's
+pending-clear map, 64 rows for each path. If the bit was already set, the
+read register takes zero instead of the SRAM data. A clear writes zero to the
+lowest marked word and resets its bit. ``busy`` is high while the queue or
+the pipeline holds an update, and ``pending[P]`` while a bit of path P is
+set. Both come from registers.
+
+Buffer control and readout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east request register (stage 1) takes every request. The readout decodes
+the bank and row, and in stage 2 the bank reads the SRAM. Stage 3 is the
+bank's read register, stage 4 the convergence register that selects one of
+the eight banks (zero for a request that was not served), and stage 5 the
+east output register. A request sampled at edge ``t`` is therefore sampled by
+the engine at ``t+5``.
+
+The readout counts requests of each path since the swap. ``ifft_block_ready``
+comes from east registers, and bit P is cleared directly by the 512th request
+of path P (the compare with 511 is prepared a cycle ahead). ``path_done[P]``
+rises with it.
+
+Buffer control releases path P when ``path_done[P]`` has been high for four
+cycles and no bank reports ``pending[P]``. The four cycles cover the 512th
+read's trip from the request register to its bit in the map and the bank's
+registered flags, so that a last read still on its way cannot release the
+path early. It swaps when the fill state is ``ENDED``, both paths are
+released, and no bank has been ``busy`` for two cycles (the flags are
+registered, so that a bin queued in the last cycle is seen). At the swap
+``fill_select`` inverts, the fill state becomes ``EMPTY``, the requests
+counts restart and both ``ifft_block_ready`` bits rise.
+
+After ``rst_n`` buffer control runs the sweep: 256 cycles of zero writes to
+every address of all eight banks. Both paths then count as released and the
+fill state is ``EMPTY``. ``bank_ready`` rises when the sweep ends, and until
+then the intake holds ``cb_ready`` low and the readout ignores requests.
+
+Discard gate
+~~~~~~~~~~~~
+
+An input register at the east edge and an output register at the north-east
+corner, with a beat counter for each path between them.
+
+Registers and AXI slave
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI slave runs on ``aclk`` and the register file on ``clk``. Because the
+two clocks are synchronous, the hand-off is a toggle handshake between plain
+registers, timed as ordinary paths: the slave sets the request fields and
+inverts ``request_toggle``, the register file sees the change one or two
+``clk`` cycles later, does the access and inverts ``response_toggle`` with
+the response fields held. Neither side needs a synchronizer.
+
+Each side tells the other that it is out of reset: ``slave_ready`` from the
+slave and ``register_ready`` from the register file (the latter falls at
+once when ``rst_n`` asserts, and rises with ``bank_ready``). While
+``slave_ready`` is low the register file copies the request toggle, so that
+a stale toggle is never taken for a request, and holds the response toggle
+equal to it. While ``register_ready`` is low the slave accepts nothing, and
+a transfer that it is waiting on completes with SLVERR.
+
+Memories
+--------
+
+All ten memories are ``fakeram_256x64`` (16.72 um x 42.0 um, pins on one side
+on M4). Its Liberty is typical only, so every timing and power figure that
+rests on it is an estimate, and sign-off derates it by 10%. Its
+clock-to-output is 218 ps, its setup and hold 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Address
+     - Content
+   * - Accumulation bank
+     - 8
+     - ``{path, buffer, row[5:0]}``
+     - Two bins a word, position ``2w`` in bits 31:0. Each bank holds 64 words
+       of each of the four 512-word buffers
+   * - Mask
+     - 2
+     - mask word
+     - Four coefficients a word, slot ``4s + i`` of memory ``s`` in bits
+       ``16i+15:16i``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - Everything but the AXI slave
+   * - ``aclk``
+     - ``aclk``
+     - 2.0 ns
+     - AXI slave
+
+``aclk`` is ``clk`` divided by two outside the block, with rising edges
+aligned at the pins. Both are created at their ports and timed together as
+one synchronous system, with 30 ps of setup and 10 ps of hold uncertainty and
+5% OCV. A path between them has one ``clk`` period, because every rising edge
+of ``aclk`` meets one of ``clk``. The skew that the chip may leave between
+the two pins is bounded in :doc:`integration` and entered in the constraints
+as source latency of ``aclk``.
+
+Clock gates are the kit's ICG behind ``duc_clock_gate``, on wide registers
+that load on an enable: the west port and skid registers, the beat buffer,
+the bank queues and the carrier table. Their test enable is ``scan_en``.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+asserts asynchronously and is released through its own ``duc_reset_sync``.
+All other flip-flops have a synchronous reset from the synchronizer's output,
+because no ASAP7 scan flip-flop has an asynchronous reset. The handshake
+outputs are gated by the synchronizer output, which falls as soon as the
+reset asserts, so no port completes a transfer in the first cycle of a reset.
+
+Minimum lengths. ``rst_n`` must be low for four ``clk`` cycles. That covers
+the synchronizer's two stages and the synchronous clear of every register,
+and it is more than the one ``clk`` cycle that the register file needs to
+see ``slave_ready`` fall. The block then stays in reset for the 256-cycle
+sweep, so a reset of the ``clk`` domain lasts at least 262 cycles from the
+assertion to ``STATUS.READY``. ``aresetn`` must be low for four ``aclk``
+cycles (eight ``clk`` cycles), which covers its synchronizer and lets the
+register file see ``slave_ready`` low.
+
+What each reset alone does, and what is kept, is in :doc:`interface`.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Clocks
+     - Held
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``clk`` 1.0 ns, ``aclk`` 2.0 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - both 10 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+The flip-flops are mapped to plain cells in synthesis and swapped for
+``SDFH`` scan cells after the floorplan. The chains are stitched by location
+after global placement: chains 0 to 6 take the ``clk`` registers and chain 7
+the ``aclk`` registers, so no chain mixes clocks. The synchronizer stages
+keep their asynchronous reset and are left off the chains.
+
+Real-time budget
+----------------
+
+A block lasts 1,562.5 cycles (768 samples at 491.52 Msps). The sustained
+workload fills both paths' bands with 16 carriers, 2,048 bins a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Work per block
+     - Cycles
+     - Share of 1,562.5
+   * - Lanes (4)
+     - 256 beats, 2 cycles each
+     - 512
+     - 33%
+   * - Each bank port
+     - 256 updates x 2, 128 reads, 128 clears
+     - 768
+     - 49%
+   * - East request port
+     - 1,024 requests
+     - 1,024
+     - 66%
+   * - Sample return
+     - 1,024 beats
+     - 1,024
+     - 66%
+
+The engine's 1,024 requests at one a cycle set the swap interval: about
+1,030 cycles with the readout pipeline and the release. The bank ports alone
+would allow about 5,200 bins a block. The workload in the testbench prints
+``FIGURE block_cycles N``, the mean interval between swaps over at least
+eight steady-state blocks, and fails above 1,562.5.
+
+Queue depth. Each bank's queue has eight entries. The reference model
+replays the workload's bank sequence against the port schedule and reports
+the deepest queue it needs (``make model-queue``).
