@@ -21,4 +21,23 @@ include model/model.mk
 include protocol/protocol.mk
 include flow/flow.mk
 
-.PHONY: help
+# continuous integration
+CI_STEPS := ci-function ci-place ci-early check-floorplan
+
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== CI step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); echo "== CI step $$step passed"; \
+	  else fail=$$((fail+1)); echo "== CI step $$step FAILED"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-function:
+	signoff run signoff/danube_duc.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/function
+
+ci-early: ci-place
+	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
+
+.PHONY: help ci ci-function ci-early

@@ -178,7 +178,8 @@ a carrier's N/8 is dropped and counted in ``BEYOND``. The other beats are
 accepted. When every active carrier has delivered its N/8 beats, the block is
 complete and ends, and no block is open until the next beat with a new tag.
 A block with no active carrier never completes. It ends when the next block
-opens, or when software writes ``CONTROL.CLOSE``.
+opens, in which case it counts in ``EARLY_CLOSE`` like any block that ends
+before it is complete, or when software writes ``CONTROL.CLOSE``.
 
 A beat that opens a block waits inside the block until the previous block has
 been handed to the IFFT engine (swapped). ``cb_ready`` falls while it waits.
@@ -377,6 +378,10 @@ Registers
 
 Register rules:
 
+* Reserved bits read as zero and ignore writes. A write to a read-only
+  register (``ID``, ``STATUS``, ``ACTIVE``, ``SWAPS``) returns OKAY and
+  changes nothing. ``CONTROL`` reads as zero.
+* An address that is not a multiple of four returns SLVERR.
 * A write to ``CARRIER[c]`` while ``ENABLE[c]`` or ``ACTIVE[c]`` is set
   returns SLVERR and changes nothing.
 * There is one staging register for both mask memories. A write to a high

@@ -114,9 +114,9 @@ bank. The bank is therefore
 ``bank = w[2:0] ^ w[5:3] ^ w[8:6]``, ``row = w[8:3]``.
 
 The reference model enumerates every size, offset and beat (every case there
-is) and counts the bins of a beat in each bank. The result, printed by
-``make model-banks``, is at most two bins per bank for N = 128 to 512 and one
-for N = 1,024. The scheduler therefore needs at most two cycles per beat.
+is) and counts the bins of a beat in each bank (see Bank conflicts below).
+The result is at most two bins per bank for N = 128 to 512 and one for
+N = 1,024. The scheduler therefore needs at most two cycles per beat.
 
 Pipeline
 --------
@@ -373,8 +373,9 @@ keep their asynchronous reset and are left off the chains.
 Real-time budget
 ----------------
 
-A block lasts 1,562.5 cycles (768 samples at 491.52 Msps). The sustained
-workload fills both paths' bands with 16 carriers, 2,048 bins a block.
+A block lasts 1,562.5 cycles (768 samples at 491.52 Msps). The table counts
+a load of 2,048 bins a block, both paths' bands filled by sixteen carriers of
+N = 128.
 
 .. list-table::
    :header-rows: 1
@@ -402,10 +403,147 @@ workload fills both paths' bands with 16 carriers, 2,048 bins a block.
 
 The engine's 1,024 requests at one a cycle set the swap interval: about
 1,030 cycles with the readout pipeline and the release. The bank ports alone
-would allow about 5,200 bins a block. The workload in the testbench prints
-``FIGURE block_cycles N``, the mean interval between swaps over at least
-eight steady-state blocks, and fails above 1,562.5.
+would allow about 5,200 bins a block.
 
-Queue depth. Each bank's queue has eight entries. The reference model
-replays the workload's bank sequence against the port schedule and reports
-the deepest queue it needs (``make model-queue``).
+Sixteen carriers that fill both bands exactly must all be N = 128, so a
+workload of mixed sizes needs more bins. The testbench's sustained workload
+therefore puts one carrier of 512, one of 256 and six of 128 on each path,
+interleaved by beat within each block. The 512 and 256 carriers overlap the
+others, which gives 3,072 bins a block, half as much again as the table
+above. It prints ``FIGURE block_cycles N``, the mean interval between swaps
+over at least eight steady-state blocks, and fails above 1,562.5.
+
+Reference model
+---------------
+
+``model/duc_model.py`` models in Python what :doc:`interface` specifies at the
+ports and registers: the masked product, the bin order and placement,
+saturating sums in bus order, the block order rules and their counters, the
+readout with its pending-clear map, the swap and the discard gate. It works on
+transactions, so clears and bank writes take no time and a swap comes as soon
+as its conditions hold. Values and counts are exact, and cycles are not
+modelled.
+
+Run ``make model-check`` after you change the model or the vectors. It checks
+the model against cases worked by hand from this specification (bin 64 of an
+N = 128 carrier at offset 0 lands at position 960, word 480, bank 3) and fails
+if ``tests/cases`` differs from what the model writes.
+
+Test vectors
+~~~~~~~~~~~~
+
+``make vectors`` rewrites ``tests/cases``. Every file starts with a comment
+line that names the command, followed by one hexadecimal value a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Content
+   * - ``tone_n128.hex``, ``tone_n1024.hex``
+     - N
+     - Bins in bus order, line ``8b + j`` holding slot ``j`` of beat ``b`` as ``{Q, I}``
+   * - ``tone_n128_expect.hex``, ``tone_n1024_expect.hex``
+     - 512
+     - Read buffer words 0 to 511 of path 0 after the block
+   * - ``mix_carriers.hex``
+     - 17
+     - ``CARRIER[0]`` to ``CARRIER[15]``, then ``ENABLE``
+   * - ``mix_mask.hex``
+     - 512
+     - Words 0 to 255 of mask memory 0, then of memory 1
+   * - ``mix_beats.hex``
+     - 290
+     - Beats in bus order as ``{cb_carrier, cb_data}``
+   * - ``mix_expect.hex``
+     - 1,024
+     - Read buffer words 0 to 511 of path 0, then of path 1
+
+A tone block is carrier 0 on path 0 with OFFSET = 32, MASK_BASE = 0 and every
+coefficient 0x6000. The tone, at 9.3 cycles a block for N = 128 and -151.4 for
+N = 1,024, leaks into every bin, and no product or sum saturates. The mix block
+carries six carriers of all four sizes on both paths under one tag. Three of
+them overlap on path 0, and at positions 761, 790, 803 and 850 the result
+depends on bus order because the sum saturates on the way. Mask addresses and
+positions wrap, and one bin is -32768 against a coefficient of -1.0. The block
+also holds a beat of the disabled carrier 7 and a 17th beat of carrier 14, so
+``INACTIVE`` and ``BEYOND`` read 1 after it and no other counter counts.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+``make model-banks`` counts the bins that every beat of every size and offset
+puts in each bank. It fails above two bins in a bank, or one for N = 1,024.
+With ``--bank-function=modulo`` (a plain ``w mod 8``) every beat puts all
+eight bins in one bank and the run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Beats
+     - One bin a bank
+     - Two bins in a bank
+     - Most in one bank
+   * - 128
+     - 4,096
+     - 1,408
+     - 2,688
+     - 2
+   * - 256
+     - 8,192
+     - 3,072
+     - 5,120
+     - 2
+   * - 512
+     - 16,384
+     - 8,192
+     - 8,192
+     - 2
+   * - 1,024
+     - 32,768
+     - 32,768
+     - 0
+     - 1
+
+Queue depth
+~~~~~~~~~~~
+
+``make model-queue`` runs a load of 16 carriers of N = 128 (OFFSET 0, 32 to
+224 on each path, beats sent round-robin) through a cycle model of the
+scheduler and the eight bank ports, with the port priority, the three updates
+in flight and the release and swap rules given above. The source is never
+idle and the engine reads both paths at one request a cycle. The run fails if
+a mean swap interval exceeds 1,562.5 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine order
+     - Swap interval
+     - Fill with eight entries
+     - Deepest queue without a limit
+   * - Path 0, then path 1
+     - 1,030
+     - 664
+     - 43
+   * - Paths alternating
+     - 1,031
+     - 667
+     - 43
+   * - The 64 words of bank 0 in each path first
+     - 1,030
+     - 936
+     - 114 (bank 0)
+
+At full rate the lanes bring each bank one bin every two cycles, which is
+exactly what a bank can update. Every read and clear during the fill therefore
+slows the source, whatever the depth, and the eight entries of every queue fill
+in every order. The block still ends within 936 cycles, before the engine's
+1,024 requests are done, so the swap interval stays at 1,030 cycles and eight
+entries are enough for real time. Note that the four credits of the beat
+buffer cover the credit loop only for beats that take one cycle in the
+scheduler. Beats with two bins in one bank issue four in nine cycles, so a
+block of N = 128 carriers fills in 574 cycles rather than 512 even with
+unlimited queues.

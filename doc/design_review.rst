@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later from a second reading. Each row gives a case that failed on the
+plan as it stood, how serious it was, what changed, and the test or run that
+covers it. Test names are runs of the testbench (``+test=NAME``) unless
+another tool is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - N = 128, offset 0, beat 0: slot 1 carries bin 64 (position 960, word
+       480, bank 3). Reading slot ``j`` as ``k0 + j*N/8`` put it at position
+       16 and swapped slots 1 and 4, and 3 and 6, in every beat.
+     - High
+     - Slot ``j`` holds ``k0 + bitrev3(j)*N/8``, with the N = 128 example in
+       :doc:`interface`.
+     - ``tones`` (true FFT input, N = 128 and 1,024), ``make model-check``
+   * - R2
+     - ``rst_n`` mid-block left partial sums in both buffers, and SRAMs that
+       start at X or all ones gave X or -1 sums. The first swap needed a
+       release that no read could give.
+     - High
+     - After ``rst_n`` the block writes zero to every bank word in 256 cycles
+       with ``cb_ready`` and ``ifft_block_ready`` low. Both buffers start
+       empty and released.
+     - ``resets`` (reset mid-block, then a checked block), gate simulation
+       from all ones in ``signoff run``
+   * - R3
+     - The engine reads path 0's 64 bank-0 words, then path 1's. A queue of
+       clear addresses would hold 128 entries a bank. A repeated read
+       returned the sum again, and the 512th read could release the buffer
+       with a word not cleared.
+     - High
+     - A pending-clear map of one bit per read-buffer word. A marked word
+       reads zero, clears take free port cycles, and release waits for the
+       512th request and an empty map.
+     - ``readout`` (64 words of one bank in a row, repeated read, skipped
+       word), ``make model`` (bank pipeline model)
+   * - R4
+     - Path 0 carries one N = 512 carrier and four N = 128 ones, round-robin
+       by beat. A small carrier's next-block beat closed the block and cut 47
+       beats of the large one. Holding it instead deadlocks the bus.
+     - High
+     - The source sends all of block ``t`` for both paths before block
+       ``t+1``, and carriers interleave freely within a block. Late beats are
+       dropped and counted.
+     - ``workload`` (mixed sizes interleaved), ``blocks`` (early and late
+       tags)
+   * - R5
+     - After reset all carriers are disabled. Enabling carrier 0 waited for a
+       swap that an empty path never makes, or landed mid-block and mapped
+       beat 40 as beat 0. With all carriers on path 0, path 1 swapped every
+       576 cycles.
+     - High
+     - Both paths share one block boundary from the bus tag. Enables act when
+       a block opens. A block with no active carrier never completes, and an
+       empty path reads zeros on the shared swap.
+     - ``config`` (enable mid-traffic, enable on an idle block),
+       ``layouts`` (all carriers on one path)
+   * - R6
+     - With fill ahead of readout, the swap came in the cycle of the last
+       clear and ``ifft_block_ready`` stayed high, so an engine waiting for a
+       rising edge hung.
+     - Medium
+     - Bit P falls at the 512th request to path P and rises only at the next
+       swap.
+     - ``readout`` (back-to-back blocks, low cycle and rising edge checked on
+       every block)
+   * - R7
+     - An engine paced at real time gave swap intervals of 1,562 and 1,563,
+       and the longest failed the 1,562.5 limit on a design that keeps up.
+     - Medium
+     - The engine model reads at one request a cycle, the source is never
+       idle, and ``block_cycles`` is the mean over eight or more steady-state
+       blocks.
+     - ``workload`` on RTL and on the routed netlist
+   * - R8
+     - A ``clk`` tree of about 300 ps insertion against an ``aclk`` tree under
+       100 ps left about 200 ps of skew on the register handshake.
+     - Medium
+     - The ``aclk`` tree is delayed at its root to the mean ``clk``
+       insertion, and the clock-tree stage checks that the handshake
+       registers on both clocks lie within 30 ps.
+     - Clock-tree stage check, fast-corner hold in ``signoff run``
+   * - R9
+     - Back to back, the east mask SRAM's 138 pins opened into bank 0's
+       channel, 276 pins on one 42 um channel, and its coefficients detoured
+       35 um.
+     - Medium
+     - The two mask SRAMs face each other across a channel that holds the
+       coefficient register, above the lanes.
+     - ``scripts/check_floorplan.py`` (orientation), congestion map at global
+       route
+   * - R10
+     - ``cb_ready`` from a synchronously reset register still read 1 at the
+       first edge after ``rst_n`` asserted, so a beat was handed to an intake
+       in reset.
+     - Medium
+     - Every ready and valid output is gated by its domain's synchronizer
+       output, which falls with the reset pin.
+     - ``resets`` (first cycle of each reset, in mid-transfer)
+   * - S1
+     - Path 1 released, the next block complete, 511 words of path 0 read and
+       cleared. After a pause the 512th request is counted before its read
+       reaches the bank, no clear is pending yet, and the buffers swap. The
+       read then clears a word of the wrong buffer.
+     - High
+     - Release waits until the 512th request's read has set its bit and all
+       of that path's bits are clear (four cycles after the request, then an
+       empty map).
+     - ``readout`` (pause before the 512th request), ``make model``
+   * - S2
+     - The chip leaves 40 ps between the ``clk`` and ``aclk`` pins. A
+       ``clk``-to-``aclk`` path closed at zero hold slack with aligned pins
+       then fails by 30 ps, and the top's timing model cannot show it.
+     - Medium
+     - :doc:`integration` bounds the pin skew to 20 ps, and the constraints
+       add it as early and late source latency on ``aclk``.
+     - Hold in ``func`` at the fast corner in ``signoff run``
+   * - S3
+     - Block ``t`` waits for its swap, all carriers are disabled, and the
+       beats of ``t+1`` are dropped before the scheduler. ``cb_ready`` stays
+       high, ``t+2`` and ``t+3`` close blocks that no buffer holds, and
+       blocks are lost.
+     - High
+     - A beat that opens a block goes on with its bins dropped and waits in
+       the scheduler for the previous swap, so ``cb_ready`` falls. Every
+       block reaches the engine once, as zeros if empty.
+     - ``blocks`` (all beats dropped while a block waits), ``make model``
+   * - S4
+     - The source stops after a complete block and software disables the
+       carrier. The carrier stays active with no new tag to end it, and its
+       table entry can never be written.
+     - Medium
+     - A complete block ends at once, and no block is open until the next
+       tag, so ``ACTIVE`` reads 0. ``CONTROL.CLOSE`` ends an incomplete block
+       after the source stops.
+     - ``config`` (stop, disable, write the table; close an incomplete
+       block)
+   * - S5
+     - After reset the current tag was undefined. With 0 the first block
+       (tag 0) was dropped, and with a forced boundary an empty block was
+       flagged and sent first, delaying the stream by a block.
+     - Medium
+     - After reset no block is open and no tag is held. The first beat opens
+       a block whatever its tag, with no swap, drop or error.
+     - ``blocks`` (first block after reset with tag 0 and with another tag)

@@ -1,0 +1,49 @@
+# Danube-duc sign-off configuration
+include = "signoff/danube_duc.limits.toml"
+design = "design.json"
+patience = 4
+
+# aclk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/results/asap7/danube_duc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/danube_duc/base/6_final.odb"
+gds = "build/flow/results/asap7/danube_duc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the AXI4-Lite clock as the specification names it
+[[timing.clock]]
+name = "aclk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous resets from the chip, each released through duc_reset_sync in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan cells and chains are added after synthesis; the RTL ties the chain outputs low"
