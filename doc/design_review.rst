@@ -154,3 +154,12 @@ another tool is named.
      - After reset no block is open and no tag is held. The first beat opens
        a block whatever its tag, with no swap, drop or error.
      - ``blocks`` (first block after reset with tag 0 and with another tag)
+   * - S6
+     - The plan's sustained workload was sixteen carriers of mixed sizes with
+       2,048 bins a block. Sixteen carriers that fill both 1,024-bin bands
+       exactly must all be N = 128, so the two figures cannot both hold.
+     - Low
+     - The workload keeps sixteen carriers of mixed sizes (one of 512, one
+       of 256 and six of 128 on each path) and carries 3,072 bins a block,
+       more than the plan's 2,048.
+     - ``workload``, ``make model-queue``

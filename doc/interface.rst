@@ -139,8 +139,9 @@ A beat is transferred at each rising edge of ``clk`` at which ``cb_valid``
 and ``cb_ready`` are both high. ``cb_ready`` comes from a register and never
 depends on ``cb_valid`` in the same cycle. While ``cb_valid`` is high and
 ``cb_ready`` low, the source must hold the beat. The block can take one beat
-every cycle for a short burst and one beat every ``8/LANES`` cycles (two with
-the four lanes built) when sustained.
+every cycle for a short burst and at most one beat every ``8/LANES`` cycles
+(two with the four lanes built) when sustained. A beat that puts two bins in
+one bank, and a full bank queue, slow the sustained rate.
 
 A beat carries eight bins of carrier ``cb_carrier`` in the bit-reversed order
 in which the FFT emits them. Beat ``b`` of an N-point carrier holds, in slot
@@ -156,8 +157,9 @@ block ``t+1``. Within a block the beats of different carriers may interleave
 freely. The tag ``cb_block`` is the same on every beat of a block and differs
 between consecutive blocks. Its value has no other meaning.
 
-The intake keeps the tag of the open block and, once that block has ended, of
-the last one. Each transferred beat is judged in this order:
+The intake keeps two tags: that of the open block, if one is open, and that
+of the block that ended last. Both are empty after reset. Each transferred
+beat is judged, two cycles after its transfer, in this order:
 
 #. No block is open and no tag is held (after a reset): the beat opens a
    block with its tag.
@@ -177,8 +179,9 @@ an inactive carrier is dropped and counted in ``INACTIVE``, and a beat beyond
 a carrier's N/8 is dropped and counted in ``BEYOND``. The other beats are
 accepted. When every active carrier has delivered its N/8 beats, the block is
 complete and ends, and no block is open until the next beat with a new tag.
-A block with no active carrier never completes. It ends when the next block
-opens, in which case it counts in ``EARLY_CLOSE`` like any block that ends
+A tag older than the last block's is not recognised, so such a beat opens a
+block by rule 3 or 4. A block with no active carrier never completes. It ends
+when the next block opens, in which case it counts in ``EARLY_CLOSE`` like any block that ends
 before it is complete, or when software writes ``CONTROL.CLOSE``.
 
 A beat that opens a block waits inside the block until the previous block has
@@ -273,8 +276,8 @@ AXI4-Lite
 ---------
 
 The slave takes one transfer at a time. A write needs both its address and
-its data. When a write address and a read address wait together, the write
-goes first. A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
+its data. A waiting write address, with or without its data, goes ahead of a
+waiting read address. A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
 and returns SLVERR. An address outside the map returns SLVERR, and a read of
 it returns zero. Responses return in a few ``aclk`` cycles, and a write's
 effect is visible to a read that follows its response.
@@ -393,11 +396,18 @@ Register rules:
   response is sent once the word is written.
 * The mask memories are write-only. A read of the mask space returns SLVERR.
 * Writing ``CLOSE`` while no block is open has no effect. While a close is
-  pending, a further one has no effect.
+  pending, a further one has no effect. A pending close is judged in the next
+  free judging cycle, ahead of beats already waiting in the intake, and those
+  beats then count as late. A close judged at the edge at which the block
+  completes or is closed by a new tag has no effect.
+* The carrier table is read when a beat is judged, and ``ENABLE`` when the
+  judged beat opens a block.
 * ``ENABLE`` can be written at any time. It acts when the next block opens.
-* A counter and ``IRQ_STATUS.ERROR`` count at the edge at which the beat or
-  request is judged. Writing any value to a counter clears it, and a count in
-  the same cycle is lost.
+* A counter and ``IRQ_STATUS.ERROR`` count a cycle after the beat or request
+  is judged. Writing any value to a counter clears it, and a count in the
+  same cycle is lost. ``ERROR`` is set by every error, also when the counter
+  is saturated or the count is lost. An event sets its ``IRQ_STATUS`` bit even
+  in the cycle of a write that clears it.
 
 Resets
 ------
@@ -427,8 +437,9 @@ with the other.
      - The slave is idle. The register file keeps its contents
 
 While a domain is in reset, its handshake outputs are low from the assertion
-on: ``cb_ready``, ``ifft_rd_data_valid``, ``ifft_block_ready``, ``smp_valid``
-and every ``axi_*ready`` and ``axi_*valid``. The ``clk`` domain counts as in
+on: for ``rst_n``, ``cb_ready``, ``ifft_rd_data_valid``,
+``ifft_block_ready``, ``smp_valid`` and the three ``axi_*ready``, and for
+``aresetn``, every ``axi_*ready`` and ``axi_*valid``. The ``clk`` domain counts as in
 reset until ``STATUS.READY`` rises, at most 262 cycles after ``rst_n`` is
 first sampled high.
 Until then:
@@ -436,8 +447,8 @@ Until then:
 * ``cb_ready`` and ``ifft_block_ready`` stay low, read requests are ignored
   and return nothing, and returned samples are dropped.
 * The AXI4-Lite slave accepts no transfer. A transfer that it had accepted
-  before ``rst_n`` asserted is answered with SLVERR (and zero data for a
-  read). A register write in such a transfer may or may not have taken effect
+  before ``rst_n`` asserted, and not yet answered, is answered with SLVERR
+  (and zero data for a read). A response already on the bus keeps its value. A register write in such a transfer may or may not have taken effect
   before the reset, and the reset then clears it.
 
 After ``aresetn`` alone the register file and the datapath run on. A transfer

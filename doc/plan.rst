@@ -133,14 +133,15 @@ marks the beat with ``keep`` (accepted), ``start`` (opens a block) and
 ``end`` (completes a block, or carries a close). A dropped beat goes no
 further unless it opens a block, in which case it goes on with ``keep`` low
 so that the boundary reaches the scheduler. A ``CONTROL.CLOSE`` becomes a
-beat with ``keep`` low and ``end`` high in a cycle with no beat. Every field
+beat with ``keep`` low and ``end`` high, judged in the next free judging
+cycle and issued in an issue slot of its own. Every field
 that later stages need (path, size, offset, beat index, mask address) travels
 with the beat, so the table may change as soon as the last beat of a carrier
 has passed the second stage.
 
 The third stage issues beats. It holds a credit count, one for each beat that
 the scheduler's beat buffer can still take, and issues a beat only with a
-credit. An issue is a mask fetch (``fetch_valid``) in cycle ``c`` followed by
+credit. A returned credit can be spent in the cycle in which it arrives. An issue is a mask fetch (``fetch_valid``) in cycle ``c`` followed by
 the lane groups in cycles ``c+2`` to ``c+1+GROUPS``, with the tags on group 0.
 The next fetch comes no earlier than ``c+GROUPS``, so the lanes never stall.
 
@@ -155,7 +156,11 @@ no fetch.
 
 Each lane registers its bin and coefficient, multiplies, and registers the
 rounded and saturated result: three cycles from group input to
-``masked_bins``. The mapper computes the same three cycles for the tags and
+``masked_bins``. The coefficient is Booth-recoded ahead of the operand
+register, and the product register holds the partial-product sum in
+carry-save form, so the final add joins the rounding and saturation in the
+last stage. A plain multiplier between two registers missed the period by
+about 540 ps at the slow corner. The mapper computes the same three cycles for the tags and
 presents, with the last group of each beat, the bank, row and half of all
 eight slots.
 
@@ -321,8 +326,9 @@ the two pins is bounded in :doc:`integration` and entered in the constraints
 as source latency of ``aclk``.
 
 Clock gates are the kit's ICG behind ``duc_clock_gate``, on wide registers
-that load on an enable: the west port and skid registers, the beat buffer,
-the bank queues and the carrier table. Their test enable is ``scan_en``.
+that load on an enable: the intake's port, head, judged and issued registers,
+the coefficient register, the lanes' operand registers, the beat buffer, the
+bank queues and the carrier table. Their test enable is ``scan_en``.
 
 Resets
 ------

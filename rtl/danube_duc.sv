@@ -65,6 +65,7 @@ module danube_duc #(
   // resets
   logic clk_reset_n;
   logic aclk_reset_n;
+  logic core_reset_aclk_n;
 
   // configuration and status
   logic [15:0]  carrier_enable;
@@ -164,6 +165,13 @@ module danube_duc #(
     .reset_n      (aresetn),
     .test_mode    (test_mode),
     .sync_reset_n (aclk_reset_n)
+  );
+
+  duc_reset_sync u_core_reset_aclk (
+    .clk          (aclk),
+    .reset_n      (rst_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (core_reset_aclk_n)
   );
 
   duc_intake #(
@@ -352,6 +360,7 @@ module danube_duc #(
   duc_discard_gate u_discard_gate (
     .clk            (clk),
     .reset_n        (clk_reset_n),
+    .bank_ready     (bank_ready),
     .ifft_smp_valid (ifft_smp_valid),
     .ifft_smp_path  (ifft_smp_path),
     .ifft_smp_first (ifft_smp_first),
@@ -407,6 +416,7 @@ module danube_duc #(
   duc_axi_slave u_axi_slave (
     .aclk            (aclk),
     .reset_n         (aclk_reset_n),
+    .core_reset_n    (core_reset_aclk_n),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
     .axi_awaddr      (axi_awaddr),

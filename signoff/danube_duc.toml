@@ -47,3 +47,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan cells and chains are added after synthesis; the RTL ties the chain outputs low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[31]", "axi_rdata[29]", "axi_rdata[28]", "axi_rdata[27]", "axi_rdata[25]", "axi_rdata[24]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "no register has these read bits, and the slave answers only OKAY or SLVERR"
