@@ -1,7 +1,7 @@
 // Danube-duc carrier combiner
 
 module danube_duc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         aclk,
@@ -66,6 +66,13 @@ module danube_duc #(
   logic clk_reset_n;
   logic aclk_reset_n;
   logic core_reset_aclk_n;
+  logic intake_reset_n;
+  logic lanes_reset_n;
+  logic scheduler_reset_n;
+  logic [7:0] bank_reset_n;
+  logic readout_reset_n;
+  logic discard_reset_n;
+  logic registers_reset_n;
 
   // configuration and status
   logic [15:0]  carrier_enable;
@@ -174,11 +181,66 @@ module danube_duc #(
     .sync_reset_n (core_reset_aclk_n)
   );
 
+  // Give each unit a local copy of the clk reset. Each copy asserts at once with
+  // rst_n and releases two cycles after u_clk_reset, so all units leave reset at
+  // the same edge, and the synchronous reset fans out from a register near the
+  // unit instead of one register for the whole die.
+  duc_reset_sync u_intake_reset (
+    .clk          (clk),
+    .reset_n      (clk_reset_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (intake_reset_n)
+  );
+
+  duc_reset_sync u_lanes_reset (
+    .clk          (clk),
+    .reset_n      (clk_reset_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (lanes_reset_n)
+  );
+
+  duc_reset_sync u_scheduler_reset (
+    .clk          (clk),
+    .reset_n      (clk_reset_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (scheduler_reset_n)
+  );
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_bank_reset
+    duc_reset_sync u_reset (
+      .clk          (clk),
+      .reset_n      (clk_reset_n),
+      .test_mode    (test_mode),
+      .sync_reset_n (bank_reset_n[bank])
+    );
+  end
+
+  duc_reset_sync u_readout_reset (
+    .clk          (clk),
+    .reset_n      (clk_reset_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (readout_reset_n)
+  );
+
+  duc_reset_sync u_discard_reset (
+    .clk          (clk),
+    .reset_n      (clk_reset_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (discard_reset_n)
+  );
+
+  duc_reset_sync u_registers_reset (
+    .clk          (clk),
+    .reset_n      (clk_reset_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (registers_reset_n)
+  );
+
   duc_intake #(
     .LANES (LANES)
   ) u_intake (
     .clk               (clk),
-    .reset_n           (clk_reset_n),
+    .reset_n           (intake_reset_n),
     .test_enable       (scan_en),
     .bank_ready        (bank_ready),
     .cb_valid          (cb_valid),
@@ -219,7 +281,7 @@ module danube_duc #(
     .LANES (LANES)
   ) u_mask_memory (
     .clk                (clk),
-    .reset_n            (clk_reset_n),
+    .reset_n            (lanes_reset_n),
     .test_enable        (scan_en),
     .fetch_valid        (fetch_valid),
     .fetch_address      (fetch_address),
@@ -247,7 +309,7 @@ module danube_duc #(
     .LANES (LANES)
   ) u_mapper (
     .clk         (clk),
-    .reset_n     (clk_reset_n),
+    .reset_n     (lanes_reset_n),
     .group_valid (group_valid),
     .group_index (group_index),
     .tag_path    (tag_path),
@@ -274,7 +336,7 @@ module danube_duc #(
     .ENTRY_BITS (ENTRY_BITS)
   ) u_scheduler (
     .clk           (clk),
-    .reset_n       (clk_reset_n),
+    .reset_n       (scheduler_reset_n),
     .test_enable   (scan_en),
     .map_valid     (map_valid),
     .map_index     (map_index),
@@ -301,7 +363,7 @@ module danube_duc #(
       .ENTRY_BITS  (ENTRY_BITS)
     ) u_bank (
       .clk           (clk),
-      .reset_n       (clk_reset_n),
+      .reset_n       (bank_reset_n[bank]),
       .test_enable   (scan_en),
       .enqueue_valid (enqueue_valid[bank]),
       .enqueue_entry (enqueue_entry[bank*ENTRY_BITS +: ENTRY_BITS]),
@@ -322,7 +384,7 @@ module danube_duc #(
     .BANKS (BANKS)
   ) u_buffer_control (
     .clk           (clk),
-    .reset_n       (clk_reset_n),
+    .reset_n       (scheduler_reset_n),
     .bank_busy     (bank_busy),
     .bank_pending  (bank_pending),
     .path_done     (path_done),
@@ -340,7 +402,7 @@ module danube_duc #(
     .BANKS (BANKS)
   ) u_readout (
     .clk                (clk),
-    .reset_n            (clk_reset_n),
+    .reset_n            (readout_reset_n),
     .bank_ready         (bank_ready),
     .swap               (swap),
     .ifft_rd_req        (ifft_rd_req),
@@ -359,7 +421,7 @@ module danube_duc #(
 
   duc_discard_gate u_discard_gate (
     .clk            (clk),
-    .reset_n        (clk_reset_n),
+    .reset_n        (discard_reset_n),
     .bank_ready     (bank_ready),
     .ifft_smp_valid (ifft_smp_valid),
     .ifft_smp_path  (ifft_smp_path),
@@ -373,7 +435,7 @@ module danube_duc #(
 
   duc_registers u_registers (
     .clk                (clk),
-    .reset_n            (clk_reset_n),
+    .reset_n            (registers_reset_n),
     .test_enable        (scan_en),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
