@@ -28,13 +28,14 @@
   ],
   "bench": {
     "top": "danube_duc_tb",
-    "files": ["tb/danube_duc_tb.sv"],
+    "files": ["tb/duc_tb_pkg.sv", "tb/danube_duc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=tones",
+      "+test=vectors",
       "+test=layouts",
       "+test=readout",
       "+test=blocks",

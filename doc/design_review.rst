@@ -163,3 +163,34 @@ another tool is named.
        of 256 and six of 128 on each path) and carries 3,072 bins a block,
        more than the plan's 2,048.
      - ``workload``, ``make model-queue``
+   * - M1
+     - Protocol model, two tags: with no carrier enabled and a source that
+       alternates two tags, the third block's first beat carries the tag of
+       the block before last while the next block is open, and is judged
+       late. All of its beats are dropped.
+     - Medium
+     - The tag must differ from the tags of the two blocks before it (a
+       count modulo 16 does).
+     - ``blocks`` (tags rotating over three values), ``make model``
+   * - M2
+     - Protocol model: a close still pending when the next block's first
+       beat ends the block then ends the new block, and that block's beats
+       are dropped as late.
+     - Medium
+     - A pending close is dropped when its block ends first.
+     - ``blocks`` (close during a gap-free stream), ``make model``
+   * - M3
+     - Protocol model: "no bank busy for two cycles", counted at any time,
+       lets a swap follow the edge that queues the last bin into an idle
+       bank, and the bin lands in the next block.
+     - High
+     - The idle cycles count only in the ``ENDED`` state.
+     - ``blocks`` (late last beat into an idle bank), ``make model``
+   * - M4
+     - Protocol model: a beat with the tag of the block before last, after
+       its successor has ended, opens a new block, and an extra empty block
+       reaches the engine.
+     - Low
+     - Stated as the behaviour in :doc:`interface`. The source rule of M1
+       excludes it in operation.
+     - ``blocks`` (old tag after a block ends)

@@ -154,8 +154,10 @@ Block order
 
 The source sends every beat of block ``t``, for both paths, before any beat of
 block ``t+1``. Within a block the beats of different carriers may interleave
-freely. The tag ``cb_block`` is the same on every beat of a block and differs
-between consecutive blocks. Its value has no other meaning.
+freely. The tag ``cb_block`` is the same on every beat of a block and differs from
+the tags of the two blocks before it, which a count modulo 16 satisfies. Its
+value has no other meaning. With only two tags in turn, a block that follows
+an incomplete one would be judged late.
 
 The intake keeps two tags: that of the open block, if one is open, and that
 of the block that ended last. Both are empty after reset. Each transferred
@@ -230,7 +232,8 @@ come in request order.
 * A word that the engine does not read keeps its sum, and the buffer is
   filled on top of it two blocks later.
 * A request to path P sampled while ``ifft_block_ready[P]`` is low (sampled at
-  the same edge) returns zero, touches no word and is counted in ``RD_ERROR``.
+  the same edge) is answered like any other, with ``ifft_rd_data_valid`` high
+  and zero data, touches no word and is counted in ``RD_ERROR``.
 
 Block ready and swap
 ~~~~~~~~~~~~~~~~~~~~
@@ -275,9 +278,9 @@ no handshake.
 AXI4-Lite
 ---------
 
-The slave takes one transfer at a time. A write needs both its address and
-its data. A waiting write address, with or without its data, goes ahead of a
-waiting read address. A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
+The slave takes one transfer at a time. It takes a write's address and data
+at the same edge. A write address that was already waiting at the previous
+edge, with or without its data, goes ahead of a waiting read address. A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
 and returns SLVERR. An address outside the map returns SLVERR, and a read of
 it returns zero. Responses return in a few ``aclk`` cycles, and a write's
 effect is visible to a read that follows its response.
@@ -398,8 +401,8 @@ Register rules:
 * Writing ``CLOSE`` while no block is open has no effect. While a close is
   pending, a further one has no effect. A pending close is judged in the next
   free judging cycle, ahead of beats already waiting in the intake, and those
-  beats then count as late. A close judged at the edge at which the block
-  completes or is closed by a new tag has no effect.
+  beats then count as late. A pending close is dropped when its block ends
+  by completion or by a new tag first, so it never ends the next block.
 * The carrier table is read when a beat is judged, and ``ENABLE`` when the
   judged beat opens a block.
 * ``ENABLE`` can be written at any time. It acts when the next block opens.
@@ -440,7 +443,7 @@ While a domain is in reset, its handshake outputs are low from the assertion
 on: for ``rst_n``, ``cb_ready``, ``ifft_rd_data_valid``,
 ``ifft_block_ready``, ``smp_valid`` and the three ``axi_*ready``, and for
 ``aresetn``, every ``axi_*ready`` and ``axi_*valid``. The ``clk`` domain counts as in
-reset until ``STATUS.READY`` rises, at most 262 cycles after ``rst_n`` is
+reset until ``STATUS.READY`` rises, at most 266 cycles after ``rst_n`` is
 first sampled high.
 Until then:
 

@@ -238,8 +238,11 @@ cycles and no bank reports ``pending[P]``. The four cycles cover the 512th
 read's trip from the request register to its bit in the map and the bank's
 registered flags, so that a last read still on its way cannot release the
 path early. It swaps when the fill state is ``ENDED``, both paths are
-released, and no bank has been ``busy`` for two cycles (the flags are
-registered, so that a bin queued in the last cycle is seen). At the swap
+released, and no bank has been ``busy`` in the last two cycles of the
+``ENDED`` state. The flags are registered a cycle after the queue, so the
+idle cycles count only from ``ENDED`` on, which is set with the last bin's
+enqueue; counted earlier, a bin queued into an idle bank in the last cycle
+could be swapped away before its bank reported it. At the swap
 ``fill_select`` inverts, the fill state becomes ``EMPTY``, the requests
 counts restart and both ``ifft_block_ready`` bits rise.
 
@@ -336,7 +339,12 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
 asserts asynchronously and is released through its own ``duc_reset_sync``.
 All other flip-flops have a synchronous reset from the synchronizer's output,
-because no ASAP7 scan flip-flop has an asynchronous reset. The handshake
+because no ASAP7 scan flip-flop has an asynchronous reset. Each unit of the
+``clk`` domain takes its reset from a local ``duc_reset_sync`` that is fed by
+the central one. The local copy asserts with it at once and releases two
+edges after it, the same edge for every unit, so the synchronous reset and
+the handshake gates are driven from a register near the unit instead of one
+register across the die. The handshake
 outputs are gated by the synchronizer output, which falls as soon as the
 reset asserts, so no port completes a transfer in the first cycle of a reset.
 
@@ -344,8 +352,10 @@ Minimum lengths. ``rst_n`` must be low for four ``clk`` cycles. That covers
 the synchronizer's two stages and the synchronous clear of every register,
 and it is more than the one ``clk`` cycle that the register file needs to
 see ``slave_ready`` fall. The block then stays in reset for the 256-cycle
-sweep, so a reset of the ``clk`` domain lasts at least 262 cycles from the
-assertion to ``STATUS.READY``. ``aresetn`` must be low for four ``aclk``
+sweep, so a reset of the ``clk`` domain lasts at least 264 cycles from the
+assertion to ``STATUS.READY``: two for the central synchronizer, two for each
+unit's local copy of it, and the sweep. ``STATUS.READY`` and ``cb_ready``
+rise at most 266 cycles after ``rst_n`` is first sampled high. ``aresetn`` must be low for four ``aclk``
 cycles (eight ``clk`` cycles), which covers its synchronizer and lets the
 register file see ``slave_ready`` low.
 

@@ -1,0 +1,280 @@
+Floorplan
+=========
+
+Danube-duc is one flat block with its ten SRAMs in two rows. The north row
+holds the two mask SRAMs at its west end and banks 0 to 3 in the middle, and
+the south row holds banks 4 to 7 under banks 0 to 3. Every SRAM is flush
+with the core edge, unrotated (``R0``) or mirrored (``MY``). Logic fills the
+west and east strips and the band between the rows. Beats enter on the west
+edge, move east through the intake, the mask lanes and the scheduler into the
+banks, and leave as read data on the east edge, so the floorplan follows the
+data flow from west to east.
+
+.. list-table:: Regions, west to east
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - West strip
+     - 37.584 um
+     - ``cb_`` pins and port registers, intake, the lanes and mapper below
+       the mask SRAMs, AXI slave and registers in the south-west corner
+   * - Mask pair
+     - 46.400 um
+     - Mask SRAM 0 (``MY``), the coefficient register channel, mask SRAM 1
+       (``R0``)
+   * - Bank pair 0 and 4, 1 and 5
+     - 50.720 um
+     - Banks 0 and 4 (``MY``), a channel, banks 1 and 5 (``R0``)
+   * - Bank pair 2 and 6, 3 and 7
+     - 50.720 um
+     - Banks 2 and 6 (``MY``), a channel, banks 3 and 7 (``R0``)
+   * - East strip
+     - 31.440 um
+     - ``ifft_`` pins and registers, read data convergence, and the discard
+       gate with the ``smp_`` pins in the north-east corner
+
+Each pair is separated from the next by a gap of 3.888 um between the backs
+of two SRAMs. The middle band between the two rows is 78.0 um high and holds
+the scheduler, the bank queues and merge logic that do not fit into the
+channels, and the read data convergence on its way east.
+
+The flow builds this floorplan from the synthesized netlist. ``flow/floorplan.py``
+sizes the core, places the SRAMs by role (it finds them by their instance
+path, bank index or mask memory) and writes the pin order. You rerun it by
+``make floorplan`` after any synthesis.
+
+Core size
+---------
+
+The core is sized for 46% utilization at the first placement, counting the
+standard cells, the taps and the SRAMs, with an aspect ratio of 1.4. The cell
+area is that of the synthesized netlist with every flip-flop counted as the
+scan cell that replaces it after the floorplan (``SDFHx1`` is 0.3645 um2,
+against 0.2916 um2 for ``DFFHQNx1``).
+
+.. list-table:: Core size from the latest synthesis (three mask lanes)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, with 12,069 flip-flops as scan cells
+     - 9,592 um2
+   * - Taps, about
+     - 122 um2
+   * - SRAMs, 10 x 16.72 um x 42.0 um
+     - 7,022 um2
+   * - Core at 46%
+     - 36,383 um2
+   * - Core, width x height
+     - 224.640 um x 162.000 um (aspect 1.387)
+   * - Die, with 2.16 um on each side for the pins
+     - 228.960 um x 166.320 um
+
+The height comes in steps of 2.16 um (eight rows). A north SRAM that is flush
+with the top edge then starts on a multiple of 0.048 um from the die origin,
+which puts its M4 pins on the M4 tracks, in either orientation. The width
+comes in steps of 0.432 um, which lines up with both the placement sites and
+the M5 tracks. Of the two heights next to the ideal one, the floorplan takes
+the one that gives the aspect ratio closer to 1.4, and then the width that
+keeps 46%.
+
+The outline follows the cell area until the RTL is frozen. From then on it
+is fixed and no longer grows.
+
+Channels and keep-outs
+----------------------
+
+Every SRAM has its pins on one side, on M4: the west side when unrotated,
+the east side when mirrored. Each pair faces its pins into one channel, so
+that a channel serves exactly two SRAMs and no pin faces a wall.
+
+Rows stop 2 um short of every SRAM edge. This keep-out leaves room for the
+pin escapes and keeps cells off the SRAM power connections. The gap between
+the backs of two SRAMs is narrower than two keep-outs, so it holds no rows at
+all.
+
+A bank channel is 17.28 um wide, which leaves 13.28 um of rows over the
+SRAMs' 42 um height, 558 um2 in all. It must hold the hold buffers and the
+read registers of its two banks. Each SRAM input needs up to five hold
+buffers, about 55 um2 for 150 inputs in ``BUFx2`` cells, and the two 64-bit
+read registers take another 47 um2. That fills 18% of the channel, and the
+rest takes the queue and merge logic of the two banks closest to the pins.
+The remainder of the banks' logic, about 625 um2 a bank, spreads into the
+middle band at the channel's mouth.
+
+The mask channel is 12.96 um wide, 376 um2 of rows. It holds the coefficient
+register (128 scan cells, 47 um2) and the hold buffers of the two mask SRAMs
+(55 um2), 27% of the channel.
+
+The west strip and the east strip share what is left of the width, 55% to
+the west, because the intake, the lanes and the mapper are larger than the
+east registers. The strips come out at 37.584 um and 31.440 um.
+
+Pins
+----
+
+Each interface has its own edge. West and east pins are on M4, north and
+south pins on M5, each on a routing track, at least four tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch
+   * - West
+     - ``cb_``
+     - 266
+     - 0.58 um over the core height
+   * - East
+     - ``ifft_``
+     - 145
+     - 1.06 um over the core height
+   * - North
+     - ``smp_``
+     - 67
+     - 0.41 um, over the east strip only
+   * - South
+     - ``axi_``, ``irq``, clocks, resets, test and scan ports
+     - 131
+     - 0.64 um, under the south-west corner only
+
+The north pins stay east of bank 3 and the south pins west of bank 4, so no
+pin lands over an SRAM. :doc:`integration` lists the pins by edge for the
+chip.
+
+Port budgets, drivers and loads
+-------------------------------
+
+The port budgets are the specification's, entered in ``constraints/func.sdc``
+against the registers' mean clock arrival, with 0 ps as the minimum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Left inside
+   * - ``cb_`` in and out
+     - ``clk``
+     - 450 ps
+     - 550 ps
+   * - ``ifft_`` in and out
+     - ``clk``
+     - 650 ps
+     - 350 ps
+   * - ``smp_`` out
+     - ``clk``
+     - 400 ps
+     - 600 ps
+   * - ``axi_`` in and out, ``irq`` out
+     - ``aclk``
+     - 1.0 ns
+     - 1.0 ns
+
+The east ports keep the least, so the ``ifft_`` registers stand in the east
+strip next to their pins, and the read data converges in the middle band
+before it reaches them.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L``, a port buffer of moderate
+strength such as the neighbouring blocks' output stages, and within the
+drive limit of 8. The clock pins get no driving cell, because the chip's
+clock tree drives them. Outputs see 10 fF, a receiving buffer and about
+50 um of wire at 0.17 fF/um, except the ``ifft_`` outputs, which see 20 fF for
+the longer run to the IFFT engine beyond the converter interface.
+
+The scan ports have no budget of the specification. In the functional mode
+they get half of their clock's period, which keeps the scan inputs of the
+scan cells constrained without steering the layout. In the shift mode every
+port gets a 2 ns window against its clock.
+
+Clocking
+--------
+
+``clk`` (1.0 ns) and ``aclk`` (2.0 ns) enter on the south edge at the east
+end of the south-west pin group, the closest point to the middle of the
+block. They are created at their pins and timed together. The constraints
+carry 30 ps of setup and 10 ps of hold uncertainty, 5% on-chip variation on
+cells and nets, and 10% on the SRAMs, whose model is typical only. The chip
+may leave 20 ps between the two pins, which the constraints enter as source
+latency on ``aclk``.
+
+The clock tree is built in ``make cts``. The flow estimates clock wires as M5
+wires there, and after the tree it reads the constraints again, so that the
+port budgets count from the registers' mean clock arrival, and repairs setup
+and then hold. The ``aclk`` tree is to be delayed at its root to the mean
+insertion delay of the ``clk`` tree, so that the registers on both sides of
+the AXI handshake lie within 30 ps of each other. That step and its check
+are not written yet.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Role
+   * - M1, M2
+     - Horizontal
+     - 0.018 um
+     - 0.54 um
+     - Rails along every row
+   * - M5
+     - Vertical
+     - 0.12 um
+     - 5.4 um
+     - Straps, also over the SRAMs, where they meet the M4 supply bars
+   * - M6
+     - Horizontal
+     - 0.288 um
+     - 5.4 um
+     - Straps
+   * - M7
+     - Vertical
+     - 0.544 um
+     - 10.8 um
+     - Straps and the block's supply pins
+
+Nothing is drawn on M8 or M9. The vias between M6 and M7 use a cut pitch of
+0.34 um by 0.08 um, because the stock arrays put the cuts 34 nm apart and the
+rule asks for 45 nm. Each SRAM has its own grid that only adds vias from its
+M4 supply bars to the M5 straps above them.
+
+Scan
+----
+
+After the floorplan, every plain flip-flop becomes the ``SDFH`` scan cell of
+the same size and flavour. The two reset synchronizers keep their
+flip-flops, which have an asynchronous reset that no scan cell offers, and
+stay off the chains. After global placement the scan cells are sorted by
+clock and cut into stripes by their x position: seven stripes of ``clk``
+registers for chains 0 to 6, and the ``aclk`` registers for chain 7. Each
+chain runs up the west half of its stripe and back down the east half, so
+that both ends lie near the south edge, where its ports are. The scan ports,
+``scan_en`` and ``test_mode`` get a port buffer each, which the stock flow
+does not give to ports held by case analysis.
+
+Checks
+------
+
+``make ci-place`` stops after global placement and fails when an endpoint
+is unconstrained or a constraint matches nothing in either mode, when a
+macro is unplaced, turned, outside the core, off the grid or overlapping
+another, or when a supply pin or a piece of the grid is unconnected. It
+then runs ``scripts/check_floorplan.py``, which holds the placed database to
+the targets on this page: utilization within 3 points of 46%, aspect ratio
+within 0.05 of 1.4, both SRAM rows flush and paired, keep-outs free, every
+port on its edge, eight chains on one clock each covering every scan cell,
+and signals on M1 to M7 with nothing on M8 or M9.
+
+In shift mode the registers behind a clock gate whose test enable is held at
+1 look unconstrained to OpenSTA, which passes no clock through such a gate.
+The check counts them and leaves them to sign-off, which times them.
