@@ -35,7 +35,7 @@ ci:
 	test $$fail -eq 0
 
 ci-function:
-	signoff run signoff/danube_duc.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/function
+	signoff run signoff/danube_duc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/function
 
 ci-early: ci-place
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early

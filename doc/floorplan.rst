@@ -260,7 +260,10 @@ registers for chains 0 to 6, and the ``aclk`` registers for chain 7. Each
 chain runs up the west half of its stripe and back down the east half, so
 that both ends lie near the south edge, where its ports are. The scan ports,
 ``scan_en`` and ``test_mode`` get a port buffer each, which the stock flow
-does not give to ports held by case analysis.
+does not give to ports held by case analysis. For the same reason the flow
+lifts the case analysis of ``scan_en`` and ``test_mode`` while it repairs
+slew and fanout after global placement, so that ``scan_en`` gets a buffer
+tree to its 12,000 scan cells.
 
 Checks
 ------
@@ -273,8 +276,11 @@ then runs ``scripts/check_floorplan.py``, which holds the placed database to
 the targets on this page: utilization within 3 points of 46%, aspect ratio
 within 0.05 of 1.4, both SRAM rows flush and paired, keep-outs free, every
 port on its edge, eight chains on one clock each covering every scan cell,
-and signals on M1 to M7 with nothing on M8 or M9.
+and signals on M1 to M7 with nothing on M8 or M9. ``make place`` runs the
+same script on the legalized database. Before legalization a few cells
+still overlap the keep-outs, so there only the rows are judged.
 
 In shift mode the registers behind a clock gate whose test enable is held at
-1 look unconstrained to OpenSTA, which passes no clock through such a gate.
-The check counts them and leaves them to sign-off, which times them.
+1, and the endpoints fed only by them, look unconstrained to OpenSTA, which
+passes no clock through such a gate. The check counts them and leaves them
+to sign-off, which times them.

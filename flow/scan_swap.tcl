@@ -1,0 +1,38 @@
+# Scan flip-flops
+
+# Every plain flip-flop becomes the scan cell of its size and flavour. The synchronizer stages have an
+# asynchronous reset, which no scan cell offers, so they stay as they are and off the chains.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the scan enable net
+set scan_en [$block findBTerm scan_en]
+set scan_enable [$scan_en getNet]
+if { $scan_enable eq "NULL" } {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_en connect $scan_enable
+}
+
+# Rebuild each flip-flop as a scan cell with the same name and nets
+set swapped 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour] } {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+  set name [$inst getName]
+  set clock [[$inst findITerm CLK] getNet]
+  set data [[$inst findITerm D] getNet]
+  set output [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+
+  # Tie the scan input to the data input until the chains are stitched after global placement.
+  set scan [odb::dbInst_create $block $scan_master $name]
+  [$scan findITerm CLK] connect $clock
+  [$scan findITerm D] connect $data
+  [$scan findITerm QN] connect $output
+  [$scan findITerm SE] connect $scan_enable
+  [$scan findITerm SI] connect $data
+  incr swapped
+}
+utl::info FLW 903 "Replaced $swapped flip-flops by scan cells."
