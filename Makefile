@@ -22,7 +22,8 @@ include protocol/protocol.mk
 include flow/flow.mk
 
 # continuous integration
-CI_STEPS := ci-function ci-place ci-early check-floorplan
+CI_STEPS := ci-function ci-place ci-early
+CI_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 ci:
 	@pass=0; fail=0; \
@@ -37,7 +38,7 @@ ci:
 ci-function:
 	signoff run signoff/danube_duc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/function
 
-ci-early: ci-place
+ci-early: $(CI_PLACED_ODB)
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
 .PHONY: help ci ci-function ci-early

@@ -31,6 +31,31 @@ name = "irq"
 modes = ["func"]
 output_ns = [0.0, 1.0]
 
+# scan ports carry nothing in operation but stay constrained
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# the top's drivers and loads, derived in doc/floorplan.rst
+[[timing.port]]
+name = "ifft_*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 
 [[macro]]
 name = "fakeram_256x64"
