@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner in ``func`` mode; hold is the worst hold slack at the fast
+corner unless noted. Figures at placement use estimated parasitics and ideal
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Trial synthesis, ``LANES = 4``
+     - 256db7e + back-half RTL
+     - Synthesis
+     -
+     -
+     -
+     -
+     -
+     - 16,481 (74,044 cells with SRAMs)
+     - lanes.rst
+   * - First placement, ``LANES = 4``
+     - 256db7e + back-half RTL
+     - Detailed placement
+     - -130.6
+     - -2,193.7
+     - -14.7 (ideal)
+     -
+     -
+     - 9,730
+     - reset_fanout.rst
+   * - Workload at ``LANES = 2``
+     - 05bc0b0 with ``LANES = 2``
+     - RTL testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes.rst (block_cycles 1,728.0, over 1,562.5)
+   * - Placement, ``LANES = 3``, local resets
+     - b880ccd
+     - Detailed placement
+     - +104.9
+     - 0
+     - -14.5 (ideal)
+     -
+     -
+     - 9,399 (62,424 cells)
+     - reset_fanout.rst
+   * - First clock tree
+     - b880ccd
+     - Clock tree with repair
+     - -8.2
+     -
+     - -23.6
+     -
+     -
+     -
+     - in progress

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Placement picture of danube-duc: cells coloured by unit, macros, die outline. Run with $PYTHON_EXE."""
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+UNITS = [
+    ("u_intake", "#1f77b4"),
+    ("u_mask_memory", "#17becf"),
+    ("gen_lane", "#2ca02c"),
+    ("u_mapper", "#98df8a"),
+    ("u_scheduler", "#ff7f0e"),
+    ("gen_bank", "#d62728"),
+    ("u_buffer_control", "#9467bd"),
+    ("u_readout", "#8c564b"),
+    ("u_discard_gate", "#e377c2"),
+    ("u_registers", "#7f7f7f"),
+    ("u_axi_slave", "#bcbd22"),
+]
+OTHER = "#c7c7c7"
+MACRO = "#303030"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("png")
+    parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
+    parser.add_argument("--width", type=int, default=800)
+    arguments = parser.parse_args()
+
+    # read cell sizes from the LEF files
+    sizes = {}
+    for path in arguments.lef:
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO (\S+)\s*\n.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+
+    text = open(arguments.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    components = re.search(r"COMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S)
+    if not components:
+        sys.exit("placement_picture: no COMPONENTS in the DEF")
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("danube_duc")
+    layers = {}
+    for index, (_, colour) in enumerate(UNITS + [("other", OTHER), ("macro", MACRO), ("die", "#000000")]):
+        layers[colour] = layout.layer(index + 1, 0)
+
+    print("placement_picture: drawing cells")
+    drawn = 0
+    for entry in components.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if not match:
+            continue
+        name, master, x, y, orient = match.groups()
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0 = int(x) / units
+        y0 = int(y) / units
+        if master.startswith("fakeram"):
+            colour = MACRO
+        elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        else:
+            colour = next((colour for prefix, colour in UNITS if name.lstrip("\\").startswith(prefix)), OTHER)
+        top.shapes(layers[colour]).insert(db.DBox(x0, y0, x0 + width, y0 + height))
+        drawn += 1
+    outline = db.DBox(die[0], die[1], die[2], die[3])
+    top.shapes(layers["#000000"]).insert(db.DPath([outline.p1, db.DPoint(die[2], die[1]), outline.p2,
+                                                   db.DPoint(die[0], die[3]), outline.p1], 0.5))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    scratch = arguments.png + ".gds"
+    layout.write(scratch)
+    view.load_layout(scratch, False)
+    view.max_hier()
+    view.clear_layers()
+    for colour, layer in layers.items():
+        info = layout.get_info(layer)
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{info.layer}/{info.datatype}@1"
+        properties.fill_color = int(colour[1:], 16)
+        properties.frame_color = int(colour[1:], 16)
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    view.zoom_fit()
+    height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(arguments.png, arguments.width, height)
+    os.remove(scratch)
+    print(f"placement_picture: {drawn} instances drawn to {arguments.png}")
+
+
+if __name__ == "__main__":
+    main()
