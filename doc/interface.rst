@@ -280,7 +280,10 @@ AXI4-Lite
 
 The slave takes one transfer at a time. It takes a write's address and data
 at the same edge. A write address that was already waiting at the previous
-edge, with or without its data, goes ahead of a waiting read address. A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
+edge, with or without its data, goes ahead of a waiting read address. Each
+response, read or write, sets both ``axi_bresp`` and ``axi_rresp`` to its
+code and ``axi_rdata`` to its read data (zero for a write), and they hold
+these values until the next response (zero after ``aresetn``). A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
 and returns SLVERR. An address outside the map returns SLVERR, and a read of
 it returns zero. Responses return in a few ``aclk`` cycles, and a write's
 effect is visible to a read that follows its response.
