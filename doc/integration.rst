@@ -160,7 +160,10 @@ their supply from the M5 straps that cross their M4 supply bars.
 Place the chip's horizontal M8 straps so that a ``VDD`` strap and a ``VSS``
 strap cross the block at least every 21.6 um, with vias at every crossing
 with the M7 straps of their net. The block's static IR-drop analysis feeds
-the grid at those crossings.
+the grid at those crossings: ``scripts/ir_sources.py`` writes them from the
+layout into ``signoff/ir_sources.toml``, which the sign-off configuration
+includes. The VDD straps are fed at 5.4 um above the core's lower edge and
+every 21.6 um above that, the VSS straps at 16.2 um and every 21.6 um.
 
 The IR-drop limit is 3% of the supply on each rail, shared between the
 chip's grid and the block's. The block's figure is taken with 4 mW in each

@@ -1,5 +1,5 @@
 # Danube-duc sign-off configuration
-include = "signoff/danube_duc.limits.toml"
+include = ["signoff/danube_duc.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
