@@ -21,6 +21,25 @@ include model/model.mk
 include protocol/protocol.mk
 include flow/flow.mk
 
+# hand-off views, from the final database of the flow
+VIEWS_DIR := $(abspath $(BUILD)/views)
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+views: $(VIEWS_DIR)/danube_duc_fast.lib
+
+$(VIEWS_DIR)/danube_duc_slow.lib: $(VIEWS_ODB) flow/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow \
+		DUC_VIEW_CORNER=slow DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/danube_duc.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	cp $(FLOW_FLOORPLAN)/pin_order.txt $(VIEWS_DIR)/danube_duc_pin_order.txt
+
+$(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast \
+		DUC_VIEW_CORNER=fast DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR)
+
 # continuous integration
 CI_STEPS := ci-function ci-place ci-early
 CI_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -41,4 +60,4 @@ ci-function:
 ci-early: $(CI_PLACED_ODB)
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
-.PHONY: help ci ci-function ci-early
+.PHONY: help ci ci-function ci-early views

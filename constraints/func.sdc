@@ -29,7 +29,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk aclk}]
+# The hand-off timing models are written without the clock ports' driver, which a model
+# would count into every arc.
+if { ![info exists ::env(DUC_VIEWS)] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk aclk}]
+}
 set_load 10 [all_outputs]
 set_load 20 [get_ports {ifft_rd_data[*] ifft_rd_data_valid ifft_block_ready[*]}]
 
