@@ -84,8 +84,12 @@ engine's time samples on to the north port.
 ``LANES`` sets the size. It may be 2, 3 or 4. A beat is issued in
 ``GROUPS = ceil(8/LANES)`` lane groups on consecutive cycles, group ``g``
 holding slots ``g*LANES`` to ``g*LANES + LANES - 1`` (slots past 7 are
-empty). The built design has ``LANES = 4``, chosen from the cell count of the
-first synthesis (see runs/).
+empty). The built design has ``LANES = 3``. The first synthesis with four
+lanes counted 74,044 cells, above the planned 50,000, and two lanes would
+have come nearest, but they take four cycles a beat and missed real time on
+the sustained workload (1,728 cycles a block). Three lanes are the fewest
+that keep it (runs/lanes.rst). The design is therefore planned at about
+66,000 synthesized and 62,000 placed cells.
 
 Number formats
 --------------
@@ -400,10 +404,10 @@ N = 128.
      - Work per block
      - Cycles
      - Share of 1,562.5
-   * - Lanes (4)
-     - 256 beats, 2 cycles each
-     - 512
-     - 33%
+   * - Lanes (3)
+     - 256 beats, 3 cycles each
+     - 768
+     - 49%
    * - Each bank port
      - 256 updates x 2, 128 reads, 128 clears
      - 768
@@ -426,7 +430,8 @@ workload of mixed sizes needs more bins. The testbench's sustained workload
 therefore puts one carrier of 512, one of 256 and six of 128 on each path,
 interleaved by beat within each block. The 512 and 256 carriers overlap the
 others, which gives 3,072 bins a block, half as much again as the table
-above. It prints ``FIGURE block_cycles N``, the mean interval between swaps
+above. With three lanes it measures 1,156.7 cycles a block on the RTL. It
+prints ``FIGURE block_cycles N``, the mean interval between swaps
 over at least eight steady-state blocks, and fails above 1,562.5.
 
 Reference model

@@ -96,17 +96,15 @@ module duc_accumulation_bank #(
   // merge stage
   logic                   merge_valid;
   logic [7:0]             merge_address;
-  logic                   merge_half;
-  logic [31:0]            merge_bin;
+  logic [63:0]            merge_addend;
   logic [1:0]             forward_entry;
   logic                   forward_last;
   logic                   forward_none;
   logic [1:0]             next_forward_entry;
   logic                   next_forward_last;
   logic [1:0]             push_index;
+  logic                   push_slot;
   logic [63:0]            merge_source;
-  logic [31:0]            merge_old;
-  logic [31:0]            merge_new;
   logic [63:0]            merged_word;
 
   // write queue, oldest entry first
@@ -230,14 +228,14 @@ module duc_accumulation_bank #(
 
   // carry the update beside its read
   // The read stage, read register and merge stage load every cycle without an enable, because
-  // each value is used exactly one cycle after it is loaded.
+  // each value is used exactly one cycle after it is loaded. The bin moves into its half of the
+  // word on the way, with zero in the other half, so that the merge needs no half select.
   always_ff @(posedge clk) begin
     update_address <= sram_address;
     update_half    <= head_half;
     update_bin     <= head_bin;
     merge_address  <= update_address;
-    merge_half     <= update_half;
-    merge_bin      <= update_bin;
+    merge_addend   <= update_half ? {update_bin, 32'h0} : {32'h0, update_bin};
   end
 
   // register read data, zero for a word already read
@@ -253,12 +251,13 @@ module duc_accumulation_bank #(
   // index, or that entry, or, if a writeback takes the next edge, the same word in last_data. The
   // choice is registered as a one-hot select, so that the merge has no address compare.
   assign push_index = write_count - 2'(writeback);
+  assign push_slot  = push_index[0];
 
   always_comb begin
     next_forward_entry = '0;
     next_forward_last  = 1'b0;
     if (merge_valid && merge_address == update_address) begin
-      next_forward_entry[push_index[0]] = 1'b1;
+      next_forward_entry[push_slot] = 1'b1;
     end else if (write_count != 0 && write_address[0] == update_address) begin
       next_forward_last     = writeback;
       next_forward_entry[0] = !writeback;
@@ -279,10 +278,10 @@ module duc_accumulation_bank #(
     end
   end
 
-  // add the bin into its half
-  assign merge_old = merge_half ? merge_source[63:32] : merge_source[31:0];
-  assign merge_new = {saturating_add(merge_old[31:16], merge_bin[31:16]), saturating_add(merge_old[15:0], merge_bin[15:0])};
-  assign merged_word = merge_half ? {merge_new, merge_source[31:0]} : {merge_source[63:32], merge_new};
+  // add the bin into every lane, the other half adding zero
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+    assign merged_word[16*lane +: 16] = saturating_add(merge_source[16*lane +: 16], merge_addend[16*lane +: 16]);
+  end
 
   // queue merged words for writeback
   always_ff @(posedge clk) begin

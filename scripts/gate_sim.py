@@ -123,6 +123,10 @@ def main():
         lengths[int(fields[0])] = int(fields[1])
     if sorted(lengths) != list(range(8)):
         fail(f"expected chains 0 to 7 in {arguments.chains}, found {sorted(lengths)}")
+    scan_cells = len(re.findall(r"^\s*SDF[HL]x\d_ASAP7_75t_\w+\s", netlist.read_text(), re.M))
+    print(f"GATESIM {scan_cells} scan cells in the netlist, {sum(lengths.values())} on the chains")
+    if scan_cells != sum(lengths.values()):
+        fail(f"the chains hold {sum(lengths.values())} cells but the netlist has {scan_cells} scan cells")
     defines = work / "flush_lengths.vh"
     defines.write_text("".join(f"`define CHAIN{chain}_LENGTH {length}\n" for chain, length in lengths.items())
                        + f"`define LONGEST_CHAIN {max(lengths.values())}\n")

@@ -173,6 +173,15 @@ module danube_duc_tb;
   int          count_swaps;
   bit          enable_write_pending;
   bit          close_write_pending;
+
+  // A CLOSE written while beats stream takes effect at a point that the ports do
+  // not show. The model then takes the beats as if the close were dropped, and the
+  // scenario settles the outcome from the counters and STATUS.
+  bit          close_racing;
+  longint      racing_edges [$];
+  int          racing_tags [$];
+  int          racing_carriers [$];
+
   bit          select_known;
   bit          select_value;
 
@@ -284,6 +293,8 @@ module danube_duc_tb;
   bit             last_valid;
   int             open_tag;
   int             last_tag;
+  bit             older_valid;
+  int             older_tag;
   logic [15:0]    active;
   int             beat_count [16];
   int             block_sequence;
@@ -300,6 +311,8 @@ module danube_duc_tb;
 
   function automatic void end_block();
     block_open = 1'b0;
+    older_valid = last_valid;
+    older_tag = last_tag;
     last_valid = 1'b1;
     last_tag = open_tag;
     if (pending_blocks.size() > 0) begin
@@ -593,6 +606,7 @@ module danube_duc_tb;
     select_known = 1'b0;
     block_open = 1'b0;
     last_valid = 1'b0;
+    older_valid = 1'b0;
     active = '0;
     pending_blocks.delete();
     accepted_beats.delete();
@@ -923,7 +937,11 @@ module danube_duc_tb;
   bit           b_waiting;
   logic [1:0]   b_waiting_response;
   bit           r_waiting;
-  bit           both_waiting;
+  bit           address_waited;
+  bit           b_valid_before;
+  bit           r_valid_before;
+  logic [1:0]   held_response;
+  logic [31:0]  held_data;
   logic [1:0]   r_waiting_response;
   logic [31:0]  r_waiting_data;
 
@@ -982,7 +1000,7 @@ module danube_duc_tb;
         fail("testbench: an ENABLE write met a block opening in judgement");
       end
     end
-    if (request.address == REG_CONTROL && request.data[0]) begin
+    if (request.address == REG_CONTROL && request.data[0] && !close_racing) begin
       close_write_pending = 1'b1;
       model_close();
     end
@@ -1095,7 +1113,11 @@ module danube_duc_tb;
     read_busy = 1'b0;
     b_waiting = 1'b0;
     r_waiting = 1'b0;
-    both_waiting = 1'b0;
+    address_waited = 1'b0;
+    b_valid_before = 1'b0;
+    r_valid_before = 1'b0;
+    held_response = 2'b00;
+    held_data = 32'h0;
   endfunction
 
   // Reset tracking
@@ -1103,6 +1125,7 @@ module danube_duc_tb;
   // clk domain: 0 running, 1 rst_n low, 2 released and clearing the banks
   int     clk_phase = 1;
   longint clk_release_edge;
+  longint ready_rise_edge;
   bit     aclk_in_reset = 1'b1;
 
   longint clk_low_edges;
@@ -1111,7 +1134,10 @@ module danube_duc_tb;
 
   localparam longint SWEEP_EDGES = 256;
   localparam longint RESET_OFFSETS = 11;
-  localparam longint READY_LIMIT = 268;
+
+  // STATUS.READY and cb_ready rise at most this many edges after the first edge
+  // that samples rst_n high
+  localparam longint READY_LIMIT = 266;
 
   function automatic bit clk_strict_reset();
     return clk_phase == 1 || (clk_phase == 2 && edge_index - clk_release_edge < SWEEP_EDGES);
@@ -1129,11 +1155,16 @@ module danube_duc_tb;
       clk_phase = 2;
       clk_release_edge = edge_index;
     end else if (clk_phase == 2) begin
+      // cb_ready seen now was taken in at the edge before this one
       if (cb_ready) begin
         clk_phase = 0;
-      end else if (edge_index - clk_release_edge > READY_LIMIT) begin
-        fail($sformatf("cb_ready still low %0d edges after rst_n was released", READY_LIMIT));
+        ready_rise_edge = edge_index - 1;
+        note($sformatf("cb_ready rose %0d edges after rst_n was first sampled high", ready_rise_edge - clk_release_edge));
+      end else if (edge_index - 1 - clk_release_edge >= READY_LIMIT) begin
+        fail($sformatf("cb_ready still low %0d edges after rst_n was first sampled high, limit %0d",
+                       edge_index - 1 - clk_release_edge, READY_LIMIT));
         clk_phase = 0;
+        ready_rise_edge = edge_index - 1;
       end
     end
     if (!aresetn) begin
@@ -1186,6 +1217,11 @@ module danube_duc_tb;
     beat = source_queue.pop_front();
     source_presenting = 1'b0;
     source_transfers++;
+    if (close_racing) begin
+      racing_edges.push_back(edge_index);
+      racing_tags.push_back(int'(beat.tag));
+      racing_carriers.push_back(int'(beat.carrier));
+    end
     judge_beat(beat);
   endfunction
 
@@ -1352,7 +1388,6 @@ module danube_duc_tb;
     bit aw_handshake;
     bit w_handshake;
     bit ar_handshake;
-    bit write_waiting;
 
     if (!next_edge_aclk || !aresetn) return;
 
@@ -1366,6 +1401,22 @@ module danube_duc_tb;
     if (axi_bvalid && !(write_busy && aw_done && w_done)) fail("bvalid without an accepted write");
     if (axi_rvalid && !(read_busy && ar_done)) fail("rvalid without an accepted read");
 
+    // both response codes and the read data hold the last response, even when idle
+    if (axi_bvalid && !b_valid_before) begin
+      held_response = axi_bresp;
+      held_data = 32'h0;
+    end
+    if (axi_rvalid && !r_valid_before) begin
+      held_response = axi_rresp;
+      held_data = axi_rdata;
+    end
+    if (axi_bresp !== held_response || axi_rresp !== held_response || axi_rdata !== held_data) begin
+      fail($sformatf("bresp %b, rresp %b and rdata %h do not hold the last response, %b with data %h", axi_bresp,
+                     axi_rresp, axi_rdata, held_response, held_data));
+    end
+    b_valid_before = axi_bvalid;
+    r_valid_before = axi_rvalid;
+
     // one transfer at a time, writes first
     aw_handshake = axi_awvalid && axi_awready;
     w_handshake = axi_wvalid && axi_wready;
@@ -1373,11 +1424,18 @@ module danube_duc_tb;
     if (ar_handshake && write_busy && (aw_done || w_done)) fail("read accepted during a write");
     if ((aw_handshake || w_handshake) && read_busy && ar_done) fail("write accepted during a read");
     if (ar_handshake && (aw_handshake || w_handshake)) fail("read and write accepted at one edge");
-    // A read taken at the first edge at which a write address also waits was chosen
-    // before the write arrived, so the order is judged from the edge before.
-    write_waiting = write_busy && axi_awvalid && !aw_done;
-    if (ar_handshake && write_waiting && both_waiting) fail("read accepted ahead of a write that waited with it");
-    both_waiting = write_waiting && !aw_handshake && read_busy && axi_arvalid && !ar_done && !ar_handshake;
+    if (write_busy && aw_handshake != w_handshake) begin
+      fail($sformatf("write to %h: %s taken without its %s", write_current.address, aw_handshake ? "address" : "data",
+                     aw_handshake ? "data" : "address"));
+    end
+
+    // A read may be taken at the first edge at which a write address is presented,
+    // but not once the address has waited through an edge.
+    if (ar_handshake && address_waited) begin
+      fail($sformatf("read of %h accepted ahead of a write address to %h that waited at the edge before",
+                     read_current.address, write_current.address));
+    end
+    address_waited = write_busy && axi_awvalid && !aw_done && !aw_handshake;
 
     // write channel
     if (write_busy) begin
@@ -1717,7 +1775,7 @@ module danube_duc_tb;
     end
   endfunction
 
-  // a tag that neither the open or last block nor any queued beat carries
+  // a tag that neither the open block, the last two blocks nor any queued beat carries
   int tag_counter;
 
   function automatic int next_tag();
@@ -1725,6 +1783,7 @@ module danube_duc_tb;
     avoid = '0;
     if (block_open) avoid[open_tag] = 1'b1;
     if (last_valid) avoid[last_tag] = 1'b1;
+    if (older_valid) avoid[older_tag] = 1'b1;
     foreach (source_queue[i]) avoid[source_queue[i].tag] = 1'b1;
     foreach (block_beats[i]) avoid[block_beats[i].tag] = 1'b1;
     do begin
@@ -2207,13 +2266,389 @@ module danube_duc_tb;
 
   // Block boundaries
 
+  // wait until the source has nothing left and its last beat has been judged
+  task automatic wait_source_drained(input int limit = 20000);
+    begin_wait("the source to drain", limit);
+    while (source_queue.size() > 0 || source_presenting) @(posedge clk);
+    end_wait();
+    cycles(int'(JUDGE_DELAY) + 2);
+  endtask
+
+  // the last pending block that carries a tag, or -1
+  function automatic int block_with_tag(input int tag);
+    int sequence_number;
+    sequence_number = -1;
+    foreach (pending_blocks[i]) begin
+      if (pending_blocks[i].tag == tag) sequence_number = pending_blocks[i].sequence_number;
+    end
+    return sequence_number;
+  endfunction
+
+  // Empty blocks (no carrier enabled) and short blocks between complete ones, with
+  // tags that rotate over three values. Every block that is not complete is closed
+  // early by the next tag.
+  task automatic blocks_rotating_tags();
+    int tags [3];
+    int lengths [10];
+    bit empty [10];
+    int swaps_before;
+    int expected_early;
+    int expected_inactive;
+    logic [15:0] enables;
+    lengths = '{2, 1, 10, 1, 3, 64, 20, 64, 2, 64};
+    empty = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    foreach (tags[i]) tags[i] = next_tag();
+    note($sformatf("blocks: ten blocks with tags %0d, %0d and %0d in turn", tags[0], tags[1], tags[2]));
+    wait_blocks_swapped();
+    clear_counters();
+    swaps_before = count_swaps;
+    enables = 16'h000F;
+    expected_early = 0;
+    expected_inactive = 0;
+
+    for (int b = 0; b < 10; b++) begin
+      int tag;
+      tag = tags[b % 3];
+
+      // change ENABLE only while no beat is on its way to be judged
+      if (enables != (empty[b] ? 16'h0000 : 16'h000F)) begin
+        enables = empty[b] ? 16'h0000 : 16'h000F;
+        wait_source_drained();
+        write_register(REG_ENABLE, {16'h0, enables});
+      end
+
+      if (empty[b]) begin
+        for (int i = 0; i < lengths[b]; i++) queue_beat(random_range(0, 3), tag, DATA_FULL);
+        expected_inactive += lengths[b];
+      end else begin
+        build_block(tag, 16'h000F, DATA_FULL);
+        block_beats = block_beats[0:lengths[b] - 1];
+        push_block();
+      end
+      if (b < 9 && lengths[b] < 64) expected_early++;
+    end
+    wait_blocks_swapped();
+
+    if (count_swaps - swaps_before != 10) begin
+      fail($sformatf("%0d swaps for ten blocks with rotating tags", count_swaps - swaps_before));
+    end
+    if (count_late != 0 || count_early_close != expected_early || count_inactive != expected_inactive) begin
+      fail($sformatf("testbench: rotating tags give LATE %0d, EARLY_CLOSE %0d, INACTIVE %0d, planned 0, %0d, %0d",
+                     count_late, count_early_close, count_inactive, expected_early, expected_inactive));
+    end
+    check_registers();
+  endtask
+
+  // A beat whose tag is that of the block before the last one is not recognised as
+  // late and opens a block of its own, after a complete block and after a CLOSE.
+  task automatic blocks_returning_tag();
+    int first_tag;
+    int second_tag;
+    int swaps_before;
+    note("blocks: a beat with the tag of the block before the last, after a complete block");
+    wait_blocks_swapped();
+    clear_counters();
+    swaps_before = count_swaps;
+    first_tag = next_tag();
+    queue_block(first_tag, 16'h000F, DATA_FULL);
+    second_tag = next_tag();
+    queue_block(second_tag, 16'h000F, DATA_FULL);
+    queue_beat(0, first_tag, DATA_FULL);
+    queue_beat(2, first_tag, DATA_FULL);
+    queue_block(next_tag(), 16'h000F, DATA_FULL);
+    wait_blocks_swapped();
+    if (count_swaps - swaps_before != 4) begin
+      fail($sformatf("%0d swaps for three blocks and a block opened by a returning tag", count_swaps - swaps_before));
+    end
+    if (count_late != 0 || count_early_close != 1) begin
+      fail($sformatf("testbench: returning tag gives LATE %0d and EARLY_CLOSE %0d, planned 0 and 1", count_late,
+                     count_early_close));
+    end
+    check_registers();
+
+    // The second block ends by CLOSE while the source is still in it. A beat of
+    // that block is then late, and one of the block before it opens a new block.
+    note("blocks: a beat with the tag of the block before the last, after a CLOSE");
+    clear_counters();
+    swaps_before = count_swaps;
+    first_tag = next_tag();
+    queue_block(first_tag, 16'h000F, DATA_FULL);
+    second_tag = next_tag();
+    build_block(second_tag, 16'h000F, DATA_FULL);
+    block_beats = block_beats[0:24];
+    push_block();
+    wait_source_drained();
+    write_register(REG_CONTROL, 32'h1);
+    queue_beat(1, second_tag, DATA_FULL);
+    queue_beat(0, first_tag, DATA_FULL);
+    queue_beat(0, first_tag, DATA_FULL);
+    queue_beat(3, second_tag, DATA_FULL);
+    queue_block(next_tag(), 16'h000F, DATA_FULL);
+    wait_blocks_swapped();
+    if (count_swaps - swaps_before != 4) begin
+      fail($sformatf("%0d swaps for three blocks and a block opened by a returning tag", count_swaps - swaps_before));
+    end
+    if (count_late != 2 || count_early_close != 1) begin
+      fail($sformatf("testbench: returning tag after CLOSE gives LATE %0d and EARLY_CLOSE %0d, planned 2 and 1",
+                     count_late, count_early_close));
+    end
+    check_registers();
+  endtask
+
+  // Take the last beats of a block in bus order out of the model as late beats,
+  // for a block that a CLOSE ended before them.
+  function automatic void retract_beats(input int sequence_number, input int tag, input logic [15:0] carriers,
+                                        input int count);
+    int taken;
+    int accepted_taken;
+    taken = 0;
+    accepted_taken = 0;
+    for (int i = racing_tags.size() - 1; i >= 0 && taken < count; i--) begin
+      if (racing_tags[i] == tag) begin
+        if (carriers[racing_carriers[i]]) accepted_taken++;
+        else count_inactive--;
+        taken++;
+      end
+    end
+    for (int i = accepted_beats.size() - 1; i >= 0 && accepted_taken > 0; i--) begin
+      if (accepted_beats[i].block == sequence_number) begin
+        accepted_beats.delete(i);
+        accepted_taken--;
+        foreach (pending_blocks[b]) begin
+          if (pending_blocks[b].sequence_number == sequence_number) pending_blocks[b].accepted--;
+        end
+      end
+    end
+    count_late += taken;
+    if (taken != count || accepted_taken != 0) begin
+      fail($sformatf("testbench: block %0d has fewer than %0d beats to take back", sequence_number, count));
+    end
+  endfunction
+
+  // CONTROL.CLOSE written while a gap-free stream moves from block A to block B,
+  // at one-cycle steps around the boundary. The engine is held on the block before
+  // A, so that A cannot swap and the stream stops behind B's first beat. The
+  // outcome is read from STATUS and the counters: the close ended A (A's beats
+  // after it are late), it was pending when A ended and was dropped, or it reached
+  // the intake after B opened and ended B. The last is ruled out when the close
+  // was answered before A ended. A close that is kept past a boundary can never
+  // show as dropped with A short, so some rounds must show that outcome.
+  task automatic blocks_close_race();
+    int tally [2][3];
+    for (int v = 0; v < 2; v++) begin
+      for (int o = 0; o < 3; o++) tally[v][o] = 0;
+    end
+    note("blocks: CONTROL.CLOSE written as a gap-free stream crosses a block boundary");
+    write_register(REG_ENABLE, 32'hF);
+
+    for (int round = 0; round < 26; round++) begin
+      bit a_complete;
+      int lead;
+      int delay;
+      int a_tag;
+      int b_tag;
+      int close_id;
+      int a_sequence;
+      int b_sequence;
+      int a_after;
+      longint a_end_edge;
+      longint transfers_seen;
+      int quiet_cycles;
+      bit strict;
+      logic [31:0] status;
+      logic [31:0] late;
+      logic [31:0] early;
+      logic [1:0] response;
+      string outcome;
+
+      a_complete = round[0];
+      lead = (round < 24) ? 0 : 6;
+      delay = (round < 24) ? round / 8 : 0;
+      wait_blocks_swapped();
+      clear_counters();
+
+      // start the stream up to three edges later, so that the write, which can only
+      // come at an aclk edge, meets the boundary in every phase
+      cycles((round / 2) % 4);
+
+      // the block before A, then A, short or complete, then B, queued at once
+      engine_hold = 1'b1;
+      queue_block(next_tag(), 16'h000F, DATA_FULL);
+      a_tag = next_tag();
+      build_block(a_tag, 16'h000F, DATA_FULL);
+      if (!a_complete) begin
+        int short_length;
+        short_length = random_range(20, 50);
+        while (block_beats.size() > short_length) void'(block_beats.pop_back());
+      end
+      push_block();
+      b_tag = next_tag();
+      queue_block(b_tag, 16'h000F, DATA_FULL);
+      close_racing = 1'b1;
+      racing_edges.delete();
+      racing_tags.delete();
+      racing_carriers.delete();
+
+      // write CLOSE with a number of A's beats still to go
+      begin_wait("block A to near its end", 20000);
+      while (source_queue.size() > 64 + lead) @(posedge clk);
+      end_wait();
+      cycles(delay);
+      close_id = axi_submit_write(REG_CONTROL, 32'h1);
+      axi_wait(close_id);
+
+      // wait for the stream to stop behind B's first beat, or to run dry
+      begin_wait("the stream to stop", 20000);
+      quiet_cycles = 0;
+      transfers_seen = source_transfers;
+      while (quiet_cycles < 100 && (source_queue.size() > 0 || source_presenting)) begin
+        @(posedge clk);
+        quiet_cycles = (source_transfers == transfers_seen) ? quiet_cycles + 1 : 0;
+        transfers_seen = source_transfers;
+      end
+      end_wait();
+      cycles(8);
+      axi_read(REG_STATUS, status, response);
+      axi_read(REG_LATE, late, response);
+      axi_read(REG_EARLY_CLOSE, early, response);
+
+      // Edge at which A ended if the close did not end it: the judgement of its
+      // last beat when complete, else of B's first beat.
+      a_end_edge = NEVER;
+      a_after = 0;
+      foreach (racing_edges[i]) begin
+        if (racing_tags[i] == a_tag && racing_edges[i] >= axi_results[close_id].issue_edge) a_after++;
+        if (a_complete && racing_tags[i] == a_tag) a_end_edge = racing_edges[i] + JUDGE_DELAY;
+      end
+      foreach (racing_edges[i]) begin
+        if (!a_complete && racing_tags[i] == b_tag && a_end_edge == NEVER) a_end_edge = racing_edges[i] + JUDGE_DELAY;
+      end
+      strict = axi_results[close_id].done_edge <= a_end_edge;
+      a_sequence = block_with_tag(a_tag);
+      b_sequence = block_with_tag(b_tag);
+
+      // settle the outcome
+      if (status[7]) begin
+        outcome = "still pending";
+        fail($sformatf("CLOSE still pending %0d edges after its response, with the stream stopped",
+                       edge_index - axi_results[close_id].done_edge));
+      end else if (!status[1] || int'(status[11:8]) != b_tag) begin
+        outcome = "ended B";
+        if (strict) begin
+          fail($sformatf("CLOSE answered at edge %0d, before block A (tag %0d) ended at edge %0d, ended block B (tag %0d): STATUS %h, LATE %0d, EARLY_CLOSE %0d",
+                         axi_results[close_id].done_edge, a_tag, a_end_edge, b_tag, status, late, early));
+        end
+
+        // B's beats after the close are late, so the stream runs dry
+        wait_source_drained();
+        axi_read(REG_LATE, late, response);
+        retract_beats(b_sequence, b_tag, 16'h000F, int'(late[15:0]));
+        if (block_open && open_tag == b_tag) end_block();
+        tally[a_complete][2]++;
+      end else if (early == (a_complete ? 0 : 1) && late == 0) begin
+        outcome = "dropped";
+        tally[a_complete][1]++;
+
+      // Up to three beats that were transferred before the write may still wait
+      // in the intake when the close is judged, and they are then late.
+      end else if (early == 0 && int'(late) <= a_after + 3) begin
+        outcome = $sformatf("ended A, %0d beats late", late);
+        retract_beats(a_sequence, a_tag, 16'h000F, int'(late));
+        if (!a_complete) count_early_close--;
+        tally[a_complete][0]++;
+      end else begin
+        outcome = "no legal outcome";
+        fail($sformatf("CLOSE across the boundary gave STATUS %h, LATE %0d, EARLY_CLOSE %0d, with %0d beats of A after the write",
+                       status, late, early, a_after));
+      end
+      irq_status_reg[1] = (count_late != 0 || count_early_close != 0);
+      note($sformatf("blocks: close round %0d, A %s, %0d beats of A left: written at edge %0d, answered at %0d, A ends at %0d: %s",
+                     round, a_complete ? "complete" : "short", lead, axi_results[close_id].issue_edge,
+                     axi_results[close_id].done_edge, a_end_edge, outcome));
+
+      close_racing = 1'b0;
+      engine_hold = 1'b0;
+      wait_blocks_swapped();
+      check_registers();
+    end
+
+    note($sformatf("blocks: close rounds with A short: %0d ended A, %0d dropped, %0d ended B", tally[0][0],
+                   tally[0][1], tally[0][2]));
+    note($sformatf("blocks: close rounds with A complete: %0d ended A, %0d dropped, %0d ended B", tally[1][0],
+                   tally[1][1], tally[1][2]));
+    if (tally[0][1] == 0) fail("no close round with A short dropped the close at B's first beat");
+    if (tally[1][1] == 0) fail("no close round with A complete dropped the close at A's last beat");
+    if (tally[0][0] == 0) fail("testbench: no close round ended A");
+  endtask
+
+  // The last beat of a block of one N = 128 carrier is held back until the engine
+  // has read both paths and every clear is done, so that its bins go into idle
+  // banks just as the block becomes ready to swap. Sixteen offsets put beat 15 in
+  // one cycle over all eight banks, or in two cycles with the second bin in each
+  // bank in turn.
+  task automatic blocks_late_last_beat();
+    int offsets [16];
+    offsets = '{13, 14, 15, 16, 21, 22, 23, 24, 9, 10, 11, 12, 17, 18, 19, 20};
+    note("blocks: last beat held back until both read buffers are released");
+    wait_blocks_swapped();
+    write_register(REG_ENABLE, 32'h0);
+    wait_blocks_swapped();
+    for (int w = 16; w < 32; w++) begin
+      for (int m = 0; m < 2; m++) begin
+        load_mask_word(m, w, {random_coefficient(MASK_GENTLE), random_coefficient(MASK_GENTLE),
+                              random_coefficient(MASK_GENTLE), random_coefficient(MASK_GENTLE)});
+      end
+    end
+    for (int c = 0; c < 16; c++) begin
+      configure_carrier(c, c % 2, 0, offsets[c], 16);
+    end
+
+    for (int c = 0; c < 16; c++) begin
+      int swaps_before;
+      longint transfers_before;
+      longint last_edge;
+      source_beat_t last_beat;
+      wait_source_drained();
+      write_register(REG_ENABLE, 32'(1 << c));
+      swaps_before = count_swaps;
+      build_block(next_tag(), 16'(1 << c), DATA_FULL);
+      last_beat = block_beats.pop_back();
+      last_beat.data = strong_beat();
+      push_block();
+
+      // every request answered, then time for the release and the clears
+      begin_wait("the engine to read the block before", 20000);
+      while (source_queue.size() > 0 || source_presenting || engine_queue.size() > 0 || response_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      end_wait();
+      cycles(200);
+      if (ifft_block_ready !== 2'b00 || count_swaps != swaps_before) begin
+        fail($sformatf("testbench: carrier %0d, block ready %b and %0d swaps before the last beat", c,
+                       ifft_block_ready, count_swaps - swaps_before));
+      end
+      source_queue.push_back(last_beat);
+      transfers_before = source_transfers;
+      begin_wait("the last beat", 2000);
+      while (source_transfers == transfers_before) @(posedge clk);
+      end_wait();
+      last_edge = edge_index;
+      wait_swaps(count_swaps + 1, 2000);
+      note($sformatf("blocks: carrier %0d at offset %0d on path %0d swapped %0d edges after its last beat", c, offsets[c],
+                     c % 2, swap_edges[swap_edges.size() - 1] - last_edge));
+    end
+    write_register(REG_ENABLE, 32'h0);
+    wait_blocks_swapped();
+    check_registers();
+  endtask
+
   task automatic run_blocks();
     int swaps_before;
     longint transfers_before;
     int tag;
     logic [31:0] data;
     logic [1:0] response;
-    watchdog_edges = 40000;
+    watchdog_edges = 250000;
     load_mask_range(0, 16, MASK_RANDOM);
     for (int c = 0; c < 4; c++) begin
       configure_carrier(c, c % 2, 0, 40 * c, 0);
@@ -2313,6 +2748,11 @@ module danube_duc_tb;
     axi_read(REG_LATE, data, response);
     if (data[15:0] != 0) fail("first block after rst_n counted as late");
     check_registers();
+
+    blocks_rotating_tags();
+    blocks_returning_tag();
+    blocks_close_race();
+    blocks_late_last_beat();
   endtask
 
   // Errors and configuration
@@ -2668,6 +3108,15 @@ module danube_duc_tb;
     if (axi_results[id].response !== RESP_OKAY || axi_results[id].data[0] !== 1'b1) begin
       fail("register read held across rst_n was not served after STATUS.READY");
     end
+    note($sformatf("resets: STATUS read waiting across rst_n taken %0d edges after rst_n was first sampled high",
+                   axi_results[id].address_edge - clk_release_edge));
+
+    // Allow two aclk edges after the limit for the slave to see the register file
+    // ready and raise arready.
+    if (axi_results[id].address_edge - clk_release_edge > READY_LIMIT + 4) begin
+      fail($sformatf("STATUS read waiting across rst_n taken %0d edges after rst_n was first sampled high, limit %0d and two aclk edges",
+                     axi_results[id].address_edge - clk_release_edge, READY_LIMIT));
+    end
     recover_after_clk_reset(1'b1);
     if (samples_passed != samples_before) fail("samples passed without a first beat after rst_n");
     prove_datapath();
@@ -2758,7 +3207,9 @@ module danube_duc_tb;
     logic [12:0] unaligned [5];
     int write_id;
     int read_id;
+    int tally [4];
     watchdog_edges = 20000;
+    tally = '{0, 0, 0, 0};
     holes = '{13'h01C, 13'h038, 13'h0FC, 13'h140, 13'h800, 13'hFFC};
     unaligned = '{13'h00E, 13'h019, 13'h103, 13'h1002, 13'h1805};
 
@@ -2827,19 +3278,45 @@ module danube_duc_tb;
     end
     for (int c = 0; c < 16; c++) check_register(REG_CARRIER + 13'(4 * c));
 
-    // a write and a read that wait together: the write goes first
-    note("axi: write ahead of a waiting read");
-    for (int i = 0; i < 8; i++) begin
+    // A write and a read to one register, with the write's data up to three aclk
+    // cycles behind its address and the read up to two behind the address. The order
+    // is free only when both addresses arrive at one edge.
+    note("axi: write address waiting ahead of a read");
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] old_value;
       logic [31:0] value;
+      bit write_first;
+      bit must_write_first;
+      int data_delay;
+      int read_delay;
+      data_delay = i % 4;
+      read_delay = (i / 4) % 3;
+      old_value = carrier_table[3];
       value = random32() & 32'h00FF_FF31;
-      cycles(i % 2);
-      write_id = axi_submit_write(REG_CARRIER + 13'd12, value);
-      read_id = axi_submit_read(REG_CARRIER + 13'd12);
+      cycles(i / 12);
+      write_id = axi_submit_write(REG_CARRIER + 13'd12, value, 4'hF, 0, data_delay, 0);
+      read_id = axi_submit_read(REG_CARRIER + 13'd12, read_delay, 0);
       axi_wait(write_id);
       axi_wait(read_id);
-      if (axi_results[read_id].data !== value) fail("a read waiting with a write did not see the write");
-      if (axi_results[read_id].done_edge <= axi_results[write_id].done_edge) fail("read answered before the write");
+      write_first = axi_results[write_id].address_edge < axi_results[read_id].address_edge;
+      must_write_first = axi_results[read_id].issue_edge > axi_results[write_id].issue_edge &&
+                         axi_results[write_id].address_edge > axi_results[write_id].issue_edge;
+      if (must_write_first && !write_first) begin
+        fail($sformatf("read presented at edge %0d went ahead of a write address waiting since edge %0d",
+                       axi_results[read_id].issue_edge, axi_results[write_id].issue_edge));
+      end
+      if (axi_results[read_id].data !== (write_first ? value : old_value)) begin
+        fail($sformatf("read %s the write returned %h, expected %h", write_first ? "after" : "before",
+                       axi_results[read_id].data, write_first ? value : old_value));
+      end
+      if (write_first && axi_results[read_id].done_edge <= axi_results[write_id].done_edge) begin
+        fail("read answered before the write that went ahead of it");
+      end
+      tally[{write_first, must_write_first}]++;
     end
+    note($sformatf("axi: %0d reads went first, %0d writes went first by choice, %0d because the address waited",
+                   tally[0], tally[2], tally[3]));
+    if (tally[3] == 0) fail("testbench: no write address waited ahead of a read");
 
     // interrupt output
     note("axi: interrupt");
@@ -2900,6 +3377,7 @@ module danube_duc_tb;
   function automatic void initialize_bench();
     enable_write_pending = 1'b0;
     close_write_pending = 1'b0;
+    close_racing = 1'b0;
     mask_staging = '0;
     mask_unloaded_uses = 0;
     for (int m = 0; m < 2; m++) begin
@@ -2911,6 +3389,7 @@ module danube_duc_tb;
     last_open_edge = -100;
     open_tag = 0;
     last_tag = 0;
+    older_tag = 0;
     unchecked_positions = 0;
     either_positions = 0;
     reference_paths = 2'b00;
@@ -2937,8 +3416,13 @@ module danube_duc_tb;
     write_expected_known = 1'b0;
     b_waiting = 1'b0;
     r_waiting = 1'b0;
-    both_waiting = 1'b0;
+    address_waited = 1'b0;
+    b_valid_before = 1'b0;
+    r_valid_before = 1'b0;
+    held_response = 2'b00;
+    held_data = 32'h0;
     clk_release_edge = 0;
+    ready_rise_edge = 0;
     clk_low_edges = 0;
     aclk_low_edges = 0;
     aclk_high_edges = 0;

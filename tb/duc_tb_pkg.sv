@@ -72,6 +72,19 @@ package duc_tb_pkg;
     return data;
   endfunction
 
+  // Every I and Q of magnitude 4,096 to 30,000, so that no bin masks to zero
+  // against a coefficient of 0.25 or more.
+  function automatic logic [255:0] strong_beat();
+    /* verilator no_inline_task */
+    logic [255:0] data;
+    for (int h = 0; h < 16; h++) begin
+      int value;
+      value = random_range(4096, 30000);
+      data[16*h +: 16] = 16'(random32()[0] ? -value : value);
+    end
+    return data;
+  endfunction
+
   localparam int MASK_RANDOM = 0;
   localparam int MASK_GENTLE = 1;
 
