@@ -23,8 +23,8 @@ include flow/flow.mk
 
 # hand-off views, from the final database of the flow
 VIEWS_DIR := $(abspath $(BUILD)/views)
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB ?= $(FLOW_ECO)/6_final.odb
+VIEWS_GDS ?= $(FLOW_ECO)/6_final.gds
 
 views: $(VIEWS_DIR)/danube_duc_fast.lib
 
@@ -39,6 +39,35 @@ $(VIEWS_DIR)/danube_duc_slow.lib: $(VIEWS_ODB) flow/views.tcl constraints/func.s
 $(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast \
 		DUC_VIEW_CORNER=fast DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR)
+
+# sign-off: the flow from a clean checkout to GDS with its ECO, the views, the
+# signoff command, and the project's own checks of what it does not measure
+SIGNOFF_OUT := $(BUILD)/signoff/danube_duc
+OWN_CHECKS := own-xcheck own-flush own-floorplan own-slvt
+
+signoff: finish views
+	@mkdir -p $(SIGNOFF_OUT)-own
+	@status=0; \
+	signoff run signoff/danube_duc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)-own/$$check.log 2>&1; then echo "PASS  $$check"; \
+	  else echo "FAIL  $$check ($(SIGNOFF_OUT)-own/$$check.log)"; tail -n 5 $(SIGNOFF_OUT)-own/$$check.log; status=1; fi; \
+	done; \
+	exit $$status
+
+own-xcheck: $(VIEWS_DIR)/danube_duc_fast.lib
+	$(PYTHON) scripts/gate_sim.py xcheck --netlist $(VIEWS_DIR)/danube_duc.v --work $(BUILD)/gatesim
+
+own-flush: $(VIEWS_DIR)/danube_duc_fast.lib
+	@mkdir -p $(BUILD)/gatesim
+	grep -h "FLW-0911" $(FLOW_LOGS)/3_3_place_gp.log | sed -E 's/.*Scan chain ([0-9]+) on [a-z]+: ([0-9]+) cells.*/\1 \2/' > $(BUILD)/gatesim/chains.txt
+	$(PYTHON) scripts/gate_sim.py flush --netlist $(VIEWS_DIR)/danube_duc.v --chains $(BUILD)/gatesim/chains.txt --work $(BUILD)/gatesim
+
+own-floorplan: $(VIEWS_ODB)
+	$(FLOW_PYTHON) scripts/check_floorplan.py --db $(VIEWS_ODB) --config flow/config.mk
+
+own-slvt: $(VIEWS_ODB)
+	$(FLOW_PYTHON) scripts/slvt_share.py $(VIEWS_ODB) 35
 
 # continuous integration
 CI_STEPS := ci-function ci-place ci-early
@@ -60,4 +89,4 @@ ci-function:
 ci-early: $(CI_PLACED_ODB)
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
-.PHONY: help ci ci-function ci-early views
+.PHONY: help ci ci-function ci-early views signoff $(OWN_CHECKS)
