@@ -184,7 +184,8 @@ another tool is named.
        lets a swap follow the edge that queues the last bin into an idle
        bank, and the bin lands in the next block.
      - High
-     - The idle cycles count only in the ``ENDED`` state.
+     - ``busy`` is loaded from the queue's next state, so it includes a bin
+       queued in the same cycle and the swap cannot miss it.
      - ``blocks`` (late last beat into an idle bank), ``make model``
    * - M4
      - Protocol model: a beat with the tag of the block before last, after

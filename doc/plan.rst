@@ -172,7 +172,8 @@ Bank scheduler
 ~~~~~~~~~~~~~~
 
 The scheduler collects the groups of a beat into its beat buffer, which has
-four entries (the credits). From the head beat it hands at most one bin to
+four entries (the credits): three waiting entries and the head register that
+the bins are handed out from. All tags are taken from the last group. From the head beat it hands at most one bin to
 each bank per cycle: in the first cycle the lowest slot for each bank, in the
 second the rest. A bin waits while its bank's queue is full. Beats leave the
 buffer in order.
@@ -198,15 +199,19 @@ priority:
 #. ``read``: a readout read from the east request register.
 #. ``writeback``: the oldest merged update in the write queue.
 #. ``clear``: a write of zero to the lowest marked word of the read buffer.
-#. ``update read``: the head of the update queue, if fewer than three updates
-   are between their read and their write.
+#. ``update read``: the head of the update queue, if the write queue is empty
+   and no clear is waiting.
 
 An update is read in cycle ``e``. The SRAM data is registered at ``e+1``
 (the bank's read register, shared with readout, since each cycle has at most
 one read). In the cycle after ``e+1`` the merge adds the bin into its half and
 the result enters the three-entry write queue at ``e+2``. It is written at the
-first writeback cycle from ``e+3`` on. With readout idle, updates run as three
-reads and three writes, two port cycles an update.
+first writeback cycle from ``e+3`` on. Because an update read waits for an
+empty write queue, at most two updates are between their read and their
+write, and with readout idle updates run as two reads, an idle cycle and two
+writes, two and a half port cycles an update. The forwarding choice is made
+when the read register loads, so the merge itself has no address compare,
+and the bin is shifted into its half before the add.
 
 Forwarding: the merge takes, in place of the read register, the youngest
 write-queue entry for the same word, or else the word written by a writeback
@@ -218,9 +223,12 @@ word leave the bank in queue order, which is beat order.
 A readout read of word ``(path, row)`` sets that word's bit in the bank's
 pending-clear map, 64 rows for each path. If the bit was already set, the
 read register takes zero instead of the SRAM data. A clear writes zero to the
-lowest marked word and resets its bit. ``busy`` is high while the queue or
+lowest marked word and resets its bit. The next clear is found from the
+registered map, so a bank clears at most every other cycle, and after 64
+reads in a row to one bank its clears take about 128 cycles. ``busy`` is high while the queue or
 the pipeline holds an update, and ``pending[P]`` while a bit of path P is
-set. Both come from registers.
+set. Both come from registers, and ``busy`` is loaded from the queue's next
+state, so it includes a bin queued in the same cycle.
 
 Buffer control and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,11 +250,13 @@ cycles and no bank reports ``pending[P]``. The four cycles cover the 512th
 read's trip from the request register to its bit in the map and the bank's
 registered flags, so that a last read still on its way cannot release the
 path early. It swaps when the fill state is ``ENDED``, both paths are
-released, and no bank has been ``busy`` in the last two cycles of the
-``ENDED`` state. The flags are registered a cycle after the queue, so the
-idle cycles count only from ``ENDED`` on, which is set with the last bin's
-enqueue; counted earlier, a bin queued into an idle bank in the last cycle
-could be swapped away before its bank reported it. At the swap
+released, and no bank has been ``busy`` for two cycles. ``close_block``
+pulses in the cycle in which the last bin is queued, and ``busy`` already
+includes that bin at the next edge, so the last bin of a block is always
+seen before the swap. (A ``busy`` flag that lagged its queue by a cycle would
+need the idle cycles to be counted only in ``ENDED``.) The buffers exchange
+at the swap edge, and the ``swap`` pulse to the readout follows a cycle
+later. At the swap
 ``fill_select`` inverts, the fill state becomes ``EMPTY``, the requests
 counts restart and both ``ifft_block_ready`` bits rise.
 
