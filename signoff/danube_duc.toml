@@ -3,13 +3,18 @@ include = ["signoff/danube_duc.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
+
 # aclk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
+# the flow variant whose layout is judged: eco (the ECO stage's result) or base
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/results/asap7/danube_duc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/danube_duc/eco/6_final.odb"
-gds = "build/flow/results/asap7/danube_duc/eco/6_final.gds"
+odb = "build/flow/results/asap7/danube_duc/$stage/6_final.odb"
+gds = "build/flow/results/asap7/danube_duc/$stage/6_final.gds"
 
 [[mode]]
 name = "func"
