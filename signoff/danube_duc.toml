@@ -3,7 +3,6 @@ include = ["signoff/danube_duc.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
-
 # aclk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
