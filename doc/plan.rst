@@ -206,10 +206,10 @@ An update is read in cycle ``e``. The SRAM data is registered at ``e+1``
 (the bank's read register, shared with readout, since each cycle has at most
 one read). In the cycle after ``e+1`` the merge adds the bin into its half and
 the result enters the three-entry write queue at ``e+2``. It is written at the
-first writeback cycle from ``e+3`` on. Because an update read waits for an
-empty write queue, at most two updates are between their read and their
-write, and with readout idle updates run as two reads, an idle cycle and two
-writes, two and a half port cycles an update. The forwarding choice is made
+first writeback cycle from ``e+3`` on. An update read waits for an empty
+write queue, but a merged word enters the queue only two cycles after its
+read, so with readout idle updates run as three reads and three writes, two
+port cycles an update, with at most three between read and write. The forwarding choice is made
 when the read register loads, so the merge itself has no address compare,
 and the bin is shifted into its half before the add.
 
@@ -571,7 +571,10 @@ a mean swap interval exceeds 1,562.5 cycles.
 At full rate the lanes bring each bank one bin every two cycles, which is
 exactly what a bank can update. Every read and clear during the fill therefore
 slows the source, whatever the depth, and the eight entries of every queue fill
-in every order. The block still ends within 936 cycles, before the engine's
+in every order. (The queue model still clears every cycle and lets an update
+read pass a waiting clear, so its fill times are optimistic for the bank as
+built, whose measured figure is the testbench's.) The block still ends within
+936 cycles, before the engine's
 1,024 requests are done, so the swap interval stays at 1,030 cycles and eight
 entries are enough for real time. Note that the four credits of the beat
 buffer cover the credit loop only for beats that take one cycle in the

@@ -7,14 +7,17 @@ const
   WRITE_DEPTH : 3;
   SUM_MIN : -1;
   SUM_MAX : 1;
+
+  -- bounds
   SWAP_BOUND : 14;
+  IN_FLIGHT_MAX : 3;
 
   -- options
-  IN_FLIGHT_LIMIT : 3;
   DONE_CYCLES : 4;
   FORWARD_QUEUE : true;
   FORWARD_WRITEBACK : true;
-  SWAP_AFTER_END : true;
+  BUSY_LAGS : false;
+  IDLE_ONLY_IN_ENDED : false;
   ENGINE_REPEATS : true;
 
 -- One rule is one clock cycle. Registers are read at the start of the rule
@@ -83,6 +86,8 @@ var
 
   -- readout and clears
   marked : array [word_t] of boolean;
+  clear_waiting : boolean;
+  clear_word : word_t;
   request : request_r;
   block_ready : boolean;
   requests : 0 .. WORDS;
@@ -163,7 +168,8 @@ ruleset schedule : schedule_t; word : word_t; positive : boolean; read : 0 .. WO
   var
     port : port_t;
     read_buffer : buffer_t;
-    clear_word : word_t;
+    clear_found : boolean;
+    clear_next : word_t;
     base : sum_t;
     merged : sum_t;
     merging : boolean;
@@ -179,19 +185,32 @@ ruleset schedule : schedule_t; word : word_t; positive : boolean; read : 0 .. WO
     read_buffer := 1 - fill_select;
 
     -- arbitrate the port
+    -- An update read needs an empty write queue and no waiting clear, which
+    -- the order below already gives.
     if request.valid then
       port := PORT_READ;
     elsif write_count > 0 then
       port := PORT_WRITEBACK;
-    elsif AnyMarked() then
+    elsif clear_waiting then
       port := PORT_CLEAR;
-    elsif queue_count > 0 & InFlight() < IN_FLIGHT_LIMIT then
+    elsif queue_count > 0 then
       port := PORT_UPDATE;
     else
       port := PORT_IDLE;
     end;
     cover "a read takes the port from a writeback" port = PORT_READ & write_count > 0;
+    cover "a writeback holds back a waiting clear" port = PORT_WRITEBACK & clear_waiting;
     cover "a clear takes the port from an update" port = PORT_CLEAR & queue_count > 0;
+    cover "an update takes the port between two clears" port = PORT_UPDATE & AnyMarked();
+
+    -- find the next clear in the registered map
+    clear_found := AnyMarked();
+    clear_next := 0;
+    for w : word_t do
+      if marked[w] & !marked[clear_next] then
+        clear_next := w;
+      end;
+    end;
 
     -- merge from the read register or a forwarded value
     merging := merge_stage.operation = UPDATE;
@@ -222,9 +241,12 @@ ruleset schedule : schedule_t; word : word_t; positive : boolean; read : 0 .. WO
     end;
 
     -- registered flags see this cycle
-    next_busy := queue_count > 0 | InFlight() > 0;
+    -- busy includes a bin that the scheduler queues in this cycle, unless
+    -- BUSY_LAGS, which leaves it a cycle behind the queue.
+    next_busy := queue_count > 0 | InFlight() > 0
+                 | !BUSY_LAGS & (schedule = BIN | schedule = LAST_BIN);
     next_pending := AnyMarked();
-    if SWAP_AFTER_END then
+    if IDLE_ONLY_IN_ENDED then
       next_idle := fill_state = ENDED & !busy;
     else
       next_idle := !busy;
@@ -259,12 +281,7 @@ ruleset schedule : schedule_t; word : word_t; positive : boolean; read : 0 .. WO
       undefine write_queue[WRITE_DEPTH - 1];
       write_count := write_count - 1;
     case PORT_CLEAR:
-      clear_word := 0;
-      for w : word_t do
-        if marked[w] & !marked[clear_word] then
-          clear_word := w;
-        end;
-      end;
+      assert marked[clear_word] "a clear finds its word unmarked";
       assert !Updating(read_buffer, clear_word) "a clear hits a word being updated";
       memory[read_buffer][clear_word] := 0;
       marked[clear_word] := false;
@@ -288,6 +305,22 @@ ruleset schedule : schedule_t; word : word_t; positive : boolean; read : 0 .. WO
     if port != PORT_WRITEBACK then
       undefine last_write;
       last_write.valid := false;
+    end;
+
+    -- clear register
+    -- A clear drops the waiting flag for a cycle, and the search then sees
+    -- the map without the cleared word, so clears come at most every other
+    -- cycle.
+    if port = PORT_CLEAR then
+      clear_waiting := false;
+      undefine clear_word;
+    elsif !clear_waiting then
+      clear_waiting := clear_found;
+      if clear_found then
+        clear_word := clear_next;
+      else
+        undefine clear_word;
+      end;
     end;
 
     -- read register
@@ -315,6 +348,10 @@ ruleset schedule : schedule_t; word : word_t; positive : boolean; read : 0 .. WO
     else
       bin := -1;
     end;
+    -- With IDLE_ONLY_IN_ENDED the idle flag counts only in ENDED, so there
+    -- the cover asks for an idle bank alone.
+    cover "the last bin enters a bank idle for two cycles"
+      schedule = LAST_BIN & !busy & released & (idle_before | IDLE_ONLY_IN_ENDED);
     switch schedule
     case BIN, LAST_BIN:
       reference[fill_select][word] := Saturate(reference[fill_select][word] + bin);
@@ -392,7 +429,6 @@ ruleset schedule : schedule_t; word : word_t; positive : boolean; read : 0 .. WO
       path_done := false;
       done_count := 0;
       released := false;
-      idle_before := false;
       swap_wait := 0;
     end;
   end;
@@ -425,6 +461,8 @@ begin
     marked[w] := false;
     requested[w] := false;
   end;
+  clear_waiting := false;
+  undefine clear_word;
   undefine request;
   request.valid := false;
   block_ready := false;
@@ -441,8 +479,18 @@ end;
 
 -- properties
 
+invariant "no more than IN_FLIGHT_MAX updates are between read and write"
+  InFlight() <= IN_FLIGHT_MAX;
+
+-- The design picks the forwarding source during the read stage from the
+-- merging update and the oldest write queue entry alone, which is complete
+-- only while the queue holds at most one entry.
+invariant "an update's read stage sees at most one write queue entry"
+  read_stage.operation = UPDATE -> write_count <= 1;
+
 invariant "an idle bank holds the reference sums"
   (queue_count = 0 & InFlight() = 0)
   -> forall w : word_t do memory[fill_select][w] = reference[fill_select][w] end;
 
-cover "the swap takes the whole bound" swap_wait = SWAP_BOUND - 1;
+cover "three updates are between read and write" InFlight() = 3;
+cover "the swap takes the whole bound" swap_wait = SWAP_BOUND;

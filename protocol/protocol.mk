@@ -1,7 +1,8 @@
 # Protocol models
 
-PROTOCOL_BUILD := $(BUILD)/protocol
+PROTOCOL_BUILD ?= $(BUILD)/protocol
 PROTOCOL_SECONDS := 300
+PROTOCOL_MODELS ?= block_messages bank_pipeline
 BLOCK_OPTIONS ?=
 BANK_OPTIONS ?=
 
@@ -10,11 +11,15 @@ BANK_OPTIONS ?=
 model:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
 	@command -v cc > /dev/null || { echo "model: no C compiler (cc)"; exit 1; }
+	@[ -n "$(strip $(PROTOCOL_MODELS))" ] || { echo "model: no model selected (PROTOCOL_MODELS is empty)"; exit 1; }
 	@mkdir -p $(PROTOCOL_BUILD)
 	@failed=0; \
-	for entry in "block_messages|$(BLOCK_OPTIONS)" "bank_pipeline|$(BANK_OPTIONS)"; do \
-	  name=$${entry%%|*}; \
-	  options=$${entry#*|}; \
+	for name in $(PROTOCOL_MODELS); do \
+	  case $$name in \
+	    block_messages) options="$(BLOCK_OPTIONS)";; \
+	    bank_pipeline) options="$(BANK_OPTIONS)";; \
+	    *) echo "model: no model $$name"; exit 1;; \
+	  esac; \
 	  model=$(PROTOCOL_BUILD)/$$name; \
 	  log=$$model.log; \
 	  \
