@@ -68,4 +68,14 @@ clocks.
      -
      -
      -
-     - in progress
+     - the flow's own report, both corners in one session
+   * - Clock tree, ``aclk`` root delayed, SRAM clocks on the register tree
+     - b880ccd with the clock-tree hooks
+     - Global route
+     - +0.5 (after repair at global route)
+     - 0
+     - +6.0 (after the tree)
+     - 0
+     -
+     - +3.9% hold buffers (10,316)
+     - the flow's own report; handshake skew 24.0 ps over 709 register pairs
