@@ -1545,7 +1545,7 @@ module danube_duc_tb;
     end
   end
 
-  // Scenario helpers
+  // Scenario steps
 
   function automatic void begin_wait(input string what, input int limit);
     waiting_for = what;
