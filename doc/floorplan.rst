@@ -203,13 +203,52 @@ cells and nets, and 10% on the SRAMs, whose model is typical only. The chip
 may leave 20 ps between the two pins, which the constraints enter as source
 latency on ``aclk``.
 
-The clock tree is built in ``make cts``. The flow estimates clock wires as M5
-wires there, and after the tree it reads the constraints again, so that the
-port budgets count from the registers' mean clock arrival, and repairs setup
-and then hold. The ``aclk`` tree is to be delayed at its root to the mean
-insertion delay of the ``clk`` tree, so that the registers on both sides of
-the AXI handshake lie within 30 ps of each other. That step and its check
-are not written yet.
+The clock tree is built in ``make cts``, with clock wires estimated as M5
+wires. Before the build the flow takes the ten SRAM clock pins off the clock
+net, because the tree builder would otherwise put the SRAMs on a macro tree
+of their own, whose arrival does not follow the registers'. After the build
+each SRAM clock pin is connected to the nearest leaf of the ``clk`` tree
+that reaches the pin through buffers only, never behind a clock gate. The
+clock gates themselves stay on the tree builder's macro branch, and the tree
+builder balances their registers against the ungated ones.
+
+The ``aclk`` tree drives about 100 registers and comes out some 230 ps
+shorter than the ``clk`` tree. The flow therefore puts
+``BUFx4_ASAP7_75t_L`` buffers between the ``aclk`` pin and the root of its
+tree, first in batches while the gap to the mean ``clk`` insertion is
+several buffers wide, then one at a time for as long as the skew of the
+handshake pairs shrinks. A handshake pair is an ``aclk`` register of the AXI
+slave and a ``clk`` register of the register file with a timing path between
+them, either way (709 pairs). The stage fails if any pair lies more than
+30 ps apart at either corner. The arrivals are measured under
+``constraints/func.sdc``, as sign-off measures them.
+
+.. list-table:: Clock tree at the end of ``make cts`` (estimated parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Mean ``clk`` arrival at the registers
+     - 310.3 ps
+     - 199.0 ps
+   * - Mean ``aclk`` arrival, with 10 root buffers
+     - 323.0 ps
+     - 191.2 ps
+   * - Worst handshake pair
+     - 24.0 ps
+     -
+
+After that the flow reads the constraints again, so that the port budgets
+count from the registers' final mean clock arrival, repairs setup and then
+hold with 8 ps of margin, and legalizes the new cells.
+
+Most hold endpoints are scan links, where a scan cell's output runs
+straight into the next cell's ``SI``. The chains are stitched by position,
+so neighbours often hang on different leaves, and each such link needs a
+buffer when the capturing leaf is the later one. Hold repair added about
+10,000 buffers for this reason, and a margin of 15 ps took the stock limit
+of 20% new buffers (RSZ-0060). The flow allows 30%.
 
 Power grid
 ----------
@@ -264,6 +303,51 @@ does not give to ports held by case analysis. For the same reason the flow
 lifts the case analysis of ``scan_en`` and ``test_mode`` while it repairs
 slew and fanout after global placement, so that ``scan_en`` gets a buffer
 tree to its 12,000 scan cells.
+
+Routing
+-------
+
+Signals route on M2 to M7, with pins on M1, and clock nets on M4 to M7.
+Nothing is drawn on M8 or M9. The stock layer adjustment of 0.25 leaves
+enough room: global routing of the clock-tree database ends without
+overflow, and the busiest layer is M2.
+
+.. list-table:: Global routing, layer usage
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+   * - M2
+     - 32.5%
+   * - M3
+     - 25.6%
+   * - M4
+     - 17.1%
+   * - M5
+     - 5.2%
+   * - M6
+     - 1.9%
+   * - M7
+     - 0.1%
+
+After global routing the flow repairs slew and timing once more on the
+routing estimate, which adds about 1,000 hold buffers, mostly at the SRAM
+inputs and on scan links. The final report reads the extracted SPEF into
+each corner (``flow/final_report.tcl``) and writes
+``6_final_corners.rpt`` beside the stock report.
+
+Timing ECO
+----------
+
+``make eco`` runs ``flow/eco.tcl`` on the routed database and writes its
+own database, netlist, DEF and GDS to ``build/flow/results/asap7/danube_duc/eco``.
+It extracts the routed wires and reads them into the slow, fast and typical
+corners, gives an SRAM clock pin whose typical-corner slew exceeds 55 ps a
+buffer of its own, and then repairs slew, setup and hold (4 ps of hold
+margin, at most 5% new buffers). Cells that the repair did not touch are
+locked while the new ones are legalized, only the nets on changed cells lose
+their wires, and the router connects them again before the rows are filled.
+The log prints the slack at each corner before and after.
 
 Checks
 ------

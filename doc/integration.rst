@@ -69,6 +69,27 @@ covered by its timing sign-off.
 The constraints put no driving cell on the clock pins, because the chip's
 clock tree drives them.
 
+The block balances its two trees against each other. The ``aclk`` tree
+starts with ten buffers behind its pin, so that its registers see about the
+same insertion delay as the ``clk`` registers, and the registers on either
+side of the AXI handshake lie within 30 ps of each other. Balance the chip's
+tree to the two pins. The insertion delays below run from each pin to the
+mean clock arrival at the block's registers, with estimated parasitics at the
+end of the clock-tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, 0.63 V, 100 C
+     - FF
+   * - ``clk``
+     - 310 ps
+     - 199 ps
+   * - ``aclk``
+     - 323 ps
+     - 191 ps
+
 Port timing
 -----------
 
@@ -195,3 +216,8 @@ Hand-off views
 
 Only the pin order exists at the placement stage. The other views come from
 the routed layout, and a figure that rests on the SRAM model is an estimate.
+
+The routed block is written to ``build/flow/results/asap7/danube_duc/base``
+(``6_final.odb``, ``6_final.gds``, ``6_final.v``, ``6_final.spef``), and the
+timing ECO writes the same views to ``build/flow/results/asap7/danube_duc/eco``.
+Hand over the ECO's views.

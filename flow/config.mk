@@ -21,6 +21,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The timing ECO adds the typical corner, where sign-off judges clock-pin slew.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export CORNER = WC
@@ -51,9 +53,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DUC_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DUC_FLOW)/post_cts.tcl
 
-# Hold repair aims 15 ps above zero to cover the gap between the flow's multi-corner timing and sign-off's.
-export HOLD_SLACK_MARGIN = 15
+# Hold repair aims 8 ps above zero to cover the gap between the flow's estimated parasitics and sign-off's
+# extraction. At 15 ps nearly every scan link (Q straight to SI) needed a buffer, 13,800 in all.
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(DUC_FLOW)/final_report.tcl

@@ -6,13 +6,15 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/danube_duc/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/danube_duc/base
 FLOW_FLOORPLAN := $(FLOW_WORK)/floorplan
 FLOW_PYTHON := openroad -no_splash -exit -python
+NUM_CORES ?= 4
+FLOW_KLAYOUT := klayout
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=4 \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 FLOW_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -52,8 +54,23 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/pos
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) finish
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl
+	$(ORFS) do-finish do-gds
+
+# Timing ECO on the routed block, in a flow variant of its own
+# Its hold margin is smaller than the flow's, because it works on extracted parasitics.
+FLOW_ECO := $(FLOW_WORK)/results/asap7/danube_duc/eco
+
+$(FLOW_ECO)/6_final.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+		CORNERS='slow fast typical' DUC_ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb DUC_ECO_HOLD_MARGIN=4
+
+$(FLOW_ECO)/6_final.gds: $(FLOW_ECO)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Layout picture for the documents
+doc/layout.png: $(FLOW_RESULTS)/6_final.gds flow/layout_picture.py
+	$(FLOW_KLAYOUT) -zz -rd gds=$< -rd output=$@ -r flow/layout_picture.py
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -62,7 +79,9 @@ place: $(FLOW_REPORTS)/3_timing.rpt
 	$(FLOW_PYTHON) scripts/check_floorplan.py --db $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
-finish: $(FLOW_RESULTS)/6_final.gds
+finish: $(FLOW_RESULTS)/6_final.gds eco
+eco: $(FLOW_ECO)/6_final.gds
+layout-picture: doc/layout.png
 
 # CI stops after global placement.
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -72,4 +91,4 @@ ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 		DUC_STAGE=3_3_place_gp DUC_SDC=$(abspath constraints/shift.sdc)
 	$(FLOW_PYTHON) scripts/check_floorplan.py --db $< --config flow/config.mk --global-placement
 
-.PHONY: synth floorplan place ci-place cts route finish
+.PHONY: synth floorplan place ci-place cts route finish eco layout-picture

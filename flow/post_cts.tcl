@@ -1,13 +1,203 @@
-# Timing repair after the clock tree
+# Clock tree completion and timing repair
 
-# Read the constraints again, so that the port budgets count from the registers' mean clock arrival.
+set block [ord::get_db_block]
+
+# Read the constraints as sign-off does, with the tree built
+# Under the SDC that the flow writes for the stage, the clk tree measured 37 ps shorter at the slow corner
+# than under the committed constraints, so the trees are balanced under the latter.
 set ::clock_tree_built 1
+read_sdc $::env(DUC_FUNC_SDC)
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree
+# Only leaves that reach the clk port through buffers qualify, so no SRAM lands behind a clock gate.
+proc duc_ungated_leaf { inst } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set input ""
+    foreach pin [$inst getITerms] {
+      if { [$pin isInputSignal] } {
+        set input $pin
+      }
+    }
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      foreach port [$net getBTerms] {
+        if { [$port getName] eq "clk" } {
+          return 1
+        }
+      }
+      return 0
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] && [duc_ungated_leaf $inst] } {
+    lappend leaves $inst
+  }
+}
+utl::info FLW 932 "[llength $leaves] ungated leaf buffers of the clk tree."
+
+global duc_sram_clocks
+foreach entry $duc_sram_clocks {
+  lassign $entry name old_net
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_net [[$best getFirstOutput] getNet]
+  $pin connect $leaf_net
+  utl::info FLW 933 [format "%s clk on %s, %.1f um away." $name [$leaf_net getName] \
+    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+}
+estimate_parasitics -placement
+
+# Instance of a pin, empty for a port
+proc duc_instance_name { pin } {
+  set inst [$pin instance]
+  if { $inst eq "NULL" || $inst eq [sta::top_instance] } {
+    return ""
+  }
+  return [get_full_name $inst]
+}
+
+# Register arrivals of a clock in ps at each corner: the mean, and each register by name
+proc duc_arrivals { clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict set times [get_full_name [$pin instance]] [dict map {corner seconds} $corners { expr { $seconds * 1e12 } }]
+  }
+  return [list [dict map {corner seconds} $means { expr { $seconds * 1e12 } }] $times]
+}
+
+# Find the handshake registers
+# These are the pairs of an aclk register of the AXI slave and a clk register of the register file with a
+# path between them, either way.
+lassign [duc_arrivals clk] clk_mean clk_times
+set pairs {}
+foreach slave [all_registers -cells -clock aclk] {
+  set slave_name [get_full_name $slave]
+  if { ![string match u_axi_slave/* $slave_name] } {
+    continue
+  }
+  set outputs {}
+  set data {}
+  foreach pin [get_pins -of_objects $slave] {
+    if { [get_property $pin direction] eq "output" } {
+      lappend outputs $pin
+    } elseif { [get_property $pin lib_pin_name] eq "D" } {
+      lappend data $pin
+    }
+  }
+  set partners [concat [sta::get_fanout -from $outputs -endpoints_only -flat] \
+    [sta::get_fanin -to $data -startpoints_only -flat]]
+  foreach pin $partners {
+    set name [duc_instance_name $pin]
+    if { [string match u_registers/* $name] && [dict exists $clk_times $name] } {
+      dict set pairs [list $slave_name $name] 1
+    }
+  }
+}
+if { [dict size $pairs] == 0 } {
+  utl::error FLW 935 "No handshake registers found between u_axi_slave and u_registers."
+}
+
+# Worst skew of the handshake pairs, with the aclk side moved by a delay at each corner
+proc duc_handshake_skew { pairs clk_times aclk_times shift } {
+  set worst 0.0
+  set where ""
+  foreach pair [dict keys $pairs] {
+    lassign $pair slave register
+    dict for {corner time} [dict get $aclk_times $slave] {
+      set skew [expr { abs($time + [dict get $shift $corner] - [dict get $clk_times $register $corner]) }]
+      if { $skew > $worst } {
+        set worst $skew
+        set where "$slave and $register at the $corner corner"
+      }
+    }
+  }
+  return [list $worst $where]
+}
+
+# Delay the aclk tree at its root to the mean insertion of the clk tree
+# Both trees are built alone, and the AXI handshake between them is timed as ordinary paths. Buffers go in
+# at the port in batches while the gap is several buffers wide, then one at a time while the handshake
+# skew shrinks, judged at both corners because their delays scale differently.
+lassign [duc_arrivals aclk] aclk_mean aclk_times
+set port_box [[lindex [[$block findBTerm aclk] getBPins] 0] getBBox]
+set units [expr { double([$block getDbUnitsPerMicron]) }]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 / $units }]
+set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 / $units + 1.0 }]
+set no_shift [dict map {corner mean} $clk_mean { expr { 0.0 } }]
+set added 0
+set count 1
+while { $added < 40 } {
+  lassign [duc_handshake_skew $pairs $clk_times $aclk_times $no_shift] skew where
+  utl::info FLW 934 [format "aclk root delay %d buffers, mean clk %.1f ps, aclk %.1f ps at the slow corner, handshake skew %.1f ps." \
+    $added [dict get $clk_mean slow] [dict get $aclk_mean slow] $skew]
+  if { $added > 0 } {
+    set step [dict map {corner mean} $aclk_mean { expr { ($mean - [dict get $previous $corner]) / $count } }]
+    set gap [expr { [dict get $clk_mean slow] - [dict get $aclk_mean slow] }]
+    if { [dict get $step slow] <= 0 } {
+      break
+    }
+    if { $gap > 3 * [dict get $step slow] } {
+      set count [expr { int($gap / [dict get $step slow]) - 1 }]
+    } else {
+      lassign [duc_handshake_skew $pairs $clk_times $aclk_times $step] next_skew next_where
+      if { $next_skew >= $skew } {
+        break
+      }
+      set count 1
+    }
+  }
+  for { set index 0 } { $index < $count } { incr index } {
+    insert_buffer -net aclk -buffer_cell BUFx4_ASAP7_75t_L -location [list $port_x $port_y] \
+      -buffer_name aclk_root_delay -net_name aclk_root_delay
+  }
+  incr added $count
+  estimate_parasitics -placement
+  set previous $aclk_mean
+  lassign [duc_arrivals aclk] aclk_mean aclk_times
+}
+dict for {corner mean} $clk_mean {
+  utl::info FLW 939 [format "Mean arrival at the %s corner: clk %.1f ps, aclk %.1f ps." $corner $mean \
+    [dict get $aclk_mean $corner]]
+}
+
+# Check the handshake registers
+# Each pair must lie within 30 ps at every corner.
+lassign [duc_handshake_skew $pairs $clk_times $aclk_times $no_shift] skew where
+utl::info FLW 936 [format "Handshake: %d register pairs, worst skew %.1f ps (%s)." [dict size $pairs] $skew $where]
+if { $skew > 30.0 } {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_cts_handshake_error.odb
+  utl::error FLW 937 "Handshake registers on clk and aclk lie more than 30 ps apart."
+}
+
+# Read the constraints again, so that the port budgets count from the registers' final mean clock arrival
 read_sdc $::env(DUC_FUNC_SDC)
 estimate_parasitics -placement
 
 # Repair setup, then hold, and legalize the new cells
 repair_timing_helper -setup
-repair_timing_helper -hold
+# The scan links (Q straight to SI) make most of the hold endpoints. The stock limit of 20% new buffers
+# stops the stage with RSZ-0060 before they are all mended.
+repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 source $::env(DUC_FLOW)/supplies.tcl
@@ -15,3 +205,30 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+# Report the registers on port paths against the mean arrival
+set port_registers {}
+foreach pin [sta::get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  dict set port_registers [duc_instance_name $pin] 1
+}
+foreach pin [sta::get_fanin -to [all_outputs] -startpoints_only -flat] {
+  dict set port_registers [duc_instance_name $pin] 1
+}
+foreach clock {clk aclk} {
+  lassign [duc_arrivals $clock] means times
+  dict for {corner mean} $means {
+    set worst 0.0
+    set worst_name ""
+    foreach name [dict keys $port_registers] {
+      if { [dict exists $times $name $corner] } {
+        set off [expr { abs([dict get $times $name $corner] - $mean) }]
+        if { $off > $worst } {
+          set worst $off
+          set worst_name $name
+        }
+      }
+    }
+    utl::info FLW 938 [format "%s at the %s corner: mean arrival %.1f ps, port register furthest from it %.1f ps (%s)." \
+      $clock $corner $mean $worst $worst_name]
+  }
+}
