@@ -140,7 +140,7 @@ and ``cb_ready`` are both high. ``cb_ready`` comes from a register and never
 depends on ``cb_valid`` in the same cycle. While ``cb_valid`` is high and
 ``cb_ready`` low, the source must hold the beat. The block can take one beat
 every cycle for a short burst and at most one beat every ``8/LANES`` cycles
-(two with the four lanes built) when sustained. A beat that puts two bins in
+(three with the three lanes built) when sustained. A beat that puts two bins in
 one bank, and a full bank queue, slow the sustained rate.
 
 A beat carries eight bins of carrier ``cb_carrier`` in the bit-reversed order

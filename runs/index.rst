@@ -68,14 +68,24 @@ clocks.
      -
      -
      -
-     - the flow's own report, both corners in one session
-   * - Clock tree, ``aclk`` root delayed, SRAM clocks on the register tree
+     - clock_tree.rst
+   * - Clock tree, hold margin 15 ps
      - b880ccd with the clock-tree hooks
-     - Global route
-     - +0.5 (after repair at global route)
-     - 0
-     - +6.0 (after the tree)
-     - 0
+     - Clock tree, stopped
      -
-     - +3.9% hold buffers (10,316)
-     - the flow's own report; handshake skew 24.0 ps over 709 register pairs
+     -
+     -
+     -
+     -
+     - 13,835 hold buffers, RSZ-0060
+     - clock_tree.rst
+   * - Routed
+     - b43d8e0
+     - Detailed route
+     - +7.8 (extracted)
+     - 0
+     - -13.5 (fast, extracted)
+     - 0
+     - 0
+     - 10,972 (80,481 instances, 49.4%)
+     - clock_tree.rst, route_excerpts.txt
