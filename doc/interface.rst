@@ -139,7 +139,7 @@ A beat is transferred at each rising edge of ``clk`` at which ``cb_valid``
 and ``cb_ready`` are both high. ``cb_ready`` comes from a register and never
 depends on ``cb_valid`` in the same cycle. While ``cb_valid`` is high and
 ``cb_ready`` low, the source must hold the beat. The block can take one beat
-every cycle for a short burst and at most one beat every ``8/LANES`` cycles
+every cycle for a short burst and at most one beat every ``ceil(8/LANES)`` cycles
 (three with the three lanes built) when sustained. A beat that puts two bins in
 one bank, and a full bank queue, slow the sustained rate.
 
