@@ -9,33 +9,41 @@ discard gate on their way to the crest-reduction block. It is a flat ASAP7
 hard macro, `danube_duc`, with ten `fakeram_256x64` SRAMs, closed at 1.0 GHz
 at the SS corner (0.63 V, 100 C).
 
-![Placement, cells coloured by unit](doc/placement.png)
+![Routed block, cells coloured by unit](doc/layout.png)
 
-The picture shows the placed block (run of commit b880ccd): the mask SRAMs
-face to face at the north-west above the three mask lanes (green), the eight
+The picture shows the routed block (commit b43d8e0): the mask SRAMs face to
+face at the north-west above the three mask lanes (green), the eight
 accumulation banks in a north and a south row with their logic (red) in the
 channels that their pins face, the scheduler (orange) in the middle band,
-the intake (blue) on the west edge and the readout (brown) on the east edge.
+the intake (blue) on the west edge, the readout (brown) on the east edge and
+the discard gate (pink) at the north-east corner. Grey cells are clock,
+repair and hold buffers.
 
-**Status: not signed off.** The design is placed and meets setup at the slow
-corner after placement. Clock tree, routing, GDS, the ECO stage and the full
-sign-off run are the open work, listed in `signoff/pending` as they are
-measured.
+**Status: not signed off.** The block is routed with no overflow and no
+router violations and meets setup at the slow corner, but hold misses by a
+few picoseconds at the fast corner and two SRAM clock pins are just over
+the clock-slew limit at the typical corner. The ECO stage that is to fix
+these is written but has not run. The open items stand in
+`signoff/pending`, and runs/ has the figures of every stage.
 
 ## Targets and results
 
+Figures marked "flow" come from the flow's own reports, not from the
+`signoff` command.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup WNS +104.9 ps after placement, ideal clocks | runs/reset_fanout.rst, commit b880ccd |
-| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, no exception | constraints/func.sdc |
-| Real time | one block every 1,562.5 cycles | 1,156.7 cycles on RTL (`bench_block_cycles`) | `signoff run --only bench`, commit 022693e |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup WNS +7.8 ps, TNS 0, routed and extracted (flow) | runs/clock_tree.rst, commit b43d8e0 |
+| Hold, all corners | no negative slack | -13.5 ps at the fast corner, -5.6 ps at the slow corner (flow) | runs/clock_tree.rst |
+| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, no exception; handshake registers within 24.0 ps | runs/clock_tree.rst |
+| Real time | one block every 1,562.5 cycles | 1,156.7 cycles on RTL (`bench_block_cycles`); not yet run on the routed netlist | `signoff run --only bench` |
 | Read latency | at most 5 cycles | exactly 5, checked on every request | `+test=readout` |
-| Cells | about 50,000 planned | 65,859 synthesized, 62,424 placed (`LANES = 3`) | runs/lanes.rst |
-| Starting utilization | 46% | 45.5% | commit b880ccd |
-| Aspect ratio | about 1.4:1, long side east-west | core 224.64 x 162.00 um (1.39) | commit b880ccd |
-| SLVT share | at most 35% of cells | 19.4% after placement | commit b880ccd |
-| Signal layers | M1 to M7 | placement only, routing not yet run | |
-| Static IR drop | 3% per rail | not yet measured | |
+| Cells | about 50,000 planned | 65,447 synthesized, 62,147 placed, 80,481 instances routed (`LANES = 3`) | runs/lanes.rst |
+| Starting utilization | 46% | 45.5% at placement, 49.4% routed | runs/index.rst |
+| Aspect ratio | about 1.4:1, long side east-west | core 224.64 x 162.00 um (1.39) | doc/floorplan.rst |
+| SLVT share | at most 35% of cells | 19.4% after placement | `scripts/slvt_share.py` |
+| Signal layers | M1 to M7, M8 and M9 free | routed on M2 to M7, nothing on M8 or M9 | runs/route_excerpts.txt |
+| Static IR drop | 3% per rail, 4 mW per SRAM | see runs/index.rst once sign-off has run | |
 
 ## Using the repository
 
@@ -51,6 +59,8 @@ and KLayout. `make model` also needs Debian's `rumur` package.
 | `make model`, `make model-check`, `make model-banks`, `make model-queue` | Protocol models, reference model self-test, bank conflicts, queue depth |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make finish` | Flow stages, each saving its database under `build/flow` |
+| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF, both SDCs and the pin order |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share) |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the
