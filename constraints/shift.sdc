@@ -27,6 +27,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets released while it shifts, because with test_mode high they
+# reach every register straight from the pins.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports aresetn]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk aclk}]
@@ -49,14 +54,14 @@ set_output_delay {*}$aclk_outside -max 2000 [get_ports scan_out[7]]
 set_output_delay {*}$aclk_outside -min 0 [get_ports scan_out[7]]
 
 # The tester drives the resets and every other port with the same 2 ns window as the chains.
-set clk_inputs [get_ports {rst_n cb_valid cb_data[*] cb_carrier[*] cb_block[*] ifft_rd_req ifft_rd_path ifft_rd_addr[*] ifft_smp_*}]
+set clk_inputs [get_ports {cb_valid cb_data[*] cb_carrier[*] cb_block[*] ifft_rd_req ifft_rd_path ifft_rd_addr[*] ifft_smp_*}]
 set clk_outputs [get_ports {cb_ready ifft_rd_data[*] ifft_rd_data_valid ifft_block_ready[*] smp_*}]
 set_input_delay {*}$clk_outside -max 2000 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 2000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
-set aclk_inputs [get_ports {aresetn axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set aclk_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set aclk_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] irq}]
 set_input_delay {*}$aclk_outside -max 2000 $aclk_inputs
 set_input_delay {*}$aclk_outside -min 0 $aclk_inputs

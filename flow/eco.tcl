@@ -65,7 +65,7 @@ foreach cell [get_cells -hierarchical *] {
   if { $slew > 55.0 } {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr { $x / $units }] [expr { $y / $units }]] \
-      -buffer_name sram_clock_buffer -net_name sram_clock
+      -buffer_name sram_clock_buffer -net_name sram_clock_net
     utl::info FLW 953 [format "%s clk slew %.1f ps at the typical corner, given a buffer." [get_full_name $cell] $slew]
   }
 }

@@ -168,7 +168,7 @@ while { $added < 40 } {
   }
   for { set index 0 } { $index < $count } { incr index } {
     insert_buffer -net aclk -buffer_cell BUFx4_ASAP7_75t_L -location [list $port_x $port_y] \
-      -buffer_name aclk_root_delay -net_name aclk_root_delay
+      -buffer_name aclk_root_delay -net_name aclk_root_delay_net
   }
   incr added $count
   estimate_parasitics -placement

@@ -1,0 +1,15 @@
+# Rename nets that share a name with an instance
+
+# A Verilog netlist cannot hold a net and a cell of one name, so such a net takes a suffix.
+read_db $::env(DUC_DATABASE)
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] != "NULL" } {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+utl::info FLW 940 "Renamed $renamed nets that shared a name with an instance."
+write_db $::env(DUC_DATABASE)
