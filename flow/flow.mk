@@ -54,8 +54,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/pos
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/rename_nets.tcl
 	$(ORFS) do-finish do-gds
+	DUC_DATABASE=$(FLOW_RESULTS)/6_final.odb openroad -no_splash -exit flow/rename_nets.tcl
 
 # Timing ECO on the routed block, in a flow variant of its own
 # Its hold margin is smaller than the flow's, because it works on extracted parasitics.
