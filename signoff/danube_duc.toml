@@ -79,5 +79,5 @@ reason = "scan cells and chains are added after synthesis; the RTL ties the chai
 
 [[allow]]
 what = "constant_output"
-names = ["axi_rdata[31]", "axi_rdata[29]", "axi_rdata[28]", "axi_rdata[27]", "axi_rdata[25]", "axi_rdata[24]", "axi_bresp[0]", "axi_rresp[0]"]
-reason = "no register has these read bits, and the slave answers only OKAY or SLVERR"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bits are both zero"
