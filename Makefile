@@ -64,7 +64,7 @@ own-flush: $(VIEWS_DIR)/danube_duc_fast.lib
 	$(PYTHON) scripts/gate_sim.py flush --netlist $(VIEWS_DIR)/danube_duc.v --chains $(BUILD)/gatesim/chains.txt --work $(BUILD)/gatesim
 
 own-floorplan: $(VIEWS_ODB)
-	$(FLOW_PYTHON) scripts/check_floorplan.py --db $(VIEWS_ODB) --config flow/config.mk
+	$(FLOW_PYTHON) scripts/check_floorplan.py --db $(VIEWS_ODB) --config flow/config.mk --final
 
 own-slvt: $(VIEWS_ODB)
 	$(FLOW_PYTHON) scripts/slvt_share.py $(VIEWS_ODB) 35

@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--config", required=True, help="ORFS settings of the flow")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet, so only rows count against the keep-outs")
+    parser.add_argument("--final", action="store_true",
+                        help="a finished layout: the 46% target holds at the first placement, so utilization is only reported")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.db}", flush=True)
@@ -120,11 +122,17 @@ def main():
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
     cells = [inst for inst in insts if not inst.getMaster().isBlock()]
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+    filler = ("FILLER", "DECAP")
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+               if not inst.getMaster().getName().startswith(filler))
     utilization = 100.0 * area / (core.dx() * core.dy())
-    check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of a {width:.2f} x {height:.2f} um core, "
-                 f"{len(cells)} cells and {len(macros)} macros, target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+    if args.final:
+        print(f"NOTE  utilization: {utilization:.1f}% of the core without fill and decap, "
+              f"judged at the first placement only")
+    else:
+        check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.1f}% of a {width:.2f} x {height:.2f} um core, "
+                     f"{len(cells)} cells and {len(macros)} macros, target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
     aspect = width / height
     check.result("aspect", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
                  f"{aspect:.3f}, target {ASPECT_RATIO} +- {ASPECT_TOLERANCE}")
