@@ -28,7 +28,7 @@ write_timing_model -library_name danube_duc_$corner $views/danube_duc_$corner.li
 # Layout views, once
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/danube_duc.lef
-  write_verilog -remove_cells [list {*}[get_lib_cells -quiet TAPCELL*] {*}[get_lib_cells -quiet FILLER*] {*}[get_lib_cells -quiet DECAP*]] \
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} \
     $views/danube_duc.v
 }
 utl::info FLW 921 "Views of the $corner corner written to $views."

@@ -101,6 +101,13 @@ def main():
     cells = build_cells(work)
     memory = ROOT / "tb/models/fakeram_256x64.sv"
 
+    # drop fill, decap and tap cells, which have no function and no pins
+    text = netlist.read_text()
+    kept = re.sub(r"^\s*(?:FILLER|DECAP|TAPCELL)\w* \S+ \(\);\n", "", text, flags=re.M)
+    if kept != text:
+        netlist = work / "netlist_without_fill.v"
+        netlist.write_text(kept)
+
     if arguments.check == "xcheck":
         output = run_icarus(work, "xcheck", [cells, memory, netlist, ROOT / "tests/gate/reset_xcheck_tb.v"],
                             "reset_xcheck_tb", arguments.timeout)
