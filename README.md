@@ -19,31 +19,34 @@ the intake (blue) on the west edge, the readout (brown) on the east edge and
 the discard gate (pink) at the north-east corner. Grey cells are clock,
 repair and hold buffers.
 
-**Status: not signed off.** The block is routed with no overflow and no
-router violations and meets setup at the slow corner, but hold misses by a
-few picoseconds at the fast corner and two SRAM clock pins are just over
-the clock-slew limit at the typical corner. The ECO stage that is to fix
-these is written but has not run. The open items stand in
-`signoff/pending`, and runs/ has the figures of every stage.
+**Status: not signed off.** The block is routed, and `signoff run` on the
+routed layout passes every check but two: hold misses by at most 6.3 ps at
+the fast corner on the handshake from the register file to the AXI slave
+(`slack`), and the locked limits name the AXI clock `axi_clk`, which is not
+a clock of the design (`sdc`, open). Both stand in `signoff/pending`. The ECO
+stage that is to fix the hold misses is written but has not yet finished a
+run. See runs/signoff_base.rst.
 
 ## Targets and results
 
-Figures marked "flow" come from the flow's own reports, not from the
-`signoff` command.
+Figures are from `signoff run` on the routed layout before the ECO stage
+(commit b43d8e0 with f698b66), unless the run column names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup WNS +7.8 ps, TNS 0, routed and extracted (flow) | runs/clock_tree.rst, commit b43d8e0 |
-| Hold, all corners | no negative slack | -13.5 ps at the fast corner, -5.6 ps at the slow corner (flow) | runs/clock_tree.rst |
-| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, no exception; handshake registers within 24.0 ps | runs/clock_tree.rst |
-| Real time | one block every 1,562.5 cycles | 1,156.7 cycles on RTL (`bench_block_cycles`); not yet run on the routed netlist | `signoff run --only bench` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup slack +7.8 ps at SS, +128.0 ps at TT, +175.2 ps at FF | runs/signoff_base.rst |
+| Hold, every mode and corner | no negative slack | -6.3 ps at FF, -3.0 ps at SS (20 endpoints, open) | runs/signoff_base.rst |
+| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, 20 ps pin skew allowed; handshake registers within 24.0 ps (clock-tree stage) | runs/clock_tree.rst |
+| Port budgets | 450 / 650 / 400 / 1,000 ps | met; port registers within 23.4 ps of the mean arrival (limit 30 ps) | runs/signoff_base.rst |
+| Real time | one block every 1,562.5 cycles | 1,156.7 cycles, on RTL and on the routed netlist | `bench`, `gatesim` |
 | Read latency | at most 5 cycles | exactly 5, checked on every request | `+test=readout` |
-| Cells | about 50,000 planned | 65,447 synthesized, 62,147 placed, 80,481 instances routed (`LANES = 3`) | runs/lanes.rst |
-| Starting utilization | 46% | 45.5% at placement, 49.4% routed | runs/index.rst |
-| Aspect ratio | about 1.4:1, long side east-west | core 224.64 x 162.00 um (1.39) | doc/floorplan.rst |
-| SLVT share | at most 35% of cells | 19.4% after placement | `scripts/slvt_share.py` |
-| Signal layers | M1 to M7, M8 and M9 free | routed on M2 to M7, nothing on M8 or M9 | runs/route_excerpts.txt |
-| Static IR drop | 3% per rail, 4 mW per SRAM | see runs/index.rst once sign-off has run | |
+| Cells | about 50,000 planned | 65,447 synthesized, 75,265 placed after the tree and repair (`LANES = 3`) | runs/lanes.rst |
+| Starting utilization | 46% | 45.5% at the first placement, 49.4% routed | runs/index.rst |
+| Aspect ratio | about 1.4:1, long side east-west | core 225.07 x 162.00 um (1.39) | runs/signoff_base.rst |
+| SLVT share | at most 35% of cells | 16.1% | `scripts/slvt_share.py` |
+| Signal layers | M1 to M7, M8 and M9 free | M2 to M7, nothing on M8 or M9 | `routing` |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 1.22% (8.5 mV), an estimate on the typical-only SRAM model | `ir` |
+| DRC, LVS | no error beyond a stock block's | pass | `drc`, `lvs` |
 
 ## Using the repository
 
