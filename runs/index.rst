@@ -89,3 +89,13 @@ clocks.
      - 0
      - 10,972 (80,481 instances, 49.4%)
      - clock_tree.rst, route_excerpts.txt
+   * - Sign-off, before the ECO
+     - f698b66
+     - ``signoff run`` on the routed layout
+     - +7.8
+     - 0
+     - -6.3 (FF)
+     - 0
+     - 0
+     - 10,820 (75,265 cells, 49.4%)
+     - signoff_base.rst
