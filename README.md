@@ -27,6 +27,11 @@ a clock of the design (`sdc`, open). Both stand in `signoff/pending`. The ECO
 stage that is to fix the hold misses is written but has not yet finished a
 run. See runs/signoff_base.rst.
 
+**RTL freeze.** The RTL is frozen at commit 25ba9f5 (`LANES = 3`). The die
+is 229.39 x 166.32 um and the core 225.07 x 162.00 um, at 45.5% utilization
+at the first placement and 49.4% routed. A later RTL change needs a reason
+from a report, a review or a failing test, recorded in runs/.
+
 ## Targets and results
 
 Figures are from `signoff run` on the routed layout before the ECO stage
