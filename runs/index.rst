@@ -99,3 +99,13 @@ clocks.
      - 0
      - 10,820 (75,265 cells, 49.4%)
      - signoff_base.rst
+   * - ECO, hold margin 10 ps
+     - f698b66
+     - Stopped in detailed route
+     -
+     -
+     -
+     -
+     -
+     - 1,445 hold buffers
+     - eco.rst
