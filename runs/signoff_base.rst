@@ -65,3 +65,7 @@ The hold misses are on the handshake from the register file to the AXI
 slave, where the constraints add 20 ps of ``aclk`` pin skew either way. They
 are the work of the ECO stage (flow/eco.tcl), which was started on this
 layout but had not finished when these figures were taken.
+
+The hold misses were listed in signoff/pending after the whole run had
+started, so that run ends in ``SIGNOFF FAIL``. A rerun of the slack check
+alone with the row in place gives ``OPEN  slack  36 of 42 items passed``.
