@@ -13,7 +13,7 @@ period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
-name = "axi_clk"
+name = "aclk"
 modes = ["func"]
 period_ns = 2.0
 uncertainty_ns = [0.010, 0.030]
@@ -68,3 +68,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_block_cycles"
 max = 1562.5
+
+# outline at RTL freeze, which does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 38153

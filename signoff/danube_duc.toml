@@ -23,13 +23,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the AXI4-Lite clock as the specification names it
-[[timing.clock]]
-name = "aclk"
-modes = ["func"]
-period_ns = 2.0
-uncertainty_ns = [0.010, 0.030]
-
 [[timing.port]]
 name = "irq"
 modes = ["func"]
