@@ -12,7 +12,8 @@ help:
 	@echo "make model      protocol models (needs rumur)"
 	@echo "make place      flow through global and detailed placement"
 	@echo "make finish     flow to GDS, ECO included"
-	@echo "make views      hand-off views"
+	@echo "make views      hand-off views, from the routed database"
+	@echo "make views-check  timing models against the port budgets and the routed slack"
 	@echo "make signoff    everything from a clean checkout, then sign-off"
 	@echo "make ci         what CI runs"
 
@@ -21,7 +22,7 @@ include model/model.mk
 include protocol/protocol.mk
 include flow/flow.mk
 
-# hand-off views, from the final database of the flow
+# Hand-off views
 VIEWS_DIR := $(abspath $(BUILD)/views)
 VIEWS_ODB ?= $(FLOW_ECO)/6_final.odb
 VIEWS_GDS ?= $(FLOW_ECO)/6_final.gds
@@ -29,7 +30,9 @@ VIEWS_GDS ?= $(FLOW_ECO)/6_final.gds
 views: $(VIEWS_DIR)/danube_duc_fast.lib
 
 STAMP_views := flow/views.tcl constraints/func.sdc constraints/shift.sdc
-$(VIEWS_DIR)/danube_duc_slow.lib: $(VIEWS_ODB) $(call stamp,views)
+# The views read the routed database and do not build it, since that is the whole flow.
+$(VIEWS_DIR)/danube_duc_slow.lib: $(wildcard $(VIEWS_ODB)) $(call stamp,views)
+	@test -f $(VIEWS_ODB) || { echo "views: no routed database $(VIEWS_ODB), run make finish first"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow \
 		DUC_VIEW_CORNER=slow DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR)
@@ -41,8 +44,7 @@ $(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast \
 		DUC_VIEW_CORNER=fast DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR)
 
-# sign-off: the flow from a clean checkout to GDS with its ECO, the views, the
-# signoff command, and the project's own checks of what it does not measure
+# Sign-off from a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff/danube_duc
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -51,7 +53,7 @@ OWN_CHECKS := own-xcheck own-flush own-floorplan own-slvt
 signoff: finish views
 	@mkdir -p $(SIGNOFF_OUT)-own
 	@status=0; \
-	signoff run signoff/danube_duc.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/danube_duc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)-own/$$check.log 2>&1; then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check ($(SIGNOFF_OUT)-own/$$check.log)"; tail -n 5 $(SIGNOFF_OUT)-own/$$check.log; status=1; fi; \
@@ -72,7 +74,22 @@ own-floorplan: $(VIEWS_ODB)
 own-slvt: $(VIEWS_ODB)
 	$(FLOW_PYTHON) scripts/slvt_share.py $(VIEWS_ODB) 35
 
-# continuous integration
+# Liberty models against the port budgets and the routed slack
+BUDGETS_DIR := $(abspath $(BUILD)/liberty_budgets)
+
+views-check: $(VIEWS_DIR)/danube_duc_fast.lib
+	@mkdir -p $(BUDGETS_DIR)
+	$(PYTHON) scripts/liberty_budgets.py --views $(VIEWS_DIR) --ports-out $(BUDGETS_DIR)/ports.txt
+	for corner in slow fast; do \
+	  $(ORFS) FLOW_VARIANT=views run RUN_SCRIPT=$(abspath scripts/liberty_budgets.tcl) \
+	    RUN_LOG_NAME_STEM=liberty_budgets_$$corner CORNERS=$$corner DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) \
+	    DUC_SPEF=$(VIEWS_DIR)/danube_duc_$$corner.spef DUC_BUDGET_PORTS=$(BUDGETS_DIR)/ports.txt \
+	    DUC_BUDGET_REPORT=$(BUDGETS_DIR)/port_slack_$$corner.txt || exit 1; \
+	done
+	$(PYTHON) scripts/liberty_budgets.py --views $(VIEWS_DIR) \
+	  --routed slow=$(BUDGETS_DIR)/port_slack_slow.txt --routed fast=$(BUDGETS_DIR)/port_slack_fast.txt
+
+# Continuous integration
 CI_STEPS := ci-function ci-place ci-early
 CI_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -87,9 +104,9 @@ ci:
 	test $$fail -eq 0
 
 ci-function:
-	signoff run signoff/danube_duc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/function
+	signoff run signoff/danube_duc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
 ci-early: $(CI_PLACED_ODB)
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
-.PHONY: help ci ci-function ci-early views signoff $(OWN_CHECKS)
+.PHONY: help ci ci-function ci-early views views-check signoff $(OWN_CHECKS)

@@ -91,75 +91,11 @@ dict for {name masters} $swapped {
 close $file
 duc_summary "After the swaps"
 
-# Buffer what the swaps left, and route the changed nets again
-# Sign-off finds no setup, slew or capacitance miss on the routed block, so nothing else is touched.
-set rerouted [expr { [worst_slack -min] < 0.0 }]
-if { $rerouted } {
-  # Record every cell's master, place and placement status
-  set before {}
-  set status {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    dict set status [$inst getName] [$inst getPlacementStatus]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -verbose
-
-  # Find the new and changed cells and the nets on their pins
-  set changed_nets {}
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      $inst setPlacementStatus LOCKED
-      continue
-    }
-    incr moved
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
-  utl::info FLW 952 "$moved new or changed cells on [dict size $changed_nets] nets."
-
-  # Legalize only the new and changed cells
-  detailed_placement
-  dict for {name placement} $status {
-    set inst [$block findInst $name]
-    if { $inst ne "NULL" } {
-      $inst setPlacementStatus $placement
-    }
-  }
-  check_placement -verbose
-
-  # Route the changed nets again
-  dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-
-  # Repair antennas on the rerouted nets
-  set rounds 0
-  while { [check_antennas] && $rounds < 3 } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
-
-  # Fill and connect the supplies
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+# Stop on a miss that the swaps left
+# The stage changes no wire, so it cannot mend a path that needs more delay than the slowest flavour
+# gives. Such a miss goes back to the hold margin of the clock-tree and routing stages.
+if { [worst_slack -min] < 0.0 } {
+  utl::error FLW 954 [format "Hold misses remain after the swaps, worst %.1f ps: flavour swaps cannot reach them." [worst_slack -min]]
 }
 
 # Write the database and its views

@@ -70,7 +70,7 @@ $(FLOW_REPORTS)/3_timing.rpt: $(FLOW_RESULTS)/3_place.odb $(call stamp,place_rep
 		DUC_STAGE=3_place DUC_TIMING_REPORT=$@
 
 # Clock tree, routing and finishing
-STAMP_cts := flow/pre_cts.tcl flow/post_cts.tcl
+STAMP_cts := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/hold_census.tcl
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,cts)
 	$(ORFS) do-cts
 
@@ -112,6 +112,12 @@ $(FLOW_ECO_REPORTS)/7_corner_%.rpt: $(FLOW_ECO)/6_final.odb $(call stamp,corner_
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/corner_report.tcl) RUN_LOG_NAME_STEM=7_corner_$* \
 		CORNERS=$* DUC_FINAL_ODB=$< DUC_SPEF=$(FLOW_ECO)/6_final_$*.spef DUC_REPORT=$@
 
+# Hold endpoints and hold buffers of the final layout at the fast corner
+$(FLOW_ECO_REPORTS)/7_hold_census.log: $(FLOW_ECO_REPORTS)/7_corner_fast.rpt flow/hold_census.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/hold_census.tcl) RUN_LOG_NAME_STEM=7_hold_census \
+		CORNERS=fast DUC_CENSUS_ODB=$(FLOW_ECO)/6_final.odb DUC_CENSUS_SPEF=$(FLOW_ECO)/6_final_fast.spef
+	grep FLW-0940 $(FLOW_LOGS)/../eco/7_hold_census.log > $@
+
 # Layout picture for the documents, cells coloured by unit
 PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
@@ -127,7 +133,8 @@ place: $(FLOW_REPORTS)/3_timing.rpt
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds eco
-eco: $(FLOW_ECO)/6_final.gds $(FLOW_ECO_REPORTS)/7_corner_slow.rpt $(FLOW_ECO_REPORTS)/7_corner_fast.rpt
+eco: $(FLOW_ECO)/6_final.gds $(FLOW_ECO_REPORTS)/7_corner_slow.rpt $(FLOW_ECO_REPORTS)/7_corner_fast.rpt \
+	$(FLOW_ECO_REPORTS)/7_hold_census.log
 layout-picture: doc/layout.png
 
 # CI stops after global placement.

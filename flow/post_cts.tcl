@@ -44,10 +44,17 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 932 "[llength $leaves] ungated leaf buffers of the clk tree."
 
+# Give each SRAM clock pin a leaf driver of its own, beside the pin
+# The driver copies the nearest leaf buffer of the register tree and hangs on the same parent net, so
+# the SRAM is clocked with that leaf's registers. A leaf shared with registers gave the SRAM clock pins
+# over 60 ps of slew at the typical corner.
 global duc_sram_clocks
+set units [expr { double([$block getDbUnitsPerMicron]) }]
+set index 0
 foreach entry $duc_sram_clocks {
   lassign $entry name old_net
-  set pin [[$block findInst $name] findITerm clk]
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -59,11 +66,37 @@ foreach entry $duc_sram_clocks {
       set best_distance $distance
     }
   }
-  set leaf_net [[$best getFirstOutput] getNet]
-  $pin connect $leaf_net
-  utl::info FLW 933 [format "%s clk on %s, %.1f um away." $name [$leaf_net getName] \
-    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  set master [$best getMaster]
+  set driver [odb::dbInst_create $block $master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [[$best findITerm A] getNet]
+  [$driver findITerm Y] connect $net
+  $pin connect $net
+
+  # Place the driver just outside the SRAM's halo, on the side of its clock pin
+  set box [$sram getBBox]
+  set halo [expr { round(2.0 * $units) }]
+  if { $x < ([$box xMin] + [$box xMax]) / 2 } {
+    set driver_x [expr { [$box xMin] - $halo - [$master getWidth] }]
+  } else {
+    set driver_x [expr { [$box xMax] + $halo }]
+  }
+  $driver setLocation $driver_x [expr { $y - [$master getHeight] / 2 }]
+  $driver setPlacementStatus PLACED
+  utl::info FLW 933 [format "%s clk on clkbuf_sram_%d, beside %s %.1f um away." $name $index \
+    [$best getName] [expr { $best_distance / $units }]]
+  incr index
 }
+
+# Buffer the clk pin
+# The pin stays at the end of the south pin strip, which is the free edge position nearest the tree's
+# root, about 110 um of wire away. The chip's driver would otherwise drive that wire alone.
+estimate_parasitics -placement
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_L \
+  -location [list [expr { ([$clk_box xMin] + [$clk_box xMax]) / 2 / $units }] [expr { [$clk_box yMax] / $units + 1.0 }]] \
+  -buffer_name clk_pin_buffer -net_name clk_pin_net
 estimate_parasitics -placement
 
 # Instance of a pin, empty for a port
@@ -193,6 +226,12 @@ if { $skew > 30.0 } {
 read_sdc $::env(DUC_FUNC_SDC)
 estimate_parasitics -placement
 
+# Order the scan chains by clock leaf
+source $::env(DUC_FLOW)/scan_order.tcl
+estimate_parasitics -placement
+source $::env(DUC_FLOW)/hold_census.tcl
+duc_hold_census "Before repair"
+
 # Repair setup, then hold, and legalize the new cells
 repair_timing_helper -setup
 # The scan links (Q straight to SI) make most of the hold endpoints. The stock limit of 20% new buffers
@@ -205,6 +244,7 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+duc_hold_census "After repair"
 
 # Report the registers on port paths against the mean arrival
 set port_registers {}

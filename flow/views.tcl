@@ -13,14 +13,19 @@ foreach library $libraries {
 }
 read_db $::env(DUC_FINAL_ODB)
 
-# Read the constraints without the clock ports' driving cell, which a timing model would count into every arc
-set ::env(DUC_VIEWS) 1
-read_sdc $::env(DUC_FUNC_SDC)
-
 # Extract parasitics from the routed layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/danube_duc_$corner.spef
+read_spef $views/danube_duc_$corner.spef
+
+# Read the constraints with the tree built and without the clock ports' driving cell
+# A model would count that driver into every arc. The port budgets count from the mean clock arrival,
+# which the SDC measures as it is read, so the parasitics come first.
+set ::env(DUC_VIEWS) 1
+set ::clock_tree_built 1
+read_sdc $::env(DUC_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 # Timing model
 write_timing_model -library_name danube_duc_$corner $views/danube_duc_$corner.lib
