@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and
-again later from a second reading. Each row gives a case that failed on the
-plan as it stood, how serious it was, what changed, and the test or run that
-covers it. Test names are runs of the testbench (``+test=NAME``) unless
-another tool is named.
+The plan was reviewed against the requirements before design work began
+(rows R1 to R10) and again from a second reading (rows S1 to S6). Rows M1 to
+M4 are faults that the protocol models found. Each row gives a case that
+failed on the plan as it stood, how serious it was, what changed, and the
+test or run that checks it. Test names are runs of the testbench
+(``+test=NAME``) unless another tool is named.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,7 @@ another tool is named.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - N = 128, offset 0, beat 0: slot 1 carries bin 64 (position 960, word
        480, bank 3). Reading slot ``j`` as ``k0 + j*N/8`` put it at position

@@ -17,7 +17,7 @@ data flow from west to east.
      - Width
      - Contents
    * - West strip
-     - 37.584 um
+     - 38.016 um
      - ``cb_`` pins and port registers, intake, the lanes and mapper below
        the mask SRAMs, AXI slave and registers in the south-west corner
    * - Mask pair
@@ -54,23 +54,23 @@ area is that of the synthesized netlist with every flip-flop counted as the
 scan cell that replaces it after the floorplan (``SDFHx1`` is 0.3645 um2,
 against 0.2916 um2 for ``DFFHQNx1``).
 
-.. list-table:: Core size from the latest synthesis (three mask lanes)
+.. list-table:: Core size of the frozen design (three mask lanes)
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells, with 12,069 flip-flops as scan cells
-     - 9,592 um2
+   * - Standard cells, with 12,317 flip-flops as scan cells
+     - 9,605 um2
    * - Taps, about
      - 122 um2
    * - SRAMs, 10 x 16.72 um x 42.0 um
      - 7,022 um2
-   * - Core at 46%
-     - 36,383 um2
+   * - Core at 45.9%
+     - 36,462 um2
    * - Core, width x height
-     - 224.640 um x 162.000 um (aspect 1.387)
+     - 225.072 um x 162.000 um (aspect 1.389)
    * - Die, with 2.16 um on each side for the pins
-     - 228.960 um x 166.320 um
+     - 229.392 um x 166.320 um
 
 The height comes in steps of 2.16 um (eight rows). A north SRAM that is flush
 with the top edge then starts on a multiple of 0.048 um from the die origin,
@@ -110,7 +110,7 @@ register (128 scan cells, 47 um2) and the hold buffers of the two mask SRAMs
 
 The west strip and the east strip share what is left of the width, 55% to
 the west, because the intake, the lanes and the mapper are larger than the
-east registers. The strips come out at 37.584 um and 31.440 um.
+east registers. The strips come out at 38.016 um and 31.440 um.
 
 Pins
 ----

@@ -1,117 +1,328 @@
 Integration notes
 =================
 
-Danube-duc is delivered as a flat hard macro of 229.392 um by 166.320 um
-(core 225.072 um by 162.000 um, inset 2.16 um on every side). Its signals
-use M1 to M7, and its supply pins are M7 straps. M8 and M9 are left free for
-the chip's power grid, which must feed the block from above. The chip places
-eight instances, one for each pair of transmit chains.
+Danube-duc is delivered as a flat ASAP7 hard macro, closed at 1.0 GHz at the
+SS corner (0.63 V, 100 C). Its signals use M1 to M7, its supply pins are M7
+straps, and M8 and M9 are left to your power grid and your routing. The chip
+places eight instances, one for each pair of transmit chains.
 
-The floorplan scripts derive the outline from the cell area of the
-synthesized netlist. The RTL is frozen, so the outline and the pin positions
-below are fixed.
+Every measured figure on this page comes from run 3 of
+``runs/signoff_clean.rst``, a rebuild from a clean checkout. Its main figures
+are recorded in ``runs/signoff.csv``, and the rest are read from the sign-off
+report of that run (``build/signoff/danube_duc/report.json`` in its clone),
+from its flow logs and from the views kept in ``views/``. Each table names its
+source. The run ended in ``SIGNOFF OPEN`` with only the ``sdc`` check open, so
+the block is not signed off. Figures that rest on the SRAM model, whose
+Liberty is typical only, are estimates.
 
-Pins
-----
+Outline and pins
+----------------
+
+.. list-table:: Outline (run 3, sign-off report)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline (LEF ``SIZE``)
+     - 229.392 um x 166.320 um, 38,152.5 um2
+   * - Core
+     - 225.072 um x 162.000 um, 2.16 um inside the outline on every side
+   * - Utilization of the core
+     - 49.3% (cells, taps and the ten SRAMs)
+
+The outline was fixed at RTL freeze and will not grow. The specification
+limits it to 38,153 um2.
 
 Every signal pin lies on the edge of its interface. West and east pins are
-on M4, north and south pins on M5, each 0.024 um wide and 0.24 um deep,
-centred on a routing track. The flow writes the exact positions to
-``build/flow/floorplan/pin_order.txt``, one line a pin, with edge, layer,
-position along the edge (um from the south or west corner) and port name.
-A copy is kept as ``views/danube_duc_pin_order.txt``, and that file is the
-pin order that you use at the top.
+on M4, north and south pins on M5. Each is 0.024 um wide, reaches 0.24 um
+into the outline and sits on a routing track.
 
-.. list-table::
+.. list-table:: Pins by edge (``views/danube_duc_pin_order.txt``, kept from run 3)
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Layer
+     - Ports, in order
      - Pins
      - Span along the edge
+     - Closest pitch
    * - West
-     - ``cb_valid``, ``cb_ready``, ``cb_data``, ``cb_carrier``, ``cb_block``,
-       north to south
+     - M4
+     - ``cb_valid``, ``cb_ready``, ``cb_data``, ``cb_carrier``,
+       ``cb_block``, north to south
      - 266
-     - 6.4 um to 159.9 um
+     - 6.444 um to 159.852 um
+     - 0.576 um
    * - East
-     - ``ifft_smp_*``, ``ifft_block_ready``, ``ifft_rd_data_valid``,
-       ``ifft_rd_data``, ``ifft_rd_req``, ``ifft_rd_path``, ``ifft_rd_addr``,
-       north to south
+     - M4
+     - ``ifft_smp_valid``, ``ifft_smp_path``, ``ifft_smp_first``,
+       ``ifft_smp_data``, ``ifft_block_ready``, ``ifft_rd_data_valid``,
+       ``ifft_rd_data``, ``ifft_rd_req``, ``ifft_rd_path``,
+       ``ifft_rd_addr``, north to south
      - 145
-     - 6.7 um to 159.6 um
+     - 6.684 um to 159.612 um
+     - 1.056 um
    * - North
+     - M5
      - ``smp_valid``, ``smp_path``, ``smp_first``, ``smp_data``, west to
        east, over the north-east corner
      - 67
-     - 198.0 um to 225.2 um
+     - 198.012 um to 225.180 um
+     - 0.384 um
    * - South
+     - M5
      - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``, ``rst_n``,
-       ``aresetn``, ``axi_*``, ``irq``, ``aclk``, ``clk``, west to east,
-       under the south-west corner
+       ``aresetn``, the ``axi_`` channels (AW, W, B, AR, R), ``irq``,
+       ``aclk``, ``clk``, west to east, under the south-west corner
      - 131
-     - 4.3 um to 88.1 um
+     - 4.332 um to 88.140 um
+     - 0.624 um
 
-Bus bits follow in ascending order within each group.
+Bus bits follow in ascending order in the direction given.
+
+Pin order file
+~~~~~~~~~~~~~~
+
+Use ``views/danube_duc_pin_order.txt`` as the pin order at the top. After a
+title line it holds one line a pin: edge, layer, position and port name. The
+position is the centre of the pin in um from the block's south-west corner,
+measured along the edge (y on the west and east edges, x on the north and
+south edges).
+
+.. code-block:: text
+
+   # edge layer position_um port
+   west M4 159.852 cb_valid
+   west M4 159.276 cb_ready
+   west M4 158.700 cb_data[0]
+
+The floorplan step writes the file, ``make views`` copies it into
+``build/views`` with the other views, and sign-off's ``rebuilt`` check holds
+the kept copy equal to a fresh build.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The LEF obstructs M1 to M7 and the threshold-voltage implant layers over the
+whole outline. You can place no cell inside it and route nothing over it on
+M1 to M7. M8 and M9 are free. In run 3 the routing check found no net above
+M7 and no wire of the block on M8 or M9, so your signals and your supply
+grid may cross the block on those two layers.
+
+Pins are reached from outside the outline on their own layer, M4 from the
+west and east and M5 from the north and south. Keep your blockages and
+macros off the strip in front of each pin group, so that every pin can be
+reached straight along its track.
+
+Supply
+------
+
+The block's ``VDD`` and ``VSS`` pins are its M7 straps, which run north to
+south over the core. Below them the block has M5 and M6 straps at a 5.4 um
+pitch and M1 and M2 rails in every row.
+
+.. list-table:: Supply pins (``views/danube_duc.lef``, kept from run 3)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centres (x)
+     - Width
+     - Extent (y)
+   * - ``VSS``
+     - 21
+     - 4.860 um, then every 10.8 um to 220.860 um
+     - 0.544 um
+     - 2.151 um to 164.169 um
+   * - ``VDD``
+     - 21
+     - 5.948 um, then every 10.8 um to 221.948 um
+     - 0.544 um
+     - 2.151 um to 164.169 um
+
+You feed the block with horizontal M8 straps, with a via stack at every
+crossing with an M7 strap of the same net. The IR figure below holds for one
+``VDD`` and one ``VSS`` strap every 21.6 um, centred at these heights above
+the block's lower edge and at least 0.544 um wide.
+
+.. list-table:: M8 straps assumed by the IR analysis (``signoff/ir_sources.toml`` of run 3)
+   :header-rows: 1
+
+   * - Net
+     - Rows
+     - Centres (y)
+     - Feed points
+   * - ``VDD``
+     - 8
+     - 7.56 um, then every 21.6 um to 158.76 um
+     - 168
+   * - ``VSS``
+     - 7
+     - 18.36 um, then every 21.6 um to 147.96 um
+     - 147
+
+``scripts/ir_sources.py`` writes these crossings from the layout into
+``signoff/ir_sources.toml``, which the sign-off configuration includes, and
+the analysis feeds each net there as an ideal supply. Further M8 rows
+between these can only lower the block's drop. A larger pitch, or rows at
+other heights, is not covered by the figure.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% on each rail for the chip as a
+whole, and the drops of the levels add. The block's share was taken at the
+typical corner with the power of the sustained workload, in which every SRAM
+carries the specification's 4 mW on top of the power of its own model.
+
+.. list-table:: Static IR drop (run 3, sign-off report)
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Worst place
+     - Left for the chip's grid
+   * - ``VDD``
+     - 1.04%, 7.31 mV of 0.70 V
+     - Bank 0 SRAM, (98.824, 143.328)
+     - 1.96%, 13.69 mV
+   * - ``VSS``
+     - 1.08%, 7.56 mV of 0.70 V
+     - Bank 0 SRAM, (98.824, 142.944)
+     - 1.92%, 13.44 mV
+
+Your grid must therefore keep every crossing within 13.4 mV of the supply on
+either rail, from the bumps to the M8 straps.
+
+Power
+-----
+
+The power below is that of the testbench's sustained workload on the final
+netlist (``test=workload``, 25.8 us with ``clk`` at 1.0 GHz and ``aclk`` at
+500 MHz), at the typical corner with extracted parasitics. The activity
+covers every pin, and glitches are not counted. The same run keeps real time
+with 1,156.7 cycles a block against 1,562.5.
+
+.. list-table:: Power on the sustained workload (run 3, sign-off report)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Clock network
+     - 11.0 mW
+   * - Registers
+     - 12.1 mW
+   * - Combinational logic
+     - 10.5 mW
+   * - Ten SRAMs, 2.8 mW each from the model plus the 4 mW above
+     - 68.3 mW (estimate)
+   * - Total, of which 1.5 mW is leakage
+     - 101.9 mW
+   * - Supply current at 0.70 V
+     - 145.6 mA
 
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz and ``aclk`` at 500 MHz. You make ``aclk`` by
-dividing ``clk`` by two, with the rising edges aligned at the block's pins.
-The block times the two clocks together as one synchronous system, and every
-path between them gets one ``clk`` period.
+dividing ``clk`` by two outside the block, with every rising edge of
+``aclk`` aligned with a rising edge of ``clk`` at the pins. The block times
+the two clocks as one synchronous system, and every path between them gets
+one ``clk`` period.
 
-The chip must keep the ``aclk`` pin within 20 ps of the ``clk`` pin, either
-way, at every corner. The block's constraints enter this limit as source
-latency on ``aclk`` (-20 ps early, +20 ps late), so a larger skew is not
-covered by its timing sign-off.
+Keep the ``aclk`` pin within 20 ps of the ``clk`` pin, either way, at every
+corner. The constraints enter this limit as source latency on ``aclk``
+(-20 ps early, +20 ps late), so a larger difference is not covered by the
+block's timing sign-off.
 
-For the block's own sign-off the constraints drive the clock pins from a
-``BUFx4_ASAP7_75t_L``, like every other input. The timing models are written
-without that driver, because a model would count it into every arc, so the
-last buffer of your tree takes its place.
+The block builds its own trees behind the two pins. Insertion delay in the
+table is the mean arrival at the flip-flops, midway between the early and the
+late arrival with the constraints' 5% OCV, so the 20 ps either way on ``aclk``
+cancels out of it. Skew is the spread of that arrival over the flip-flops of
+one clock. The port budgets count from the mean arrival, so a neighbour whose
+registers are clocked at the pin time plus the insertion delay gets exactly
+its budget. The Liberty views carry the trees as clock-tree path arcs, so your
+timer adds no latency of its own for them.
 
-The block balances its two trees against each other. The ``aclk`` tree
-starts with ten buffers behind its pin, so that its registers see about the
-same insertion delay as the ``clk`` registers, and the registers on either
-side of the AXI handshake lie within 30 ps of each other. Balance the chip's
-tree to the two pins. The insertion delays below are the mean clock arrival
-at the block's registers, measured by sign-off on the final layout with a
-``BUFx4_ASAP7_75t_L`` driving each pin (runs/signoff_clean.rst, run 3).
+For sign-off each clock pin is driven by a ``BUFx4_ASAP7_75t_L``, like every
+other input. The timing models are written without that driver, because a
+model would count it into every arc, so the last buffer of your tree takes
+its place. Give the pins edges no slower than the transitions in the table.
 
-.. list-table::
+.. list-table:: Clock trees (run 3: sign-off report, its timing reports and
+   ``4_1_cts.log`` of its flow, and the views kept from it)
    :header-rows: 1
 
-   * - Clock
-     - SS, 0.63 V, 100 C
+   * - Figure
+     - SS
      - TT
      - FF
-   * - ``clk``
+   * - ``clk`` insertion delay, 12,251 flip-flops
      - 292 ps
      - 226 ps
      - 189 ps
-   * - ``aclk``
+   * - ``aclk`` insertion delay, 100 flip-flops
      - 321 ps
      - 240 ps
      - 192 ps
+   * - ``clk`` skew
+     - 64.0 ps
+     - 58.5 ps
+     - 55.9 ps
+   * - ``aclk`` skew
+     - 10.1 ps
+     - 10.1 ps
+     - 10.3 ps
+   * - Port register furthest from the mean, ``clk`` (limit 50 ps)
+     - 32.6 ps
+     - 32.8 ps
+     - 33.2 ps
+   * - Port register furthest from the mean, ``aclk`` (limit 100 ps)
+     - 6.1 ps
+     - 6.1 ps
+     - 6.3 ps
+   * - Worst handshake pair between the trees, end of tree build
+       (limit 30 ps)
+     - at most 23.6 ps
+     -
+     - 23.6 ps
+   * - Buffers between the ``aclk`` pin and its tree
+     - 10
+     - 10
+     - 10
+   * - Worst transition at a flip-flop clock pin (limit 60 ps)
+     -
+     - 58.6 ps
+     -
+   * - Transition at the ``clk`` pin from the sign-off driver
+     - 50.7 ps
+     - 34.6 ps
+     - 25.4 ps
+   * - Transition at the ``aclk`` pin from the sign-off driver
+     - 11.3 ps
+     - 7.8 ps
+     - 6.1 ps
+   * - Pin capacitance in the Liberty views, ``clk`` and ``aclk``
+     - 4.53 fF, 0.53 fF
+     -
+     - 5.45 fF, 0.60 fF
 
 Port timing
 -----------
 
-The budgets below are the delays outside the block, counted from the mean
-clock arrival at the block's own registers. A budget applies to the maximum
-delay. The minimum delay is 0 in both directions, so that the block holds
-its outputs for at least its own clock-to-output time.
+The budgets are the delays outside the block, counted from the mean clock
+arrival at the block's registers. A budget applies to the maximum delay. The
+minimum delay is 0 in both directions, so the block holds its outputs for at
+least its own clock-to-output time.
 
-.. list-table::
+.. list-table:: Functional mode (``constraints/func.sdc``)
    :header-rows: 1
 
    * - Ports
      - Clock
      - Input delay
      - Output delay
-     - Load
+     - Load on outputs
    * - ``cb_*``
      - ``clk``
      - 450 ps
@@ -143,10 +354,16 @@ its outputs for at least its own clock-to-output time.
      - 1.0 ns
      - 10 fF
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The loads
-stand for a receiving buffer and about 50 um of wire on the west, north and
-south edges, and about 100 um towards the IFFT engine, which sits beyond the
-converter interface.
+Every input except the clocks is driven by a ``BUFx4_ASAP7_75t_L``
+(``set_driving_cell``), so drive each input from a buffer at least as
+strong, close to the pin. The loads (``set_load``) stand for a receiving
+buffer and about 50 um of wire on the west, north and south edges, and about
+100 um towards the IFFT engine beyond the converter interface. A longer run
+needs a buffer near the pin.
+
+The east inputs have the least margin. The worst setup path of run 3 starts
+at ``ifft_smp_path``, with 19.0 ps of slack at SS. Worst hold slack is
+2.0 ps, at FF.
 
 Resets
 ------
@@ -154,50 +371,145 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
 are active low, assert asynchronously and are released inside the block
 through a two-stage synchronizer on their own clock. You can drive them from
-any source without a timing relation to the clocks. Hold ``rst_n`` low for at
-least four ``clk`` cycles and ``aresetn`` for at least four ``aclk``
-cycles. The block's constraints bound each reset's path from its pin to its
-synchronizer to one period of its own clock, and check no hold.
+any source without a timing relation to the clocks, and either may be
+asserted alone or with the other.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-``test_mode`` and ``scan_en`` are static. Tie both low in operation. For
-scan shift, drive both high and run both clocks at 100 MHz. With
-``test_mode`` high the resets bypass their synchronizers and reach the
-registers straight from the pins, so keep them high while shifting.
+   * - Reset
+     - Minimum low time
+     - Ready again
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - ``STATUS.READY`` and ``cb_ready`` rise at most 266 ``clk`` cycles
+       after ``rst_n`` is first sampled high, after the banks are cleared
+   * - ``aresetn``
+     - 4 ``aclk`` cycles (8 ``clk`` cycles)
+     - The AXI4-Lite slave is idle once its synchronizer releases
 
-There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
-hold the ``clk`` registers and chain 7 the ``aclk`` registers, so each chain
-shifts on one clock. The scan cells have an inverted output only, so a chain
-may deliver the inverse of the pattern shifted in. In shift mode every port
-is timed with a 2 ns window against its own clock. Shifting destroys the SRAM
-contents, so a reset and a reload of the mask memory and the carrier table
-must follow scan test.
+From the assertion of a reset, the handshake outputs of its domain are held
+low, so no port completes a transfer while the logic behind it is in reset.
+What each reset clears and keeps is given in :doc:`interface`. The
+constraints bound each reset's path from its pin to its synchronizer to one
+period of its own clock and check no hold. The testbench's reset tests,
+which apply both resets at their minimum lengths alone and together from
+random states, pass in run 3 on the RTL and on the final netlist.
 
-Power
------
+Scan and test modes
+-------------------
 
-The block's ``VDD`` and ``VSS`` pins are its M7 straps. They are 0.544 um
-wide, run north to south over the whole core height, and alternate with one
-``VDD`` and one ``VSS`` strap every 10.8 um. Below them the block has M6 and
-M5 straps at a 5.4 um pitch and M1 and M2 rails in every row. The SRAMs take
-their supply from the M5 straps that cross their M4 supply bars.
+``test_mode`` and ``scan_en`` are static. Tie both low in operation.
 
-Place the chip's horizontal M8 straps so that a ``VDD`` strap and a ``VSS``
-strap cross the block at least every 21.6 um, with vias at every crossing
-with the M7 straps of their net. The block's static IR-drop analysis feeds
-the grid at those crossings: ``scripts/ir_sources.py`` writes them from the
-layout into ``signoff/ir_sources.toml``, which the sign-off configuration
-includes. The VDD straps are fed at 5.4 um above the core's lower edge and
-every 21.6 um above that, the VSS straps at 16.2 um and every 21.6 um.
+.. list-table:: Modes
+   :header-rows: 1
 
-The IR-drop limit is 3% of the supply on each rail, shared between the
-chip's grid and the block's. The block's figure is taken with 4 mW in each
-of its ten SRAMs, which is an estimate, since the SRAM model is typical
-only. Fed at those crossings, the block's own drop is 1.04% on ``VDD`` and
-1.08% on ``VSS`` (7.6 mV, at a bank SRAM), which leaves the chip's grid
-about 1.9% of the supply.
+   * - Mode
+     - SDC
+     - Clocks
+     - Held
+   * - Functional
+     - ``constraints/func.sdc``
+     - ``clk`` 1.0 ns, ``aclk`` 2.0 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - Scan shift
+     - ``constraints/shift.sdc``
+     - both 10 ns, rising edges aligned
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1, ``aresetn`` = 1
+
+With ``test_mode`` high the resets bypass their synchronizers and reach the
+registers straight from the pins, so keep both high while you shift. The
+clock gates take ``scan_en`` as their test enable and pass the clock during
+shift. In shift mode every port is timed with a 2 ns window against its own
+clock. Run 3 meets shift hold with 10.0 ps at SS and 2.1 ps at FF.
+
+There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the
+south edge, between 4.3 um and 14.0 um. Each scan port has a buffer of its
+own next to the pin. The scan cells are ``SDFH`` flip-flops, which have an
+inverted output (``QN``) only. Every link of a chain runs from one cell's
+``QN`` to the next cell's ``SI``, so a chain inverts the pattern once per
+cell, and the polarity at ``scan_out`` follows the chain's length.
+
+.. list-table:: Scan chains (run 3: ``FLW-0911`` of its placement log and the ``own-flush`` simulation)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Cells
+     - At ``scan_out``
+   * - 0
+     - ``clk``
+     - 1,745
+     - Inverted
+   * - 1 to 6
+     - ``clk``
+     - 1,746 each
+     - As shifted in
+   * - 7
+     - ``aclk``
+     - 96
+     - As shifted in
+
+A load takes 1,746 shift cycles, 17.5 us at 100 MHz. The 34 flip-flops of the
+reset synchronizers in the final netlist keep their asynchronous reset and are
+not on the chains. ``make own-flush`` reads the chain lengths from the
+placement log and shifts a pseudo-random pattern through every chain of the
+final netlist (``scripts/gate_sim.py``). It passed in run 3 with the
+polarities above.
+
+Shifting destroys the SRAM contents. After scan test, assert ``rst_n``, wait
+for ``STATUS.READY``, and load the mask memories and the carrier table
+again.
+
+Eight instances
+---------------
+
+The sign-off covers one instance in ``R0``. A mirrored instance is the same
+layout reflected, so its timing and supply figures should still hold. Under
+``MX`` the M8 rows above fall on the same heights, because they are symmetric
+about the block's horizontal centre line. Mirroring does move the interfaces
+to the other edges (``MX`` puts ``smp_`` on the south and the control pins on
+the north, ``MY`` puts the carrier bus on the east), and the LEF carries no
+``SYMMETRY`` statement, which some placers read as ``R0`` only. A quarter turn
+is not possible, because the M7 straps would then run parallel to your M8
+straps and the pins would leave their layers' direction.
+
+The pin sides suit a column of instances, with every west edge facing the
+carrier FFT cluster and every east edge facing the converter interface and
+the IFFT engines. Between two instances of the column, the north-east
+``smp_`` pins of the lower one and the south-west control, clock and scan
+pins of the upper one face the same gap, so the instances must not abut
+there. Keep the neighbours' receivers within the wire lengths that the port
+loads assume.
+
+Place every instance with its M8 rows at the heights above. With a uniform
+M8 grid at a 21.6 um pitch, the lower edges of the instances must differ by
+multiples of 21.6 um. A column pitch of 172.8 um (eight grid pitches) leaves
+a gap of 6.48 um between instances, and each further 21.6 um widens it by
+that much. The x position is free, because every M8 strap crosses all 21 M7
+straps of its net.
+
+.. list-table:: Eight instances, from the figures of run 3
+   :header-rows: 1
+
+   * - Figure
+     - One instance
+     - Eight instances
+   * - Power on the sustained workload
+     - 101.9 mW
+     - 815 mW
+   * - Supply current at 0.70 V
+     - 145.6 mA
+     - 1.16 A
+   * - Block's IR drop, ``VSS`` (worse rail)
+     - 1.08%
+     - 1.08% in each instance
+
+The drops of the instances do not add to each other, but each adds to your
+grid's drop at its own crossings. Your grid must keep the crossings of all
+eight within 1.92% (13.4 mV) of the supply while it carries the 1.16 A.
+Each instance also needs its own ``clk`` and ``aclk`` pins within 20 ps of
+each other. The block sets no limit between instances.
 
 Hand-off views
 --------------
@@ -210,19 +522,33 @@ Hand-off views
    * - GDS
      - Full layout
    * - LEF
-     - Abstract with pins, M1 to M7 obstructions and the M7 supply pins
+     - Outline, pins, M1 to M7 and implant obstructions, M7 supply pins
    * - Liberty
-     - Timing models at the SS and FF corners, written one corner a session
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written one
+       corner a session
    * - Netlist
      - Final Verilog netlist with scan
    * - SPEF
-     - Extracted parasitics of the final layout
+     - Extracted parasitics of the final layout, SS and FF
    * - SDC
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - Pin order
      - ``danube_duc_pin_order.txt``
 
 ``make views`` writes every view to ``build/views``. The LEF, both Liberty
-files and the pin order are also kept in ``views/``, and sign-off checks
-that they equal a fresh build. A figure that rests on the SRAM model is an
-estimate.
+files and the pin order are also kept in ``views/``, and sign-off checks that
+they equal a fresh build.
+
+What these figures leave out
+----------------------------
+
+* Power, IR drop and every path through an SRAM rest on its typical-only
+  model and are estimates.
+* Mirrored placement was not built or checked.
+* Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints of
+  its own and was not timed. Only the flush was simulated, and no test
+  patterns come with the block.
+* The clock-tree path arcs of the Liberty views (``clk`` 174 ps to 237 ps at
+  SS, rising) were not reconciled with the insertion delays in the clock
+  table. Compare the clock latency that your timer reports with that table.
+* Power was measured at the typical corner only.

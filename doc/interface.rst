@@ -1,9 +1,9 @@
 Interface
 =========
 
-This page gives everything that can be seen at the ports and registers of
-``danube_duc``. A testbench written from it alone must be able to check the
-block. Times are counted in rising edges of ``clk`` unless ``aclk`` is named.
+``danube_duc`` behaves at its ports and registers as stated here, fully
+enough for a testbench written from this page alone to check the block.
+Times are counted in rising edges of ``clk`` unless ``aclk`` is named.
 "Sampled at edge t" means the value that a register clocked by that edge
 takes in.
 
@@ -30,7 +30,8 @@ Ports
      - 1
      -
      - south
-     - AXI4-Lite clock, ``clk`` divided by two outside the block, rising edges aligned with every other rising edge of ``clk``
+     - AXI4-Lite clock, ``clk`` divided by two outside the block, rising
+       edges aligned with every other rising edge of ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -60,7 +61,8 @@ Ports
      - 8
      - both
      - south
-     - Scan chains. Chains 0 to 6 hold ``clk`` registers, chain 7 the ``aclk`` registers
+     - Scan chains. Chains 0 to 6 hold ``clk`` registers, chain 7 the
+       ``aclk`` registers
    * - ``cb_valid``, ``cb_ready``
      - in, out
      - 1
@@ -72,7 +74,8 @@ Ports
      - 256
      - ``clk``
      - west
-     - Eight bins. Slot ``j`` is ``cb_data[32j+31:32j]``, I in the low 16 bits, Q in the high 16 bits
+     - Eight bins. Slot ``j`` is ``cb_data[32j+31:32j]``, I in the low 16
+       bits and Q in the high 16 bits
    * - ``cb_carrier``
      - in
      - 4
@@ -139,9 +142,9 @@ A beat is transferred at each rising edge of ``clk`` at which ``cb_valid``
 and ``cb_ready`` are both high. ``cb_ready`` comes from a register and never
 depends on ``cb_valid`` in the same cycle. While ``cb_valid`` is high and
 ``cb_ready`` low, the source must hold the beat. The block can take one beat
-every cycle for a short burst and at most one beat every ``ceil(8/LANES)`` cycles
-(three with the three lanes built) when sustained. A beat that puts two bins in
-one bank, and a full bank queue, slow the sustained rate.
+every cycle for a short burst, and at most one beat every ``ceil(8/LANES)``
+cycles (three with the three lanes built) when sustained. A beat that puts
+two bins in one bank, and a full bank queue, slow the sustained rate.
 
 A beat carries eight bins of carrier ``cb_carrier`` in the bit-reversed order
 in which the FFT emits them. Beat ``b`` of an N-point carrier holds, in slot
@@ -154,26 +157,39 @@ Block order
 
 The source sends every beat of block ``t``, for both paths, before any beat of
 block ``t+1``. Within a block the beats of different carriers may interleave
-freely. The tag ``cb_block`` is the same on every beat of a block and differs from
-the tags of the two blocks before it, which a count modulo 16 satisfies. Its
-value has no other meaning. With only two tags in turn, a block that follows
-an incomplete one would be judged late.
+freely. The tag ``cb_block`` is the same on every beat of a block and differs
+from the tags of the two blocks before it, which a count modulo 16 satisfies.
+Its value has no other meaning. With only two tags in turn, a block that
+follows an incomplete one would be judged late.
 
 The intake keeps two tags: that of the open block, if one is open, and that
 of the block that ended last. Both are empty after reset. Each transferred
-beat is judged, two cycles after its transfer, in this order:
+beat is judged two cycles after its transfer, by the first rule in this
+table that applies.
 
-#. No block is open and no tag is held (after a reset): the beat opens a
-   block with its tag.
-#. The beat has the tag of the last block while another block is open, or
-   while no block is open: it is a late beat. It is dropped and counted in
-   ``LATE``.
-#. No block is open and the tag differs from the last one: the beat opens a
-   block.
-#. A block is open and the tag differs from the open block's: the open block
-   is closed as it stands, counted in ``EARLY_CLOSE``, and the beat opens the
-   next block.
-#. The beat belongs to the open block.
+.. list-table:: Tag rules
+   :header-rows: 1
+
+   * - Rule
+     - Condition
+     - Outcome
+   * - 1
+     - No block is open and no tag is held (after a reset)
+     - The beat opens a block with its tag
+   * - 2
+     - The beat has the tag of the last block, while another block is open
+       or while no block is open
+     - The beat is late. It is dropped and counted in ``LATE``
+   * - 3
+     - No block is open and the tag differs from the last one
+     - The beat opens a block
+   * - 4
+     - A block is open and the tag differs from the open block's
+     - The open block is closed as it stands and counted in
+       ``EARLY_CLOSE``, and the beat opens the next block
+   * - 5
+     - Any other beat
+     - The beat belongs to the open block
 
 When a block opens, every carrier whose ``ENABLE`` bit is set becomes active
 for that block, and every other carrier inactive. Within the block a beat of
@@ -183,8 +199,9 @@ accepted. When every active carrier has delivered its N/8 beats, the block is
 complete and ends, and no block is open until the next beat with a new tag.
 A tag older than the last block's is not recognised, so such a beat opens a
 block by rule 3 or 4. A block with no active carrier never completes. It ends
-when the next block opens, in which case it counts in ``EARLY_CLOSE`` like any block that ends
-before it is complete, or when software writes ``CONTROL.CLOSE``.
+when the next block opens, in which case it counts in ``EARLY_CLOSE`` like
+any block that ends before it is complete, or when software writes
+``CONTROL.CLOSE``.
 
 A beat that opens a block waits inside the block until the previous block has
 been handed to the IFFT engine (swapped). ``cb_ready`` falls while it waits.
@@ -269,8 +286,8 @@ Sample output
 
 The discard gate counts the beats of each path from ``ifft_smp_first``. It
 drops beats 0 to 127 (samples 0 to 255) and passes beats 128 to 511 (samples
-256 to 1,023) to the ``smp_`` port, unchanged and in order, two cycles later:
-a beat sampled at edge ``t`` appears sampled at edge ``t+2``. ``smp_first`` is
+256 to 1,023) to the ``smp_`` port, unchanged and in order, two cycles later
+(a beat sampled at edge ``t`` appears sampled at edge ``t+2``). ``smp_first`` is
 high on beat 128. Beats after beat 511 without a new ``ifft_smp_first``, and
 beats before the first ``ifft_smp_first`` after reset, are dropped. There is
 no handshake.
@@ -283,10 +300,11 @@ at the same edge. A write address that was already waiting at the previous
 edge, with or without its data, goes ahead of a waiting read address. Each
 response, read or write, sets both ``axi_bresp`` and ``axi_rresp`` to its
 code and ``axi_rdata`` to its read data (zero for a write), and they hold
-these values until the next response (zero after ``aresetn``). A write with ``axi_wstrb`` other than ``4'b1111`` changes nothing
-and returns SLVERR. An address outside the map returns SLVERR, and a read of
-it returns zero. Responses return in a few ``aclk`` cycles, and a write's
-effect is visible to a read that follows its response.
+these values until the next response (zero after ``aresetn``). A write with
+``axi_wstrb`` other than ``4'b1111`` changes nothing and returns SLVERR. An
+address outside the map returns SLVERR, and a read of it returns zero.
+Responses return in a few ``aclk`` cycles, and a write's effect is visible
+to a read that follows its response.
 
 Registers
 ---------
@@ -332,7 +350,8 @@ Registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] ``SWAP``: a swap took place. [1] ``ERROR``: an error counter counted
+     - [0] ``SWAP``: a swap took place. [1] ``ERROR``: an error counter
+       counted
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
@@ -357,7 +376,8 @@ Registers
      - ``EARLY_CLOSE``
      - RO, write clears
      - 0
-     - [15:0] blocks closed by the next block before they were complete, saturating
+     - [15:0] blocks closed by the next block before they were complete,
+       saturating
    * - 0x030
      - ``RD_ERROR``
      - RO, write clears
@@ -428,11 +448,14 @@ with the other.
    * - Reset
      - Minimum low time
      - Clears
+     - Low from the assertion
      - Afterwards
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Every ``clk`` register: intake, lanes, banks' queues and pipelines,
-       buffer control, readout, discard gate and the register file
+     - Every ``clk`` register (intake, lanes, banks' queues and pipelines,
+       buffer control, readout, discard gate and the register file)
+     - ``cb_ready``, ``ifft_rd_data_valid``, ``ifft_block_ready``,
+       ``smp_valid`` and the three ``axi_*ready``
      - The block writes zero to every word of the banks in 256 cycles, then
        raises ``STATUS.READY``. No block is open and no tag is held. Both
        buffers are empty and count as read. The mask memories keep their
@@ -440,22 +463,19 @@ with the other.
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - The AXI4-Lite slave, including a transfer in progress
+     - Every ``axi_*ready`` and ``axi_*valid``
      - The slave is idle. The register file keeps its contents
 
-While a domain is in reset, its handshake outputs are low from the assertion
-on: for ``rst_n``, ``cb_ready``, ``ifft_rd_data_valid``,
-``ifft_block_ready``, ``smp_valid`` and the three ``axi_*ready``, and for
-``aresetn``, every ``axi_*ready`` and ``axi_*valid``. The ``clk`` domain counts as in
-reset until ``STATUS.READY`` rises, at most 266 cycles after ``rst_n`` is
-first sampled high.
-Until then:
+The ``clk`` domain counts as in reset until ``STATUS.READY`` rises, at most
+266 cycles after ``rst_n`` is first sampled high. Until then:
 
 * ``cb_ready`` and ``ifft_block_ready`` stay low, read requests are ignored
   and return nothing, and returned samples are dropped.
 * The AXI4-Lite slave accepts no transfer. A transfer that it had accepted
   before ``rst_n`` asserted, and not yet answered, is answered with SLVERR
-  (and zero data for a read). A response already on the bus keeps its value. A register write in such a transfer may or may not have taken effect
-  before the reset, and the reset then clears it.
+  (and zero data for a read). A response already on the bus keeps its
+  value. A register write in such a transfer may or may not have taken
+  effect before the reset, and the reset then clears it.
 
 After ``aresetn`` alone the register file and the datapath run on. A transfer
 that the slave had passed to the register file before the reset completes

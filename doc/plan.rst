@@ -4,11 +4,10 @@ Danube-duc specification
 Danube-duc combines up to sixteen frequency-domain carriers into two
 1,024-bin spectra, one for each transmit path, and hands each spectrum to an
 outside IFFT engine once per block. It is a flat hard macro, ``danube_duc``,
-closed in ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). What the ports
-and registers do is in :doc:`interface`. This page gives the design behind
-them: units, pipeline, memories, clocks, resets and the budgets. The
-floorplan, clock trees and power grid are in :doc:`floorplan`, and the notes
-for the chip's integrator in :doc:`integration`.
+closed in ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). The behaviour
+at the ports and registers is specified in :doc:`interface`. The floorplan,
+clock trees and power grid are described in :doc:`floorplan`, and the notes
+for the chip's integrator are in :doc:`integration`.
 
 Data flow
 ---------
@@ -129,7 +128,7 @@ Intake
 ~~~~~~
 
 The west port register takes ``cb_data``, ``cb_carrier`` and ``cb_block``
-at every transfer. ``cb_ready`` comes from a register: it is high while the
+at every transfer. ``cb_ready`` comes from a register and is high while the
 two-entry skid buffer behind the port register has room for every beat that
 may still arrive. In the second stage the intake reads the carrier table,
 judges the tag as :doc:`interface` states, counts the carrier's beat and
@@ -138,16 +137,17 @@ marks the beat with ``keep`` (accepted), ``start`` (opens a block) and
 further unless it opens a block, in which case it goes on with ``keep`` low
 so that the boundary reaches the scheduler. A ``CONTROL.CLOSE`` becomes a
 beat with ``keep`` low and ``end`` high, judged in the next free judging
-cycle and issued in an issue slot of its own. Every field
-that later stages need (path, size, offset, beat index, mask address) travels
-with the beat, so the table may change as soon as the last beat of a carrier
-has passed the second stage.
+cycle and issued in an issue slot of its own. Every field that later stages
+need (path, size, offset, beat index, mask address) travels with the beat,
+so the table may change as soon as the last beat of a carrier has passed the
+second stage.
 
 The third stage issues beats. It holds a credit count, one for each beat that
 the scheduler's beat buffer can still take, and issues a beat only with a
-credit. A returned credit can be spent in the cycle in which it arrives. An issue is a mask fetch (``fetch_valid``) in cycle ``c`` followed by
-the lane groups in cycles ``c+2`` to ``c+1+GROUPS``, with the tags on group 0.
-The next fetch comes no earlier than ``c+GROUPS``, so the lanes never stall.
+credit. A returned credit can be spent in the cycle in which it arrives. An
+issue is a mask fetch (``fetch_valid``) in cycle ``c`` followed by the lane
+groups in cycles ``c+2`` to ``c+1+GROUPS``, with the tags on group 0. The
+next fetch comes no earlier than ``c+GROUPS``, so the lanes never stall.
 
 Mask memory and lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -164,19 +164,20 @@ rounded and saturated result: three cycles from group input to
 register, and the product register holds the partial-product sum in
 carry-save form, so the final add joins the rounding and saturation in the
 last stage. A plain multiplier between two registers missed the period by
-about 540 ps at the slow corner. The mapper computes the same three cycles for the tags and
-presents, with the last group of each beat, the bank, row and half of all
-eight slots.
+about 540 ps at the slow corner. The mapper takes the same three cycles for
+the tags and presents, with the last group of each beat, the bank, row and
+half of all eight slots.
 
 Bank scheduler
 ~~~~~~~~~~~~~~
 
 The scheduler collects the groups of a beat into its beat buffer, which has
-four entries (the credits): three waiting entries and the head register that
-the bins are handed out from. All tags are taken from the last group. From the head beat it hands at most one bin to
-each bank per cycle: in the first cycle the lowest slot for each bank, in the
-second the rest. A bin waits while its bank's queue is full. Beats leave the
-buffer in order.
+four entries (the credits). Three of them are waiting entries, and the fourth
+is the head register that the bins are handed out from. All tags are taken
+from the last group. From the head beat it hands at most one bin to each
+bank per cycle. The first cycle takes the lowest slot for each bank, and the
+second cycle the rest. A bin waits while its bank's queue is full. Beats
+leave the buffer in order.
 
 The scheduler also carries the block boundaries to buffer control, whose
 fill state is ``EMPTY``, ``OPEN`` or ``ENDED``:
@@ -209,9 +210,9 @@ the result enters the three-entry write queue at ``e+2``. It is written at the
 first writeback cycle from ``e+3`` on. An update read waits for an empty
 write queue, but a merged word enters the queue only two cycles after its
 read, so with readout idle updates run as three reads and three writes, two
-port cycles an update, with at most three between read and write. The forwarding choice is made
-when the read register loads, so the merge itself has no address compare,
-and the bin is shifted into its half before the add.
+port cycles an update, with at most three between read and write. The
+forwarding choice is made when the read register loads, so the merge itself
+has no address compare, and the bin is shifted into its half before the add.
 
 Forwarding: the merge takes, in place of the read register, the youngest
 write-queue entry for the same word, or else the word written by a writeback
@@ -260,9 +261,9 @@ includes that bin at the next edge, so the last bin of a block is always
 seen before the swap. (A ``busy`` flag that lagged its queue by a cycle would
 need the idle cycles to be counted only in ``ENDED``.) The buffers exchange
 at the swap edge, and the ``swap`` pulse to the readout follows a cycle
-later. At the swap
-``fill_select`` inverts, the fill state becomes ``EMPTY``, the requests
-counts restart and both ``ifft_block_ready`` bits rise.
+later. At the swap ``fill_select`` inverts, the fill state becomes
+``EMPTY``, the request counts restart and both ``ifft_block_ready`` bits
+rise.
 
 After ``rst_n`` buffer control runs the sweep: 256 cycles of zero writes to
 every address of all eight banks. Both paths then count as released and the
@@ -280,10 +281,10 @@ Registers and AXI slave
 
 The AXI slave runs on ``aclk`` and the register file on ``clk``. Because the
 two clocks are synchronous, the hand-off is a toggle handshake between plain
-registers, timed as ordinary paths: the slave sets the request fields and
-inverts ``request_toggle``, the register file sees the change one or two
-``clk`` cycles later, does the access and inverts ``response_toggle`` with
-the response fields held. Neither side needs a synchronizer.
+registers, timed as ordinary paths, and neither side needs a synchronizer.
+The slave sets the request fields and inverts ``request_toggle``. The
+register file sees the change one or two ``clk`` cycles later, does the
+access and inverts ``response_toggle`` with the response fields held.
 
 Each side tells the other that it is out of reset: ``slave_ready`` from the
 slave and ``register_ready`` from the register file (the latter falls at
@@ -362,9 +363,9 @@ because no ASAP7 scan flip-flop has an asynchronous reset. Each unit of the
 the central one. The local copy asserts with it at once and releases two
 edges after it, the same edge for every unit, so the synchronous reset and
 the handshake gates are driven from a register near the unit instead of one
-register across the die. The handshake
-outputs are gated by the synchronizer output, which falls as soon as the
-reset asserts, so no port completes a transfer in the first cycle of a reset.
+register across the die. The handshake outputs are gated by the
+synchronizer output, which falls as soon as the reset asserts, so no port
+completes a transfer in the first cycle of a reset.
 
 Minimum lengths. ``rst_n`` must be low for four ``clk`` cycles. That covers
 the synchronizer's two stages and the synchronous clear of every register,
@@ -373,9 +374,11 @@ see ``slave_ready`` fall. The block then stays in reset for the 256-cycle
 sweep, so a reset of the ``clk`` domain lasts at least 264 cycles from the
 assertion to ``STATUS.READY``: two for the central synchronizer, two for each
 unit's local copy of it, and the sweep. ``STATUS.READY`` and ``cb_ready``
-rise at most 266 cycles after ``rst_n`` is first sampled high. ``aresetn`` must be low for four ``aclk``
-cycles (eight ``clk`` cycles), which covers its synchronizer and lets the
-register file see ``slave_ready`` low.
+rise at most 266 cycles after ``rst_n`` is first sampled high.
+
+``aresetn`` must be low for four ``aclk`` cycles (eight ``clk`` cycles),
+which covers its synchronizer and lets the register file see
+``slave_ready`` low.
 
 What each reset alone does, and what is kept, is in :doc:`interface`.
 
@@ -435,9 +438,9 @@ N = 128.
      - 1,024
      - 66%
 
-The engine's 1,024 requests at one a cycle set the swap interval: 1,032 or
-1,033 cycles with the readout pipeline and the release (see Queue depth). The bank ports alone
-would allow about 5,200 bins a block.
+The engine's 1,024 requests at one a cycle set the swap interval, which is
+1,032 or 1,033 cycles with the readout pipeline and the release (see Queue
+depth). The bank ports alone would allow about 5,200 bins a block.
 
 Sixteen carriers that fill both bands exactly must all be N = 128, so a
 workload of mixed sizes needs more bins. The testbench's sustained workload
@@ -559,9 +562,9 @@ queues of eight entries and with no limit, and the run fails if a mean swap
 interval exceeds 1,562.5 cycles.
 
 With ``--load bench`` the model replays the carrier table of the testbench's
-sustained workload instead: on each path one carrier of 512, one of 256 and
-six of 128, 3,072 bins a block, with beats interleaved at random as the
-testbench does but in a sequence of the model's own.
+sustained workload instead. That is one carrier of 512, one of 256 and six
+of 128 on each path, 3,072 bins a block, with beats interleaved at random as
+the testbench does but in a sequence of the model's own.
 
 .. list-table::
    :header-rows: 1

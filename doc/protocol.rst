@@ -2,13 +2,13 @@ Protocol models
 ===============
 
 The block's memory protocol is the set of rules that decide which buffer a
-bin, a read or a clear may touch, and when the buffers swap: the block
-markers and fill state of the bank scheduler, the release and swap of buffer
-control, and the readout, pending-clear map and clears of each accumulation
-bank (:doc:`plan`, sections Bank scheduler, Accumulation bank, and Buffer
-control and readout, and :doc:`interface`, sections Block order and IFFT
-link). Two Murphi models check these rules at the smallest size at which
-requests collide:
+bin, a read or a clear may touch, and when the buffers swap. It is made up
+of the block markers and fill state of the bank scheduler, the release and
+swap of buffer control, and the readout, pending-clear map and clears of
+each accumulation bank (:doc:`plan`, sections Bank scheduler, Accumulation
+bank, and Buffer control and readout, and :doc:`interface`, sections Block
+order and IFFT link). Two Murphi models check these rules at the smallest
+size at which requests collide:
 
 * ``protocol/block_messages.m`` holds the messages between the source,
   intake, scheduler, banks, buffer control and the IFFT engine. Each unit
@@ -90,16 +90,22 @@ What the models check
        the engine can always end a block and finish their requests, so
        swaps go on
 
-Both models also run rumur's own deadlock check, and each has covers for the
-cases that it must reach (early close of an empty block and of a short one,
-a late beat, a close, ``cb_ready`` low, a start beat waiting for the swap, a
-repeated read, a skipped word carried into the next fill, both forwarding
-paths, a read taking the port from a writeback, a writeback holding back a
-waiting clear, a clear taking the port from an update, an update read
-between two clears, three updates between read and write, the last bin of a
-block entering a bank that has been idle for two cycles after the release,
-saturation and a full write queue). A cover that is never reached fails the
-run, so a model cut down until a case vanishes does not pass.
+Both models also run rumur's own deadlock check. Each has covers for the
+cases that it must reach, and a cover that is never reached fails the run,
+so a model cut down until a case vanishes does not pass. The covers are:
+
+* early close of an empty block and of a short one
+* a late beat, a close, ``cb_ready`` low and a start beat waiting for the
+  swap
+* a repeated read, and a skipped word carried into the next fill
+* both forwarding paths
+* a read taking the port from a writeback, a writeback holding back a
+  waiting clear, a clear taking the port from an update, and an update read
+  between two clears
+* three updates between read and write
+* the last bin of a block entering a bank that has been idle for two cycles
+  after the release
+* saturation and a full write queue
 
 Data in the message model is checked with one tracked bin at a time. The
 chosen bin adds one to its word and every other bin adds zero. The model has
@@ -187,7 +193,7 @@ The message model also leaves out:
 
 * the timing of every message. The four cycles of the release are reduced
   to "the last read has reached its bank" and the two idle cycles of the
-  swap to "no bin is queued". The bank model checks both rules at the cycle
+  swap to "no bin is queued". The bank model checks both rules at the cycle.
 * deeper buffers (a skid buffer of two, four credits, queues of eight, five
   reads in the readout pipeline)
 * read requests while block ready is low, the reset and its sweep, mask
@@ -207,7 +213,6 @@ the design are simplified:
   merge from the whole write queue and the last writeback. The two agree
   because the write queue holds at most one entry during an update's read
   stage, which the model checks.
-
 * The design's ``swap`` pulse reaches the readout a cycle after the buffers
   exchange, so block ready rises and the request count restarts a cycle
   later than in the model. The model's engine may stay idle in that cycle,

@@ -1,5 +1,8 @@
+ECO runs
+========
+
 First ECO run
-=============
+-------------
 
 The ECO stage (flow/eco.tcl) was started on the routed layout that the first
 sign-off judged, with a hold margin of 10 ps in a session that loads the
@@ -28,8 +31,8 @@ need. The next run takes the endpoints from sign-off's own report
 picoseconds against one corner at a time, and keeps the buffers next to the
 20 ``u_axi_slave/axi_rdata`` registers, so that only their nets are rerouted.
 
-Second ECO: threshold swaps at the fast corner
-=============================================
+Second ECO run, threshold swaps at the fast corner
+--------------------------------------------------
 
 The misses were first reproduced outside the flow. A session with only the
 fast libraries, sign-off's fast-corner SPEF and func.sdc gave exactly the
@@ -62,7 +65,7 @@ An RVT flop needs less hold time than an LVT one (5.6 ps against 2.9 ps at
 the fast corner for ``SDFHx1``), so the capturing flop is now the last
 candidate on each path. With it the swaps clear every miss and nothing is
 rerouted. Buffering and rerouting stay in the script for what the swaps
-cannot reach, and have not been run to the end.
+cannot reach, and were not run to the end.
 
 A slow-corner report of that result showed hold misses at input ports that
 sign-off did not. The SDC places the port budgets at the register nearest
@@ -107,3 +110,19 @@ after the SPEF, and the ECO's starting figures then equal sign-off's.
 layout of commit f698b66, passed every slack item in both modes at the three
 corners. Its one failing item was the pending hold row, under which nothing
 failed any more.
+
+What the ECO stage repairs
+--------------------------
+
+Buffering and rerouting were taken out of ``flow/eco.tcl`` at commit
+d55bd83, because they had never completed on this design. The stage now
+does two things on the routed database, both without moving a wire. At the
+typical corner it gives an SLVT driver to any clock net whose flip-flop clock
+pins see more than 58 ps of slew, and at the fast corner it swaps cells on
+the hold paths under 2 ps to RVT, as described above. If any hold miss is
+left after the swaps, the stage stops with ``FLW-0954`` and writes no
+database. Such a miss needs more delay than the slowest flavour gives, and
+it goes back to the hold margin of the clock-tree and global-route stages.
+The stage does not repair setup, slew, capacitance or antenna faults either.
+Sign-off found none of those on the routed layouts of
+``runs/signoff_clean.rst``.

@@ -149,3 +149,15 @@ clocks.
      - 0
      - 10,809 (74,974 cells, 49.3%)
      - signoff_clean.rst
+   * - ``signoff run --only sdc,goals,placement,bench`` on the run-3 layout
+       of signoff_clean.rst, with the corrected limits
+     - c6bb888
+     - Sign-off, four checks
+     -
+     -
+     -
+     -
+     -
+     - sdc 21 of 21, goals 2 of 2 (die 38,152 um2, at most 38,153;
+       block_cycles 1,156.7), placement 4 of 4, bench 15 of 15
+     - signoff_clean.rst

@@ -35,7 +35,7 @@ on path 0, one 512, one 256 and six 128 on path 1). The lanes take
      - 1,126.0
      - met
    * - 3
-     - see runs/index.rst
+     - 65,130 in the clean rebuild (runs/signoff.csv)
      - 1,299.9
      - met
    * - 2
@@ -43,10 +43,10 @@ on path 0, one 512, one 256 and six 128 on path 1). The lanes take
      - 1,728.0
      - missed
 
-Two lanes give 2 bins a cycle, at most 3,125 bins a block, which the
+Two lanes give two bins a cycle, at most 3,125 bins a block, which the
 workload exceeds. ``LANES = 3`` is therefore the fewest lanes that keep
-real time, and the design is built with three. The planned size in
-doc/plan.rst follows the measured count.
+real time, and the design is built with three. The planned size in the
+specification (section Data flow) follows the measured count.
 
 The testbench's workload was later changed to 3,072 bins a block (one 512,
 one 256 and six 128 carriers on each path). With it, ``LANES = 3`` measures

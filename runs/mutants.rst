@@ -4,7 +4,7 @@ Mutants
 ``signoff run --only mutants`` on commit 25ba9f5 (bench with the protocol
 model cases) caught 27 of 30 mutants over all modules and 19 of 20 in control
 logic, above the bars of 85% and 70%. An earlier run on commit 82cfb62 also
-left ``axi_rresp`` stuck at zero between responses; the interface now states
+left ``axi_rresp`` stuck at zero between responses. The interface now states
 that the response fields hold until the next response, and the bench checks
 it, so that mutant is caught.
 
@@ -15,8 +15,8 @@ it, so that mutant is caught.
      note: survivor 22 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of u_buffer_control.done_cycles
      note: survivor 103 (control): rtl/duc_intake.sv:382: u_intake.issue inverted as the condition of 'if (issue) begin', in the logic of u_intake.issued_end
 
-The three survivors were read against the RTL, and no test at the ports can
-tell them apart from the design:
+The three survivors were read against the RTL. None of them changes a
+value or an order that the specification fixes at the ports:
 
 * Survivor 21 changes the second slot of a bank while the loop over the
   slots is still running. A later iteration overwrites it whenever the bank
@@ -29,8 +29,9 @@ tell them apart from the design:
   beat's groups are still being issued, and then the start beat ends the
   block a few cycles later with the same result.
 
-These stay as listed weaknesses: each changes timing by a cycle or a field
-that is not used, and the specification does not fix the swap to the cycle.
+These stay as listed weaknesses. Each changes the timing by a cycle or
+changes a field that is not used, and the specification does not fix the
+swap to the cycle, so the testbench does not fail on them.
 
 The sign-off of the clean checkout (runs/signoff_clean.rst, run 3) caught
 28 of 30 and 19 of 20. Its survivors are 21, 22 and 103, as above.

@@ -1,7 +1,7 @@
 Reset fan-out at the first placement
 ====================================
 
-The first placement of the full design (``LANES = 4``, one clk reset
+The first placement of the full design (``LANES = 4``, one ``clk`` reset
 synchronizer for the whole domain) missed setup at the slow corner:
 
 .. code-block:: text
@@ -30,9 +30,9 @@ Each unit of the ``clk`` domain now takes its reset from a local
 ``duc_reset_sync`` fed by the central one (commit 05bc0b0). The copy asserts
 at once and releases two edges after the central one, the same edge for
 every unit, so the handshake gates and the reset fan-out start near the
-unit. Two earlier causes went at the same time: the AXI readies are opened
-only from ``aclk`` registers, and the flow buffers ``scan_en``, which the
-placement repair had skipped under case analysis.
+unit. Two other causes were removed at the same time. The AXI readies are
+opened only from ``aclk`` registers, and the flow buffers ``scan_en``, which
+the placement repair had skipped under case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -56,4 +56,7 @@ placement repair had skipped under case analysis.
      - 0
      - 0
 
-Hold was not judged at placement, where the clocks are ideal (-14.5 ps).
+The run after the change also has three lanes instead of four, so the table
+does not separate the effect of the local resets from that of the smaller
+design. Hold was not judged at placement, because the clocks are still
+ideal there (-14.5 ps with ideal clocks).
