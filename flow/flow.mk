@@ -118,6 +118,26 @@ $(FLOW_ECO_REPORTS)/7_hold_census.log: $(FLOW_ECO_REPORTS)/7_corner_fast.rpt flo
 		CORNERS=fast DUC_CENSUS_ODB=$(FLOW_ECO)/6_final.odb DUC_CENSUS_SPEF=$(FLOW_ECO)/6_final_fast.spef
 	grep FLW-0940 $(FLOW_LOGS)/../eco/7_hold_census.log > $@
 
+# Ten worst setup endpoints at the slow corner and hold endpoints at the fast corner
+worst-paths: $(FLOW_ECO_REPORTS)/7_corner_slow.rpt $(FLOW_ECO_REPORTS)/7_corner_fast.rpt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=7_worst_setup \
+		CORNERS=slow DUC_PATH_KIND=max DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_slow.spef \
+		DUC_REPORT=$(FLOW_ECO_REPORTS)/7_worst_setup.txt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=7_worst_hold \
+		CORNERS=fast DUC_PATH_KIND=min DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_fast.spef \
+		DUC_REPORT=$(FLOW_ECO_REPORTS)/7_worst_hold.txt
+	cat $(FLOW_ECO_REPORTS)/7_worst_setup.txt $(FLOW_ECO_REPORTS)/7_worst_hold.txt
+
+# Clock insertion, skew, handshake skew and clock-pin slew at each corner
+# One extraction serves every corner, since the platform has one set of extraction rules.
+clock-report: $(FLOW_ECO_REPORTS)/7_corner_slow.rpt
+	for corner in slow typical fast; do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=7_clock_$$corner \
+	    CORNERS=$$corner DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_slow.spef \
+	    DUC_REPORT=$(FLOW_ECO_REPORTS)/7_clock_$$corner.txt || exit 1; \
+	done
+	cat $(FLOW_ECO_REPORTS)/7_clock_slow.txt $(FLOW_ECO_REPORTS)/7_clock_typical.txt $(FLOW_ECO_REPORTS)/7_clock_fast.txt
+
 # Layout picture for the documents, cells coloured by unit
 PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
@@ -145,4 +165,4 @@ ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 		DUC_STAGE=3_3_place_gp DUC_SDC=$(abspath constraints/shift.sdc)
 	$(FLOW_PYTHON) scripts/check_floorplan.py --db $< --config flow/config.mk --global-placement
 
-.PHONY: synth floorplan place ci-place cts route finish eco layout-picture FORCE
+.PHONY: synth floorplan place ci-place cts route finish eco worst-paths clock-report layout-picture FORCE

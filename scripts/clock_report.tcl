@@ -1,0 +1,87 @@
+# Clock tree figures at one corner
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DUC_FINAL_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(DUC_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(DUC_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Register arrivals of a clock in ps, by instance name
+proc duc_arrivals { clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict set times [get_full_name [$pin instance]] [expr { [lindex [dict values $corners] 0] * 1e12 }]
+  }
+  if { [dict size $times] == 0 } {
+    utl::error FLW 980 "No register arrivals of $clock."
+  }
+  return $times
+}
+
+set report [open $::env(DUC_REPORT) w]
+puts $report [format "clock figures at the %s corner, %s" $::env(CORNERS) $::env(DUC_FINAL_ODB)]
+
+# Insertion delay and skew of each clock
+foreach clock {clk aclk} {
+  set times [dict values [duc_arrivals $clock]]
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts $report [format "%s: %d registers, mean insertion %.1f ps, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
+    $clock [llength $times] $mean $low $high [expr { $high - $low }]]
+}
+
+# Handshake skew between the AXI slave's aclk registers and the register file's clk registers
+set clk_times [duc_arrivals clk]
+set aclk_times [duc_arrivals aclk]
+set worst 0.0
+set pairs 0
+foreach slave [all_registers -cells -clock aclk] {
+  set slave_name [get_full_name $slave]
+  if { ![string match u_axi_slave/* $slave_name] } {
+    continue
+  }
+  set outputs {}
+  set data {}
+  foreach pin [get_pins -of_objects $slave] {
+    if { [get_property $pin direction] eq "output" } {
+      lappend outputs $pin
+    } elseif { [get_property $pin lib_pin_name] eq "D" } {
+      lappend data $pin
+    }
+  }
+  foreach pin [concat [sta::get_fanout -from $outputs -endpoints_only -flat] [sta::get_fanin -to $data -startpoints_only -flat]] {
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if { [string match u_registers/* $name] && [dict exists $clk_times $name] } {
+      incr pairs
+      set worst [expr { max($worst, abs([dict get $aclk_times $slave_name] - [dict get $clk_times $name])) }]
+    }
+  }
+}
+if { $pairs == 0 } {
+  utl::error FLW 981 "No handshake registers found."
+}
+puts $report [format "handshake: %d register pairs, worst skew %.1f ps" $pairs $worst]
+
+# Worst slew at a register or SRAM clock pin
+set worst 0.0
+set where ""
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set slew [expr { [get_property $pin slew_max] }]
+  incr count
+  if { $slew > $worst } {
+    set worst $slew
+    set where [get_full_name $pin]
+  }
+}
+puts $report [format "clock pins: %d, worst slew %.1f ps at %s" $count $worst $where]
+close $report
+utl::info FLW 982 "Clock figures at the $::env(CORNERS) corner written to $::env(DUC_REPORT)."
