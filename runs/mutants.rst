@@ -6,7 +6,10 @@ model cases) caught 27 of 30 mutants over all modules and 19 of 20 in control
 logic, above the bars of 85% and 70%. An earlier run on commit 82cfb62 also
 left ``axi_rresp`` stuck at zero between responses. The interface now states
 that the response fields hold until the next response, and the bench checks
-it, so that mutant is caught.
+it, so that mutant is caught. The notes of the 25ba9f5 run were not kept,
+and only two of its three survivors over all modules are known. The lines
+below are those of the clean-checkout sign-off (runs/signoff_clean.rst,
+run 3), which caught 28 of 30 and 19 of 20.
 
 .. code-block:: text
 
@@ -33,5 +36,3 @@ These stay as listed weaknesses. Each changes the timing by a cycle or
 changes a field that is not used, and the specification does not fix the
 swap to the cycle, so the testbench does not fail on them.
 
-The sign-off of the clean checkout (runs/signoff_clean.rst, run 3) caught
-28 of 30 and 19 of 20. Its survivors are 21, 22 and 103, as above.
