@@ -207,10 +207,18 @@ The clock tree is built in ``make cts``, with clock wires estimated as M5
 wires. Before the build the flow takes the ten SRAM clock pins off the clock
 net, because the tree builder would otherwise put the SRAMs on a macro tree
 of their own, whose arrival does not follow the registers'. After the build
-each SRAM clock pin is connected to the nearest leaf of the ``clk`` tree
-that reaches the pin through buffers only, never behind a clock gate. The
-clock gates themselves stay on the tree builder's macro branch, and the tree
-builder balances their registers against the ungated ones.
+each SRAM clock pin gets a leaf driver of its own. It is a copy of the
+nearest leaf buffer of the ``clk`` tree that reaches the pin through buffers
+only, never behind a clock gate, hangs on that leaf's parent net and stands
+beside the SRAM's clock pin. A leaf shared with registers had given the mask
+SRAMs' clock pins over 60 ps of slew at the typical corner. The clock gates
+themselves stay on the tree builder's macro branch, and the tree builder
+balances their registers against the ungated ones.
+
+The ``clk`` pin sits at the end of the south pin strip, the free edge
+position nearest the tree's root, about 110 um of wire away. A
+``BUFx24_ASAP7_75t_L`` beside the pin drives that wire, so that the chip's
+driver sees one buffer input.
 
 The ``aclk`` tree drives about 100 registers and comes out some 230 ps
 shorter than the ``clk`` tree. The flow therefore puts
@@ -223,32 +231,34 @@ them, either way (709 pairs). The stage fails if any pair lies more than
 30 ps apart at either corner. The arrivals are measured under
 ``constraints/func.sdc``, as sign-off measures them.
 
-.. list-table:: Clock tree at the end of ``make cts`` (estimated parasitics)
+.. list-table:: Clock tree at the end of ``make cts`` (estimated parasitics, release run R1)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Mean ``clk`` arrival at the registers
-     - 310.3 ps
-     - 199.0 ps
+     - 317.6 ps
+     - 209.0 ps
    * - Mean ``aclk`` arrival, with 10 root buffers
-     - 323.0 ps
-     - 191.2 ps
+     - 326.1 ps
+     - 193.4 ps
    * - Worst handshake pair
-     - 24.0 ps
      -
+     - 28.1 ps
 
 After that the flow reads the constraints again, so that the port budgets
 count from the registers' final mean clock arrival, repairs setup and then
 hold with 8 ps of margin, and legalizes the new cells.
 
-Most hold endpoints are scan links, where a scan cell's output runs
-straight into the next cell's ``SI``. The chains are stitched by position,
-so neighbours often hang on different leaves, and each such link needs a
-buffer when the capturing leaf is the later one. Hold repair added about
-10,000 buffers for this reason, and a margin of 15 ps took the stock limit
-of 20% new buffers (RSZ-0060). The flow allows 30%.
+Before the repair the scan chains are put in a new order by clock leaf (see
+Scan below). A scan link inside one leaf needs no hold buffer, while a link
+across leaves needed one to four when the capturing leaf was the later one.
+With chains stitched by position, hold repair had added about 10,500
+buffers, most of them on scan links. With the leaf order it adds 4,073, 191
+of them on scan links (runs/hold_buffers.rst). The flow allows 30% new
+buffers, against the stock 20%, which an earlier margin of 15 ps had
+exhausted (RSZ-0060).
 
 Power grid
 ----------
@@ -303,6 +313,13 @@ does not give to ports held by case analysis. For the same reason the flow
 lifts the case analysis of ``scan_en`` and ``test_mode`` while it repairs
 slew and fanout after global placement, so that ``scan_en`` gets a buffer
 tree to its 12,000 scan cells.
+
+Once the clock tree is built, each chain keeps its cells and is ordered a
+leaf at a time, from the leaf nearest its scan input to the leaf nearest its
+scan output (``flow/scan_order.tcl``). Between leaves the walk takes the
+nearest leaf but weighs the hold slack that the link would lose, from a
+later capture clock and from the 5% derates below the point where the two
+clock paths part. Links across leaves fell from 8,982 to 1,160.
 
 Routing
 -------

@@ -56,3 +56,10 @@ corner the two mask SRAM clock pins read 60.7 and about 64 ps of slew, over
 the 60 ps limit. These are the work of the ECO stage, which was written but
 not run on this database. The routed figures come from the flow's own
 report, not from the ``signoff`` command.
+
+The release layout (runs/release.rst) changes the tree in three ways: a
+buffer at the ``clk`` pin drives the wire to the root, each SRAM clock pin
+has a leaf driver of its own, and the scan chains are ordered by leaf before
+hold repair (runs/hold_buffers.rst). Its clock-pin slew is 32.0 ps at the
+typical corner without the ECO's SLVT swap, and the tree stage adds 4,073
+hold buffers where it added 10,498.

@@ -161,3 +161,25 @@ clocks.
      - sdc 21 of 21, goals 2 of 2 (die 38,152 um2, at most 38,153;
        block_cycles 1,156.7), placement 4 of 4, bench 15 of 15
      - signoff_clean.rst
+   * - Clock tree and global route with the leaf-ordered scan chains, on
+       the run-3 placement
+     - d55bd83 (the same scripts, before the commit)
+     - Global route with repair
+     - +15.0
+     - 0
+     - +5.6 (tree stage, estimated)
+     - 0
+     -
+     - 4,073 hold buffers at the tree (10,498 before), 358 at global route
+     - hold_buffers.rst
+   * - Release run R1, clean clone
+     - d55bd83
+     - ``make signoff``
+     - +20.3 (extracted)
+     - 0
+     - +0.4 (func and shift)
+     - 0
+     - 0
+     - 10,286 (67,847 cells, 47.9%)
+     - release.rst (SIGNOFF FAIL on ``rebuilt`` only, views of the old
+       layout)

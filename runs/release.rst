@@ -1,0 +1,213 @@
+Release runs
+============
+
+Both runs are ``make signoff SIGNOFF_FLAGS=--record`` on eight threads, each
+in a fresh clone with its own empty build folder and the locked limits
+beside it, so that ``lock`` is judged.
+
+Run R1 (commit d55bd83)
+-----------------------
+
+R1 is the first clean build with the scan chains ordered by clock leaf, the
+SRAM clock pins on leaf drivers of their own and the buffer at the ``clk``
+pin (runs/hold_buffers.rst). It took 125 minutes, 60 of them in detailed
+routing, which started at 20,737 violations and ended at none. Global
+routing had no overflow on any layer.
+
+.. code-block:: text
+
+   [INFO FLW-0936] Handshake: 709 register pairs, worst skew 28.1 ps (u_axi_slave/request_data[31]$_SDFFCE_PN0P_ and u_registers/access_data[31]$_DFFE_PP_ at the fast corner).
+   [INFO RSZ-0032] Inserted 4073 hold buffers.
+   [INFO RSZ-0032] Inserted 358 hold buffers.
+   [INFO FLW-0973] 0 of 1217 clock nets had a flip-flop over 58.0 ps at the typical corner.
+   [INFO FLW-0950] Routed block, fast corner: setup wns 178.4 ps tns 0.0 ps, hold wns -9.5 ps tns -22.9 ps, 6 hold endpoints below 0.
+   [INFO FLW-0953] Round 1: 13 endpoints below 2.0 ps, 13 cells swapped, hold wns -3.0 ps.
+   [INFO FLW-0953] Round 2: 3 endpoints below 2.0 ps, 2 cells swapped, hold wns 0.4 ps.
+   [INFO FLW-0950] After the ECO, fast corner: setup wns 178.4 ps tns 0.0 ps, hold wns 0.4 ps tns 0.0 ps, 0 hold endpoints below 0.
+
+The ECO's clock step found nothing to change, so every clock pin keeps its
+margin without a flavour swap. Its hold step swapped 15 cells to RVT, most of
+them bank write-data registers into their SRAMs, and one endpoint stayed at
++0.4 ps, where no candidate was left.
+
+.. code-block:: text
+
+   SIGNOFF FAIL danube_duc (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+
+Every check passed but ``rebuilt``, which compared the new timing models with
+the copies in ``views/`` of the earlier layout (2,725 entries of the SS
+model differ, the area among them). The models, LEF and pin order of R1 and
+its ``runs/signoff.csv`` were then committed (bf6940d), and run R2 repeats
+the whole build from a fresh clone of that commit.
+
+Before and after
+----------------
+
+"Before" is run 3 of runs/signoff_clean.rst (base layout of 3f7edc9, ECO of
+16bf632). "After" is R1. Slack, power, cells and area are sign-off's
+figures. Hold buffers come from ``flow/hold_census.tcl`` on the final
+database at the fast corner with the extracted SPEF (``7_hold_census.log``).
+The clock figures come from ``scripts/clock_report.tcl`` (``make
+clock-report``) on the final database of each run, which gives the same
+means and ``clk`` skew as sign-off's ``clocks`` check.
+
+.. list-table:: Hold buffers and their cost
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Hold buffers on scan links only
+     - 6,305
+     - 222
+   * - Hold buffers on functional paths only
+     - 3,894
+     - 4,203
+   * - Hold buffers on both
+     - 1,121
+     - 6
+   * - Placed cells (sign-off)
+     - 74,974
+     - 67,847
+   * - Cell area
+     - 10,809 um2
+     - 10,286 um2
+   * - Utilization
+     - 49.3%
+     - 47.9%
+   * - Hold slack, ``func``, SS / FF
+     - +8.9 / +2.0 ps
+     - +8.0 / +0.4 ps
+   * - Hold slack, ``shift``, SS / FF
+     - +10.0 / +2.1 ps
+     - +9.0 / +0.4 ps
+   * - Setup slack, ``func``, SS / TT / FF
+     - +19.0 / +130.9 / +178.1 ps
+     - +20.3 / +128.9 / +178.4 ps
+   * - Power on the sustained workload (TT)
+     - 101.9 mW
+     - 101.4 mW
+   * - Routed wire
+     - 424.7 mm
+     - 405.8 mm
+
+The power fell by 0.5 mW only, because the SRAMs take 68.3 mW of it by the
+``macro_mw`` setting. Logic and clock power fell from 33.6 mW to 33.0 mW.
+
+.. list-table:: Clock trees at each corner (extracted, ``func`` mode)
+   :header-rows: 1
+
+   * - Figure
+     - SS before
+     - SS after
+     - TT before
+     - TT after
+     - FF before
+     - FF after
+   * - ``clk`` mean insertion
+     - 292.1 ps
+     - 301.6 ps
+     - 225.9 ps
+     - 236.0 ps
+     - 188.6 ps
+     - 198.5 ps
+   * - ``clk`` skew (12,251 flip-flops)
+     - 64.0 ps
+     - 64.8 ps
+     - 58.5 ps
+     - 59.6 ps
+     - 55.9 ps
+     - 57.2 ps
+   * - ``aclk`` mean insertion
+     - 321.2 ps
+     - 320.6 ps
+     - 239.9 ps
+     - 239.8 ps
+     - 191.8 ps
+     - 191.9 ps
+   * - ``aclk`` skew (100 flip-flops)
+     - 10.1 ps
+     - 11.0 ps
+     - 10.1 ps
+     - 10.9 ps
+     - 10.3 ps
+     - 11.2 ps
+   * - Worst ``clk``/``aclk`` handshake pair
+     - 33.6 ps
+     - 23.6 ps
+     - 17.6 ps
+     - 7.5 ps
+     - 13.1 ps
+     - 16.7 ps
+   * - Worst clock-pin slew, flip-flops and SRAMs
+     - 90.7 ps
+     - 36.1 ps
+     - 86.4 ps
+     - 32.0 ps
+     - 84.3 ps
+     - 30.6 ps
+
+The worst clock pin before was the clock pin of mask SRAM 1, on the leaf it
+shared with registers. Sign-off's ``clocks`` check judges flip-flop clock
+pins at the typical corner (limit 60 ps), where run 3 read 58.6 ps after the
+ECO's SLVT swap and R1 reads 32.0 ps with no swap. The buffer at the ``clk``
+pin adds about 10 ps to the ``clk`` insertion at each corner. The ``aclk``
+root keeps its ten buffers, and the handshake pairs sit closer at SS and TT
+and 3.6 ps further apart at FF.
+
+Worst paths
+-----------
+
+``make worst-paths`` lists the ten worst setup endpoints at SS and the ten
+worst hold endpoints at FF on the final database of R1, with the extracted
+SPEF.
+
+.. list-table:: Ten worst endpoints, grouped
+   :header-rows: 1
+
+   * - Check
+     - From, to
+     - Endpoints
+     - Slack
+     - What limits them
+   * - Setup, SS
+     - ``ifft_smp_*`` inputs to ``u_discard_gate``
+     - 10 of 10
+     - +20.3 to +28.3 ps
+     - The 650 ps input budget and the hold repair of the same inputs. With
+       a minimum input delay of 0 and the 5% derates on the clock paths,
+       hold at FF took seven hold buffers on each of these inputs (nine
+       cells from the pin to ``D`` take 263 ps at SS, 210 ps of it in
+       the hold buffers)
+   * - Hold, FF
+     - Bank write data and address registers to their SRAM's ``wd_in``
+       and ``addr_in``
+     - 9 of 10
+     - +0.4 to +3.4 ps
+     - The SRAM clock arrives 36 to 56 ps after the launching register's,
+       and the SRAM model asks for hold time at every corner. The ECO's
+       swaps had reached these paths
+   * - Hold, FF
+     - ``u_registers`` to ``u_axi_slave`` (``axi_rdata``)
+     - 1 of 10
+     - +3.3 ps
+     - The handshake between the two trees, with the 20 ps that the
+       constraints allow between the ``clk`` and ``aclk`` pins
+
+.. code-block:: text
+
+   min paths at the fast corner
+   slack_ps  from_unit                to_unit                    data_ps   skew_ps  cells  startpoint -> endpoint
+        0.4  gen_bank[*].u_bank       gen_bank[*].u_bank            95.2      55.4      3  gen_bank[3].u_bank/write_data[0][31]$_DFFE_PP_/QN -> gen_bank[3].u_bank/u_sram/u_ram/wd_in[31]
+        2.0  gen_bank[*].u_bank       gen_bank[*].u_bank            78.2      36.9      3  gen_bank[4].u_bank/write_data[0][31]$_DFFE_PP_/QN -> gen_bank[4].u_bank/u_sram/u_ram/wd_in[31]
+        3.3  u_registers              u_axi_slave                   52.6      34.1      3  u_registers/response_data[1]$_SDFFCE_PP0P_/QN -> u_axi_slave/axi_rdata[1]$_SDFFE_PN0P_/D
+
+The SRAM leaf drivers hang on the parent net of the nearest register leaf,
+which is not the leaf of the bank's own write registers, so the SRAM clock
+is the later one on these paths. Driving each SRAM from the parent of its
+write registers' leaf would take this skew away. That needs the clock-tree
+stage and routing again and was not tried.
