@@ -211,3 +211,10 @@ which is not the leaf of the bank's own write registers, so the SRAM clock
 is the later one on these paths. Driving each SRAM from the parent of its
 write registers' leaf would take this skew away. That needs the clock-tree
 stage and routing again and was not tried.
+
+The two report scripts were seen to stop on bad input: ``clock_report.tcl``
+with a missing SPEF (``cannot read file /tmp/missing.spef``, exit 2), and
+``worst_paths.tcl`` with an unknown path kind (``STA-0510``, exit 2). The
+handshake-pair search of ``clock_report.tcl`` repeats that of
+``flow/post_cts.tcl``. It was not shared, because ``post_cts.tcl`` is an input
+of the release run.

@@ -1,13 +1,6 @@
 # Worst endpoints by unit
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(DUC_FINAL_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(DUC_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(DUC_FUNC_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_final.tcl]
 
 # Unit of a pin: the top-level instance that holds it, or the port
 proc duc_unit { pin } {
