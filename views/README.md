@@ -28,11 +28,12 @@ built it (`NUM_CORES=8`), so a build at another count need not match them.
 What the models do not carry:
 
 - Each output has one clock-to-output arc, from the latest launching
-  register. Output hold at the top therefore reads up to 193 ps (SS) and
-  104 ps (FF) more slack than the block's own routed timing on `axi_bvalid`
-  and `axi_rvalid`, and about 60 ps more on `ifft_rd_data`
-  (runs/views_check.rst). Time hold on those outputs with the routed netlist
-  and SPEF.
+  register. Output hold at the top therefore reads more slack than the
+  block's own routed timing: 183 ps (SS) and 103 ps (FF) more on
+  `axi_rvalid`, 176 and 98 ps on `axi_bvalid`, 122 and 60 ps on `smp_valid`,
+  61 to 90 ps at SS on the other handshake outputs and about 60 ps at SS on
+  `ifft_rd_data` (release run R1, runs/views_check.rst). Time hold on the
+  outputs with the routed netlist and SPEF.
 - No on-chip variation. The block's own timing applies 5% derates on cells
   and nets and 10% on the SRAMs.
 - Input arcs are scalar, written with the `BUFx4_ASAP7_75t_L` driver that
