@@ -6,19 +6,25 @@ SS corner (0.63 V, 100 C). Its signals use M1 to M7, its supply pins are M7
 straps, and M8 and M9 are left to your power grid and your routing. The chip
 places eight instances, one for each pair of transmit chains.
 
-Every measured figure on this page comes from run 3 of
-``runs/signoff_clean.rst``, a rebuild from a clean checkout. Its main figures
-are recorded in ``runs/signoff.csv``, and the rest are read from the sign-off
-report of that run (``build/signoff/danube_duc/report.json`` in its clone),
-from its flow logs and from the views kept in ``views/``. Each table names its
-source. The run ended in ``SIGNOFF OPEN`` with only the ``sdc`` check open, so
-the block is not signed off. Figures that rest on the SRAM model, whose
-Liberty is typical only, are estimates.
+Every measured figure on this page comes from run R1 of
+``runs/signoff_clean.rst``, which built the release layout from a clean
+checkout of commit d55bd83. Its main figures are recorded in
+``runs/signoff.csv``. The rest are read from its sign-off report
+(``build/signoff/danube_duc/report.json`` in its clone) and the timing reports
+beside it, from its flow logs, from the clock figures that ``make
+clock-report`` wrote from its final layout, and from its views, which are kept
+in ``views/``. Each table names its source. Figures that rest on the SRAM
+model, whose Liberty is typical only, are estimates.
+
+R1 ended in ``SIGNOFF FAIL`` on the ``rebuilt`` check alone, because
+``views/`` still held the timing models of the previous layout when it ran.
+Every other check passed. The models of R1 are now the ones kept, but the
+block is not signed off until a run gives ``SIGNOFF PASS``.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (run 3, sign-off report)
+.. list-table:: Outline (R1, sign-off report)
    :header-rows: 1
 
    * - Item
@@ -27,8 +33,10 @@ Outline and pins
      - 229.392 um x 166.320 um, 38,152.5 um2
    * - Core
      - 225.072 um x 162.000 um, 2.16 um inside the outline on every side
+   * - Cells, without fill, decap and tap cells
+     - 67,847, 10,286 um2
    * - Utilization of the core
-     - 49.3% (cells, taps and the ten SRAMs)
+     - 47.9% (cells, taps and the ten SRAMs)
 
 The outline was fixed at RTL freeze and will not grow. The specification
 limits it to 38,153 um2.
@@ -37,7 +45,8 @@ Every signal pin lies on the edge of its interface. West and east pins are
 on M4, north and south pins on M5. Each is 0.024 um wide, reaches 0.24 um
 into the outline and sits on a routing track.
 
-.. list-table:: Pins by edge (``views/danube_duc_pin_order.txt``, kept from run 3)
+.. list-table:: Pins by edge (``views/danube_duc_pin_order.txt``, equal to
+   the build of R1)
    :header-rows: 1
 
    * - Edge
@@ -105,9 +114,9 @@ Keep-outs and routing over the block
 
 The LEF obstructs M1 to M7 and the threshold-voltage implant layers over the
 whole outline. You can place no cell inside it and route nothing over it on
-M1 to M7. M8 and M9 are free. In run 3 the routing check found no net above
-M7 and no wire of the block on M8 or M9, so your signals and your supply
-grid may cross the block on those two layers.
+M1 to M7. M8 and M9 are free. In R1 the routing check found no net above M7
+and no wire of the block on M8 or M9, so your signals and your supply grid
+may cross the block on those two layers.
 
 Pins are reached from outside the outline on their own layer, M4 from the
 west and east and M5 from the north and south. Keep your blockages and
@@ -121,7 +130,7 @@ The block's ``VDD`` and ``VSS`` pins are its M7 straps, which run north to
 south over the core. Below them the block has M5 and M6 straps at a 5.4 um
 pitch and M1 and M2 rails in every row.
 
-.. list-table:: Supply pins (``views/danube_duc.lef``, kept from run 3)
+.. list-table:: Supply pins (``views/danube_duc.lef``, equal to the build of R1)
    :header-rows: 1
 
    * - Net
@@ -145,7 +154,8 @@ crossing with an M7 strap of the same net. The IR figure below holds for one
 ``VDD`` and one ``VSS`` strap every 21.6 um, centred at these heights above
 the block's lower edge and at least 0.544 um wide.
 
-.. list-table:: M8 straps assumed by the IR analysis (``signoff/ir_sources.toml`` of run 3)
+.. list-table:: M8 straps assumed by the IR analysis
+   (``signoff/ir_sources.toml``, as read in R1)
    :header-rows: 1
 
    * - Net
@@ -175,7 +185,7 @@ whole, and the drops of the levels add. The block's share was taken at the
 typical corner with the power of the sustained workload, in which every SRAM
 carries the specification's 4 mW on top of the power of its own model.
 
-.. list-table:: Static IR drop (run 3, sign-off report)
+.. list-table:: Static IR drop (R1, sign-off report)
    :header-rows: 1
 
    * - Rail
@@ -187,9 +197,9 @@ carries the specification's 4 mW on top of the power of its own model.
      - Bank 0 SRAM, (98.824, 143.328)
      - 1.96%, 13.69 mV
    * - ``VSS``
-     - 1.08%, 7.56 mV of 0.70 V
+     - 1.08%, 7.57 mV of 0.70 V
      - Bank 0 SRAM, (98.824, 142.944)
-     - 1.92%, 13.44 mV
+     - 1.92%, 13.43 mV
 
 Your grid must therefore keep every crossing within 13.4 mV of the supply on
 either rail, from the bumps to the M8 straps.
@@ -200,26 +210,27 @@ Power
 The power below is that of the testbench's sustained workload on the final
 netlist (``test=workload``, 25.8 us with ``clk`` at 1.0 GHz and ``aclk`` at
 500 MHz), at the typical corner with extracted parasitics. The activity
-covers every pin, and glitches are not counted. The same run keeps real time
-with 1,156.7 cycles a block against 1,562.5.
+covers every pin, and glitches are not counted. In R1 the workload keeps real
+time with 1,156.7 cycles a block against 1,562.5, on the RTL and on the final
+netlist alike.
 
-.. list-table:: Power on the sustained workload (run 3, sign-off report)
+.. list-table:: Power on the sustained workload (R1, sign-off report)
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock network
-     - 11.0 mW
+     - 10.9 mW
    * - Registers
-     - 12.1 mW
+     - 12.0 mW
    * - Combinational logic
-     - 10.5 mW
+     - 10.1 mW
    * - Ten SRAMs, 2.8 mW each from the model plus the 4 mW above
      - 68.3 mW (estimate)
    * - Total, of which 1.5 mW is leakage
-     - 101.9 mW
+     - 101.4 mW
    * - Supply current at 0.70 V
-     - 145.6 mA
+     - 144.8 mA
 
 Clocks
 ------
@@ -235,22 +246,40 @@ corner. The constraints enter this limit as source latency on ``aclk``
 (-20 ps early, +20 ps late), so a larger difference is not covered by the
 block's timing sign-off.
 
-The block builds its own trees behind the two pins. Insertion delay in the
-table is the mean arrival at the flip-flops, midway between the early and the
-late arrival with the constraints' 5% OCV, so the 20 ps either way on ``aclk``
-cancels out of it. Skew is the spread of that arrival over the flip-flops of
-one clock. The port budgets count from the mean arrival, so a neighbour whose
-registers are clocked at the pin time plus the insertion delay gets exactly
-its budget. The Liberty views carry the trees as clock-tree path arcs, so your
-timer adds no latency of its own for them.
+Trees inside the block
+~~~~~~~~~~~~~~~~~~~~~~
 
-For sign-off each clock pin is driven by a ``BUFx4_ASAP7_75t_L``, like every
-other input. The timing models are written without that driver, because a
-model would count it into every arc, so the last buffer of your tree takes
-its place. Give the pins edges no slower than the transitions in the table.
+The block builds its own trees behind the two pins, from
+``BUFx24_ASAP7_75t_L`` buffers and the kit's clock gates. The ``clk`` pin
+drives only one ``BUFx24_ASAP7_75t_L`` (``clk_pin_buffer``), placed just
+inside the pin at the east end of the south pin strip. That buffer drives the
+long wire to the root of the tree, so your driver sees only its input and a
+short wire. Each of the ten SRAMs takes its clock from a leaf buffer of its
+own (``clkbuf_sram_0`` to ``clkbuf_sram_9``), placed beside the SRAM's clock
+pin. It is a copy of the nearest leaf buffer of the register tree and hangs
+on the same parent net, so the SRAM is clocked with that leaf's registers.
 
-.. list-table:: Clock trees (run 3: sign-off report, its timing reports and
-   ``4_1_cts.log`` of its flow, and the views kept from it)
+The ``aclk`` tree is much smaller than the ``clk`` tree, and the AXI slave
+hands its requests to the register file as ordinary paths between the two
+clocks. Ten ``BUFx4_ASAP7_75t_L`` in a row at the ``aclk`` pin therefore delay
+the ``aclk`` tree to the mean insertion of the ``clk`` tree. The clock-tree
+stage adds them while the handshake skew shrinks, and it stops the build if
+a pair of handshake registers on the two clocks lies more than 30 ps apart at
+the slow or the fast corner. In R1 the worst pair there was 28.1 ps, with
+placement parasitics (``FLW-0936`` of ``4_1_cts.log``). The table below gives
+the figures of the final layout.
+
+Insertion delay in the table is the mean arrival at the flip-flops, midway
+between the early and the late arrival with the constraints' 5% OCV, so the
+20 ps either way on ``aclk`` cancels out of it. Skew is the spread of that
+arrival over the flip-flops of one clock. The port budgets count from the
+mean arrival, so a neighbour whose registers are clocked at the pin time plus
+the insertion delay gets exactly its budget. The slew limit of 60 ps holds at
+the typical corner, and the clock pins of every register and SRAM are
+measured.
+
+.. list-table:: Clock trees (R1: ``make clock-report`` on its final layout,
+   its sign-off report and timing reports, and its views)
    :header-rows: 1
 
    * - Figure
@@ -258,54 +287,92 @@ its place. Give the pins edges no slower than the transitions in the table.
      - TT
      - FF
    * - ``clk`` insertion delay, 12,251 flip-flops
-     - 292 ps
-     - 226 ps
-     - 189 ps
+     - 301.6 ps
+     - 236.0 ps
+     - 198.5 ps
    * - ``aclk`` insertion delay, 100 flip-flops
-     - 321 ps
-     - 240 ps
-     - 192 ps
+     - 320.6 ps
+     - 239.8 ps
+     - 191.9 ps
    * - ``clk`` skew
-     - 64.0 ps
-     - 58.5 ps
-     - 55.9 ps
+     - 64.8 ps
+     - 59.6 ps
+     - 57.2 ps
    * - ``aclk`` skew
-     - 10.1 ps
-     - 10.1 ps
-     - 10.3 ps
+     - 11.0 ps
+     - 10.9 ps
+     - 11.2 ps
    * - Port register furthest from the mean, ``clk`` (limit 50 ps)
-     - 32.6 ps
-     - 32.8 ps
+     - 33.0 ps
      - 33.2 ps
+     - 33.6 ps
    * - Port register furthest from the mean, ``aclk`` (limit 100 ps)
-     - 6.1 ps
-     - 6.1 ps
      - 6.3 ps
-   * - Worst handshake pair between the trees, end of tree build
-       (limit 30 ps)
-     - at most 23.6 ps
-     -
+     - 6.3 ps
+     - 6.5 ps
+   * - Worst handshake pair between the trees, 709 pairs (limit 30 ps)
      - 23.6 ps
-   * - Buffers between the ``aclk`` pin and its tree
-     - 10
-     - 10
-     - 10
-   * - Worst transition at a flip-flop clock pin (limit 60 ps)
-     -
-     - 58.6 ps
-     -
+     - 7.5 ps
+     - 16.7 ps
+   * - Worst transition at a clock pin, 12,361 pins of registers and SRAMs
+       (limit 60 ps at TT)
+     - 36.1 ps
+     - 32.0 ps
+     - 30.6 ps
    * - Transition at the ``clk`` pin from the sign-off driver
-     - 50.7 ps
-     - 34.6 ps
-     - 25.4 ps
+     - 16.4 ps
+     - 11.6 ps
+     - 9.1 ps
    * - Transition at the ``aclk`` pin from the sign-off driver
-     - 11.3 ps
-     - 7.8 ps
-     - 6.1 ps
+     - 11.7 ps
+     - 8.1 ps
+     - 6.3 ps
    * - Pin capacitance in the Liberty views, ``clk`` and ``aclk``
-     - 4.53 fF, 0.53 fF
+     - 2.58 fF, 0.80 fF
      -
-     - 5.45 fF, 0.60 fF
+     - 3.04 fF, 0.88 fF
+   * - Clock-tree path arcs in the Liberty views, ``clk``, rising edge
+     - 253.0 ps to 336.2 ps
+     -
+     - 166.0 ps to 234.3 ps
+   * - Clock-tree path arcs in the Liberty views, ``aclk``, rising edge
+     - 305.8 ps to 325.5 ps
+     -
+     - 181.1 ps to 197.0 ps
+
+For sign-off each clock pin is driven by a ``BUFx4_ASAP7_75t_L``, like every
+other input. Give the pins edges no slower than the transitions in the
+table.
+
+Reading the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views are written from the extracted parasitics of the final
+layout with propagated clocks. Every arc counts from the edge at the block's
+``clk`` or ``aclk`` pin and contains the block's own tree, the pin buffer and
+the ``aclk`` delay buffers included. Time the block at the top with your
+clock's arrival at its pins, and add no latency for the trees inside it,
+because the setup, hold and clock-to-output arcs already carry them. The
+clock-tree path arcs give the earliest and the latest arrival inside the
+block for a tree builder or a report that needs them. Balance your tree to
+the block's pins, not to these arcs.
+
+The models are written without the sign-off driver on the clock pins,
+because a model would count that driver into every arc. The last buffer of
+your tree takes its place. The insertion delays in the table count from the
+edge at that driver's input, which is at most 4.7 ps earlier than the pin
+edge in R1 (``clk`` at SS). Compare the clock latency that your timer reports
+for the block's registers with the table on that basis.
+
+The models carry no on-chip variation, while the block's own timing applies
+5% derates on cells and nets and 10% on the SRAMs. Each output has only one
+clock-to-output arc, from its latest launching register. Where an output has
+launching registers with different clock-to-output times, a timer that uses
+the models reads more hold slack on it than the block has. This is worst on
+``axi_bvalid`` and ``axi_rvalid`` and smaller on the ``ifft_rd_data`` bits.
+Time output hold at the top on the block's routed netlist and SPEF from
+``build/views``. ``runs/views_check.rst`` gives the amounts and the check of
+the models against the port budgets.
 
 Port timing
 -----------
@@ -361,9 +428,10 @@ buffer and about 50 um of wire on the west, north and south edges, and about
 100 um towards the IFFT engine beyond the converter interface. A longer run
 needs a buffer near the pin.
 
-The east inputs have the least margin. The worst setup path of run 3 starts
-at ``ifft_smp_path``, with 19.0 ps of slack at SS. Worst hold slack is
-2.0 ps, at FF.
+The east inputs have the least margin. The worst setup path of R1 starts at
+``ifft_smp_path``, with 20.3 ps of slack at SS. The worst hold slack of R1 is
+0.4 ps at FF, on a path inside the block, and the worst output hold slack is
+4.6 ps at FF, on ``irq``.
 
 Resets
 ------
@@ -394,7 +462,7 @@ What each reset clears and keeps is given in :doc:`interface`. The
 constraints bound each reset's path from its pin to its synchronizer to one
 period of its own clock and check no hold. The testbench's reset tests,
 which apply both resets at their minimum lengths alone and together from
-random states, pass in run 3 on the RTL and on the final netlist.
+random states, pass in R1 on the RTL and on the final netlist.
 
 Scan and test modes
 -------------------
@@ -421,7 +489,7 @@ With ``test_mode`` high the resets bypass their synchronizers and reach the
 registers straight from the pins, so keep both high while you shift. The
 clock gates take ``scan_en`` as their test enable and pass the clock during
 shift. In shift mode every port is timed with a 2 ns window against its own
-clock. Run 3 meets shift hold with 10.0 ps at SS and 2.1 ps at FF.
+clock. R1 meets shift hold with 9.0 ps at SS and 0.4 ps at FF.
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the
 south edge, between 4.3 um and 14.0 um. Each scan port has a buffer of its
@@ -430,7 +498,8 @@ inverted output (``QN``) only. Every link of a chain runs from one cell's
 ``QN`` to the next cell's ``SI``, so a chain inverts the pattern once per
 cell, and the polarity at ``scan_out`` follows the chain's length.
 
-.. list-table:: Scan chains (run 3: ``FLW-0911`` of its placement log and the ``own-flush`` simulation)
+.. list-table:: Scan chains (R1: ``FLW-0911`` of its placement log,
+   ``FLW-0915`` of its clock-tree log and the ``own-flush`` simulation)
    :header-rows: 1
 
    * - Chain
@@ -454,8 +523,13 @@ A load takes 1,746 shift cycles, 17.5 us at 100 MHz. The 34 flip-flops of the
 reset synchronizers in the final netlist keep their asynchronous reset and are
 not on the chains. ``make own-flush`` reads the chain lengths from the
 placement log and shifts a pseudo-random pattern through every chain of the
-final netlist (``scripts/gate_sim.py``). It passed in run 3 with the
+final netlist (``scripts/gate_sim.py``). It passed in R1 with the
 polarities above.
+
+The chains are stitched by location after global placement and ordered
+again by clock leaf once the tree is built (``runs/hold_buffers.rst``). The
+cells and lengths stay the same, but the order does not, so take the order
+of the cells in each chain from the final netlist.
 
 Shifting destroys the SRAM contents. After scan test, assert ``rst_n``, wait
 for ``STATUS.READY``, and load the mask memories and the carrier table
@@ -489,17 +563,17 @@ a gap of 6.48 um between instances, and each further 21.6 um widens it by
 that much. The x position is free, because every M8 strap crosses all 21 M7
 straps of its net.
 
-.. list-table:: Eight instances, from the figures of run 3
+.. list-table:: Eight instances, from the figures of R1
    :header-rows: 1
 
    * - Figure
      - One instance
      - Eight instances
    * - Power on the sustained workload
-     - 101.9 mW
-     - 815 mW
+     - 101.4 mW
+     - 811 mW
    * - Supply current at 0.70 V
-     - 145.6 mA
+     - 144.8 mA
      - 1.16 A
    * - Block's IR drop, ``VSS`` (worse rail)
      - 1.08%
@@ -525,7 +599,7 @@ Hand-off views
      - Outline, pins, M1 to M7 and implant obstructions, M7 supply pins
    * - Liberty
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written one
-       corner a session
+       corner a session from the extracted parasitics, with propagated clocks
    * - Netlist
      - Final Verilog netlist with scan
    * - SPEF
@@ -537,7 +611,7 @@ Hand-off views
 
 ``make views`` writes every view to ``build/views``. The LEF, both Liberty
 files and the pin order are also kept in ``views/``, and sign-off checks that
-they equal a fresh build.
+they equal a fresh build. The kept files are those of R1.
 
 What these figures leave out
 ----------------------------
@@ -548,7 +622,6 @@ What these figures leave out
 * Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints of
   its own and was not timed. Only the flush was simulated, and no test
   patterns come with the block.
-* The clock-tree path arcs of the Liberty views (``clk`` 174 ps to 237 ps at
-  SS, rising) were not reconciled with the insertion delays in the clock
-  table. Compare the clock latency that your timer reports with that table.
+* Output hold read through the timing models is optimistic on outputs with
+  several launching registers (see Reading the timing models).
 * Power was measured at the typical corner only.
