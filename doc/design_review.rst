@@ -125,11 +125,10 @@ test or run that checks it. Test names are runs of the testbench
        then fails by 30 ps, and the top's timing model cannot show it.
      - Medium
      - :doc:`integration` bounds the pin skew to 20 ps, and the constraints
-       add it as early and late source latency on ``aclk``. The routed
-       layout still missed by up to 6.3 ps on these paths, and the ECO
-       stage's RVT swaps repair them.
+       add it as early and late source latency on ``aclk``. On the release
+       layout these paths hold with +3.3 ps at the fast corner.
      - Hold in ``func`` at the fast corner in ``signoff run``
-       (runs/eco.rst, runs/signoff_clean.rst)
+       (runs/eco.rst, runs/release.rst)
    * - S3
      - Block ``t`` waits for its swap, all carriers are disabled, and the
        beats of ``t+1`` are dropped before the scheduler. ``cb_ready`` stays
