@@ -18,8 +18,9 @@ model, whose Liberty is typical only, are estimates.
 
 R1 ended in ``SIGNOFF FAIL`` on the ``rebuilt`` check alone, because
 ``views/`` still held the timing models of the previous layout when it ran.
-Every other check passed. The models of R1 are now the ones kept, but the
-block is not signed off until a run gives ``SIGNOFF PASS``.
+Every other check passed. With R1's models kept, the release run R2 (commit
+bf6940d, release 1.0) rebuilt the same layout from a fresh clone and ended
+in ``SIGNOFF PASS`` with the same figures (runs/release.rst).
 
 Outline and pins
 ----------------

@@ -183,3 +183,13 @@ clocks.
      - 10,286 (67,847 cells, 47.9%)
      - release.rst (SIGNOFF FAIL on ``rebuilt`` only, views of the old
        layout)
+   * - Release run R2, clean clone, release 1.0
+     - bf6940d
+     - ``make signoff``
+     - +20.3 (extracted)
+     - 0
+     - +0.4 (func and shift)
+     - 0
+     - 0
+     - 10,286 (67,847 cells, 47.9%)
+     - release.rst (SIGNOFF PASS, 29 passed, own checks pass)

@@ -44,6 +44,34 @@ model differ, the area among them). The models, LEF and pin order of R1 and
 its ``runs/signoff.csv`` were then committed (bf6940d), and run R2 repeats
 the whole build from a fresh clone of that commit.
 
+Run R2 (commit bf6940d), release 1.0
+------------------------------------
+
+R2 is the same command in a fresh clone of bf6940d, which adds R1's views and
+``runs/signoff.csv`` to d55bd83 and changes no input of the flow. It took
+128 minutes. Its flow logs match R1's line for line where they report
+figures (20,737 router violations in the first pass, 4,073 and 358 hold
+buffers, the same 15 ECO swaps and +0.4 ps), and its sign-off wrote the same
+14 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 175 s
+   PASS  clocks       16 of 16 items passed, 583 s
+   PASS  drc          3 of 3 items passed, 1015 s
+   PASS  mutants      2 of 2 items passed, 1100 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS danube_duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+
+``make views-check`` is not part of ``make signoff``. Run on R1's views,
+which equal R2's, it fails on 46 output-hold ports (runs/views_check.rst).
+
 Before and after
 ----------------
 

@@ -11,52 +11,88 @@ at the SS corner (0.63 V, 100 C).
 
 ![Routed block, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block after the ECO stage (clean rebuild,
-commit 16bf632): the mask SRAMs at the north-west above the three mask
-lanes (green), the eight accumulation banks in a north and a south row with
-their logic (red) in the channels that their pins face, the scheduler
-(orange) in the middle band, the intake (blue) on the west edge, the readout
-(brown) on the east edge and the discard gate (pink) at the north-east
-corner. Grey cells are clock, repair and hold buffers.
+The picture shows the routed block of the release run after the ECO stage:
+the mask SRAMs at the north-west above the three mask lanes (green), the
+eight accumulation banks in a north and a south row with their logic (red)
+in the channels that their pins face, the scheduler (orange) in the middle
+band, the intake (blue) on the west edge, the readout (brown) on the east
+edge and the discard gate (pink) at the north-east corner. The register file
+(dark grey) and the AXI slave (olive) sit at the south-west, the mapper
+(light green) beside the lanes, the mask memory logic (cyan) between the
+mask SRAMs, and buffer control (purple) in the middle band. Light grey cells
+are clock, repair and hold buffers.
 
-**Status: not signed off.** `make signoff` from a clean checkout reaches the
-ECO's GDS and ends in `SIGNOFF OPEN`: 26 checks pass and the project's own
-checks pass, and the one open item is `sdc`, because the locked limits name
-the AXI clock `axi_clk`, which is not a clock of the design (the clock and
-its port are `aclk`). That item stands in `signoff/pending`. A later whole
-`signoff run` on the same layout, with the hand-off views kept in `views/`,
-passes 28 checks, `rebuilt` and `record` among them, with the same open
-item. See runs/signoff_clean.rst.
+**Release 1.0, commit bf6940d: signed off.** `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of bf6940d, with the locked
+limits beside it, ended in `SIGNOFF PASS`: 29 checks pass, `lock` and
+`rebuilt` among them, and frozen, antenna, levels, faults and record have
+nothing to judge. The project's own checks pass (four-state reset check,
+scan flush through all eight chains, floorplan and pins, SLVT share). The run
+is R2 of runs/release.rst. Later commits change documents and report
+targets only, no input of `make signoff`.
+
+What stays open: `make views-check` fails on output hold in the timing
+models (below), and the weaknesses listed under Known weaknesses.
 
 **RTL freeze.** The RTL is frozen at commit 25ba9f5 (`LANES = 3`). The die
-is 229.39 x 166.32 um and the core 225.07 x 162.00 um, at 45.5% utilization
-at the first placement and 49.3% routed. A later RTL change needs a reason
-from a report, a review or a failing test, recorded in runs/.
+is 229.39 x 166.32 um (38,152 um2, the goal is at most 38,153) and the core
+225.07 x 162.00 um. A later RTL change needs a reason from a report, a
+review or a failing test, recorded in runs/.
 
 The block is flat, so there is no timing across levels to run.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout (runs/signoff_clean.rst,
-run 3: base layout of commit 3f7edc9, ECO of commit 16bf632), unless the run
-column names another source.
+Figures are from the release run R2 (commit bf6940d, runs/release.rst),
+whose sign-off figures equal those of R1 (d55bd83) in runs/signoff.csv,
+unless the run column names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup slack +19.0 ps at SS, +130.9 ps at TT, +178.1 ps at FF | `slack` |
-| Hold, every mode and corner | no negative slack | +2.0 ps worst (func, FF); shift +2.1 ps | `slack` |
-| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, 20 ps pin skew allowed; handshake registers within 24.0 ps (clock-tree stage) | runs/clock_tree.rst |
-| Port budgets | 450 / 650 / 400 / 1,000 ps | met; port registers within 32.6 ps of the mean arrival (limit 50 ps) | `slack`, `clocks` |
-| Clock-pin slew | 60 ps at typical | 58.6 ps | `clocks` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup slack +20.3 ps at SS, +128.9 ps at TT, +178.4 ps at FF | `slack` |
+| Hold, every mode and corner | no negative slack | +0.4 ps worst, at FF in both `func` and `shift` | `slack` |
+| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, with 20 ps allowed between the pins. Handshake registers within 23.6 ps at SS | `slack`, runs/release.rst |
+| Port budgets | 450, 650, 400 and 1,000 ps | met. Port registers within 33.6 ps of the mean arrival (limit 50 ps) | `slack`, `clocks` |
+| Clock-pin slew | 60 ps at typical | 32.0 ps, with no ECO swap | `clocks` |
 | Real time | one block every 1,562.5 cycles | 1,156.7 cycles, on RTL and on the routed netlist | `bench`, `gatesim` |
 | Read latency | at most 5 cycles | exactly 5, checked on every request | `+test=readout` |
-| Cells | about 50,000 planned | 65,130 synthesized, 74,974 placed after the tree and repair (`LANES = 3`) | runs/lanes.rst |
-| Starting utilization | 46% | 45.5% at the first placement, 49.3% routed | runs/index.rst |
+| Cells | about 50,000 planned | 65,130 synthesized, 67,847 placed after the tree and repair (`LANES = 3`) | `size`, runs/lanes.rst |
+| Die area (goal) | at most 38,153 um2, the outline at RTL freeze | 38,152 um2 | `goals` |
+| Starting utilization | 46% | 45.9% at the floorplan, 47.9% routed | doc/floorplan.rst, `placement` |
 | Aspect ratio | about 1.4:1, long side east-west | core 225.07 x 162.00 um (1.39) | `own-floorplan` |
-| SLVT share | at most 35% of cells | 16.1% | `own-slvt` |
+| SLVT share | at most 35% of cells | 17.8% of 67,847 cells | `own-slvt` |
 | Signal layers | M1 to M7, M8 and M9 free | M2 to M7, nothing on M8 or M9 | `routing` |
 | Static IR drop | 3% per rail, 4 mW per SRAM | 1.08% (7.6 mV), an estimate on the typical-only SRAM model | `ir` |
+| Power, sustained workload | | 101.4 mW at TT, 68.3 mW of it in the SRAMs by the 4 mW setting | `power` |
 | DRC, LVS | no error beyond a stock block's | pass | `drc`, `lvs` |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% and 99.6%, 28 of 30 and 19 of 20 | `coverage`, `mutants` |
+
+## Known weaknesses
+
+- Mutant survivors 21, 22 and 103 change a field that is not used or the
+  swap by a cycle, which the specification does not fix (runs/mutants.rst).
+  No better test was found.
+- The message model with two split paths runs past five minutes and is not
+  part of `make model`. The models that run are cut down to the cases that
+  `doc/protocol.rst` lists.
+- Every figure that passes through an SRAM (its timing, the power and the
+  IR drop) rests on the typical-only `fakeram_256x64` model, with 10% derates
+  on its cells, and is an estimate.
+- The hold margin is thin: +0.4 ps at FF on a bank's write data into its
+  SRAM, whose clock comes from a leaf driver that arrives 36 to 56 ps after
+  the write registers' leaf (runs/release.rst).
+- The timing models give each output one clock-to-output arc, from the
+  latest launching register, so output hold at the top reads more slack than
+  the block's own timing. `make views-check` fails on this
+  (runs/views_check.rst). Time output hold with the netlist and SPEF.
+- The ECO stage repairs only by flavour swaps and stops if a hold miss is
+  left (runs/eco.rst).
+- The queue-depth model's bench load is run by hand, and its cross-check
+  against the RTL was a scratch harness that is not in the repository.
+- runs/lanes.rst chose three lanes on an earlier 3,456-bin workload. Two
+  lanes on the current 3,072-bin workload were not run again.
+- Scan capture mode has no constraints of its own and was not timed, and no
+  test patterns come with the block.
 
 ## Using the repository
 
@@ -65,19 +101,29 @@ project's sign-off, which the checks below call), OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog
 and KLayout. `make model` also needs Debian's `rumur` package.
 
+The flow and the sign-off command use eight threads. `NUM_CORES=N` on make's
+command line changes that (`make ci NUM_CORES=4`), but the layout repeats
+exactly only at the thread count that built it, so a rebuild at another count
+need not match the views kept in `views/` or the figures in
+`runs/signoff.csv`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on that database |
+| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the flow through global placement with its checks, and runs `signoff run --early` on that database |
 | `make bench` | All testbench runs on the RTL (`TEST=name` for one) |
 | `make model`, `make model-check`, `make model-banks`, `make model-queue` | Protocol models, reference model self-test, bank conflicts, queue depth |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
-| `make place`, `make cts`, `make route`, `make finish` | Flow stages, each saving its database under `build/flow`. A stage runs again when the content of its inputs changes, not their dates |
-| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF, both SDCs and the pin order. The LEF, Liberty and pin order are also kept in `views/` |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. It takes about two hours on eight threads |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | Flow stages, each saving its database under `build/flow`. A stage runs again when the content of its inputs changes, not their dates. `make finish` takes about two hours on eight threads, an hour of it in detailed routing |
+| `make views` | Hand-off views in `build/views` (GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF, both SDCs and the pin order), written from the ECO's routed database in a few minutes. It does not build that database, so run `make finish` first. The LEF, Liberty and pin order are also kept in `views/` |
+| `make views-check` | The timing models against the port budgets and the routed slack |
+| `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
+| `make layout-picture` | `doc/layout.png` from the final layout |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. It takes a little over two hours on eight threads and up to 29 GB of memory |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 
-The specification is `doc/plan.rst` with `doc/interface.rst`; the
+The specification is `doc/plan.rst` with `doc/interface.rst`. The
 floorplan, clocking and power grid are in `doc/floorplan.rst`, the notes for
-the integrator in `doc/integration.rst`, the protocol models in
-`doc/protocol.rst` and the review table in `doc/design_review.rst`. The runs
-are recorded in `runs/`.
+the integrator in `doc/integration.rst`, the hand-off views in
+`views/README.md`, the protocol models in `doc/protocol.rst` and the review
+table in `doc/design_review.rst`. The runs are recorded in `runs/`, the
+release run in `runs/release.rst`.
