@@ -138,8 +138,15 @@ gave ``SIGNOFF OPEN`` with 28 checks passed: the 26 above, ``rebuilt`` (4 of
 4 items) and ``record`` (16 of 16 figures within 2% of runs/signoff.csv).
 ``sdc`` stayed the only open item.
 
-Open
-----
+Open at the time, and closed since
+----------------------------------
+
+The limits were later corrected to name the clock ``aclk``, and
+``signoff run --only sdc,goals,placement,bench`` on this run-3 layout then
+passed all four (commit c6bb888, runs/index.rst). The ECO's buffering branch
+was taken out (runs/eco.rst), and the release layout gives the SRAMs leaf
+drivers of their own (runs/release.rst). The list as it stood after run 3:
+
 
 * ``sdc``: the locked limits name the AXI4-Lite clock ``axi_clk``, which is
   not a clock of the design. It stands in ``signoff/pending``.
