@@ -22,17 +22,24 @@ edge and the discard gate (pink) at the north-east corner. The register file
 mask SRAMs, and buffer control (purple) in the middle band. Light grey cells
 are clock, repair and hold buffers.
 
-**Release 1.0, commit bf6940d: signed off.** `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of bf6940d, with the locked
-limits beside it, ended in `SIGNOFF PASS`: 29 checks pass, `lock` and
-`rebuilt` among them, and frozen, antenna, levels, faults and record have
-nothing to judge. The project's own checks pass (four-state reset check,
-scan flush through all eight chains, floorplan and pins, SLVT share). The run
-is R2 of runs/release.rst. Later commits change documents and report
-targets only, no input of `make signoff`.
+**Release 1.0, commit bf6940d.** `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of bf6940d, with the locked limits beside it, ended in
+`SIGNOFF PASS` in run R2 of runs/release.rst: 29 checks passed, `lock` and
+`rebuilt` among them, and frozen, antenna, levels, faults and record had
+nothing to judge. The project's own checks passed (four-state reset check,
+scan flush through all eight chains, floorplan and pins, SLVT share).
 
-What stays open: `make views-check` fails on output hold in the timing
-models (below), and the weaknesses listed under Known weaknesses.
+A clean rebuild of the same inputs did not repeat it. `make signoff` from a
+fresh clone of 75eff1b, whose commits after bf6940d changed documents only,
+ended in `SIGNOFF FAIL` on `rebuilt` alone, after 209 minutes on eight
+threads. Every figure equalled runs/signoff.csv and the layout was the
+same, but the slow timing model listed the two timing groups of `rst_n`
+(one against `clk`, one against `aclk`) in the other order, so the model
+that integration receives depended on the run. The timing models of 1.0
+also give each output one clock-to-output arc, from the latest launch,
+which reads up to 183 ps more output hold at the top than the block has.
+
+What stays open: the weaknesses listed under Known weaknesses.
 
 **RTL freeze.** The RTL is frozen at commit 25ba9f5 (`LANES = 3`). The die
 is 229.39 x 166.32 um (38,152 um2, the goal is at most 38,153) and the core
@@ -113,12 +120,12 @@ need not match the views kept in `views/` or the figures in
 | `make bench` | All testbench runs on the RTL (`TEST=name` for one) |
 | `make model`, `make model-check`, `make model-banks`, `make model-queue` | Protocol models, reference model self-test, bank conflicts, queue depth |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | Flow stages, each saving its database under `build/flow`. A stage runs again when the content of its inputs changes, not their dates. `make finish` takes about two hours on eight threads, an hour of it in detailed routing |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | Flow stages, each saving its database under `build/flow`. A stage runs again when the content of its inputs changes, not their dates. `make finish` takes two to three and a half hours on eight threads, depending on the machine, an hour or more of it in detailed routing |
 | `make views` | Hand-off views in `build/views` (GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF, both SDCs and the pin order), written from the ECO's routed database in a few minutes. It does not build that database, so run `make finish` first. The LEF, Liberty and pin order are also kept in `views/` |
 | `make views-check` | The timing models against the port budgets and the routed slack |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. It takes a little over two hours on eight threads and up to 29 GB of memory |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. It took 128 and 209 minutes on eight threads on two machines, and up to 29 GB of memory |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`. The
