@@ -24,31 +24,50 @@ include flow/flow.mk
 
 # Hand-off views
 VIEWS_DIR := $(abspath $(BUILD)/views)
+# The models as write_timing_model writes them, and the earliest clock-to-output figures
+VIEWS_RAW := $(abspath $(BUILD)/views_raw)
 VIEWS_ODB ?= $(FLOW_ECO)/6_final.odb
 VIEWS_GDS ?= $(FLOW_ECO)/6_final.gds
 
 views: $(VIEWS_DIR)/danube_duc_fast.lib
 
-STAMP_views := flow/views.tcl constraints/func.sdc constraints/shift.sdc
+# The SPEF writer puts the time of the run in its header, which is the only part of the views that would
+# differ between two builds from one database. The header keeps the field, empty.
+define spef_date
+	sed -i -E '1,20s/^\*DATE ".*"$$/*DATE ""/' $(1)
+	head -n 20 $(1) | grep -qx '\*DATE ""' || { echo "views: no *DATE line in the header of $(1)"; exit 1; }
+endef
+
+STAMP_views := flow/views.tcl constraints/func.sdc constraints/shift.sdc scripts/liberty_views.py
 # The views read the routed database and do not build it, since that is the whole flow.
 $(VIEWS_DIR)/danube_duc_slow.lib: $(wildcard $(VIEWS_ODB)) $(call stamp,views)
 	@test -f $(VIEWS_ODB) || { echo "views: no routed database $(VIEWS_ODB), run make finish first"; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_RAW)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow \
-		DUC_VIEW_CORNER=slow DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR)
+		DUC_VIEW_CORNER=slow DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR) \
+		DUC_VIEWS_RAW=$(VIEWS_RAW)
+	$(PYTHON) scripts/liberty_views.py --corner slow --raw $(VIEWS_RAW)/danube_duc_slow.lib \
+		--early $(VIEWS_RAW)/danube_duc_slow.early --out $@ \
+		--out-early $(VIEWS_DIR)/danube_duc_slow_early.lib
+	$(call spef_date,$(VIEWS_DIR)/danube_duc_slow.spef)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/danube_duc.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	cp $(FLOW_FLOORPLAN)/pin_order.txt $(VIEWS_DIR)/danube_duc_pin_order.txt
 
 $(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast \
-		DUC_VIEW_CORNER=fast DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR)
+		DUC_VIEW_CORNER=fast DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR) \
+		DUC_VIEWS_RAW=$(VIEWS_RAW)
+	$(PYTHON) scripts/liberty_views.py --corner fast --raw $(VIEWS_RAW)/danube_duc_fast.lib \
+		--early $(VIEWS_RAW)/danube_duc_fast.early --out $@ \
+		--out-early $(VIEWS_DIR)/danube_duc_fast_early.lib
+	$(call spef_date,$(VIEWS_DIR)/danube_duc_fast.spef)
 
 # Sign-off from a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff/danube_duc
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := own-xcheck own-flush own-floorplan own-slvt
+OWN_CHECKS := own-xcheck own-flush own-floorplan own-slvt views-check
 
 signoff: finish views
 	@mkdir -p $(SIGNOFF_OUT)-own
@@ -90,7 +109,7 @@ views-check: $(VIEWS_DIR)/danube_duc_fast.lib
 	  --routed slow=$(BUDGETS_DIR)/port_slack_slow.txt --routed fast=$(BUDGETS_DIR)/port_slack_fast.txt
 
 # Continuous integration
-CI_STEPS := ci-function ci-place ci-early
+CI_STEPS := ci-function ci-place ci-early ci-scripts
 CI_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 ci:
@@ -106,7 +125,11 @@ ci:
 ci-function:
 	signoff run signoff/danube_duc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
+# The view generator on a small model, good and bad inputs
+ci-scripts:
+	$(PYTHON) scripts/test_liberty_views.py
+
 ci-early: $(CI_PLACED_ODB)
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
-.PHONY: help ci ci-function ci-early views views-check signoff $(OWN_CHECKS)
+.PHONY: help ci ci-function ci-early ci-scripts views views-check signoff $(OWN_CHECKS)

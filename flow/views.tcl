@@ -27,8 +27,75 @@ set ::clock_tree_built 1
 read_sdc $::env(DUC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Timing model
-write_timing_model -library_name danube_duc_$corner $views/danube_duc_$corner.lib
+# Timing model as the tool writes it
+# scripts/liberty_views.py puts its arcs in a fixed order, and writes the early model from the figures below.
+set raw $::env(DUC_VIEWS_RAW)
+write_timing_model -library_name danube_duc_$corner $raw/danube_duc_$corner.lib
+
+# Early clock-to-output arcs
+# The model writer keeps one clock-to-output arc per output, from the latest launch, so it holds no figure
+# for hold at the top. Here each output's earliest arrival is measured at every load that the model's
+# tables index, midway between them and at the output's own load in the SDC, from the edge at the clock
+# pin: the derates of sign-off stay in and the clock's source latency, which the top brings itself, is
+# taken out. The generator keeps a timer's straight-line reading between two table loads at or below the
+# arrival at the midway and SDC loads.
+set file [open $raw/danube_duc_$corner.lib]
+set text [read $file]
+close $file
+set loads {}
+foreach {all index} [regexp -all -inline {index_1\("([^"]*)"\)} $text] {
+  foreach value [split $index ","] {
+    lappend loads [format %.5f [string trim $value]]
+  }
+}
+set loads [lsort -real -unique $loads]
+if { [llength $loads] == 0 } {
+  utl::error FLW 922 "No load index in $raw/danube_duc_$corner.lib."
+}
+set points $loads
+foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
+  lappend points [format %.5f [expr { ($low + $high) / 2.0 }]]
+}
+set outputs {}
+foreach port [all_outputs] {
+  lappend outputs [get_full_name $port]
+}
+set outputs [lsort $outputs]
+set sdc_loads {}
+foreach name $outputs {
+  set load [format %.5f [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $name] max]]]
+  lappend sdc_loads $name $load
+  lappend points $load
+}
+set loads [lsort -real -unique $points]
+foreach clock [all_clocks] {
+  set_clock_latency -source 0 $clock
+}
+set early [open $raw/danube_duc_$corner.early w]
+puts $early "# corner $corner: port edge clock load_fF earliest_ps, from flow/views.tcl"
+foreach {name load} $sdc_loads {
+  puts $early "sdc $name $load"
+}
+foreach load $loads {
+  set_load $load [all_outputs]
+  foreach name $outputs {
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -path_delay min -${edge}_to [get_ports $name] \
+        -group_path_count 1 -endpoint_path_count 1]
+      # An output tied to a constant has no path and gets no arc.
+      if { [llength $ends] == 0 } {
+        continue
+      }
+      set end [lindex $ends 0]
+      set clock [get_name [get_property $end startpoint_clock]]
+      puts $early [format "%s %s %s %.5f %.5f" $name $edge $clock $load \
+        [sta::time_sta_ui [$end data_arrival_time]]]
+    }
+  }
+}
+puts $early "# end"
+close $early
+utl::info FLW 923 "Earliest clock to output of [llength $outputs] outputs at [llength $loads] loads written."
 
 # Layout views, once
 if { $corner == "slow" } {

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
 # Liberty models against the port budgets
+#
+# Each corner has two models: danube_duc_CORNER.lib, whose clock-to-output arcs are the latest launch and
+# serve setup, and danube_duc_CORNER_early.lib, whose clock-to-output arcs are the earliest launch and serve
+# hold. Output setup is judged on the first and output hold on the second.
 
 import argparse
 import bisect
@@ -25,6 +29,10 @@ INTERFACES = (
 # to the capturing one's, is about 1,030 ps at SS, so the 5% derates of sign-off can move a margin by about
 # 52 ps. A few ps more cover the reference register's offset from the mean arrival.
 TOLERANCE = 60.0
+
+# An early arc read at the SDC load may exceed the routed earliest arrival by no more than this: the
+# generator keeps the table at or below the arrival there, and the routed report gives times to 0.01 ps.
+EARLY_ROUNDING = 0.01
 
 # Responses are OKAY or SLVERR only, so bit 0 of both is a tie cell with no arc.
 CONSTANT_OUTPUTS = ("axi_bresp[0]", "axi_rresp[0]")
@@ -541,7 +549,7 @@ def clock_to_output(tables, load, where):
             "load_max": max(at_load), "load_min": min(at_load)}
 
 
-def port_figures(port, models, sdc, directions, arrivals):
+def port_figures(port, models, early_models, sdc, directions, arrivals, routed):
     delay = sdc.delays.get(port)
     if delay is None or "max" not in delay or "min" not in delay:
         fail(f"{port} lacks a -max or -min delay in {sdc.path}")
@@ -571,13 +579,27 @@ def port_figures(port, models, sdc, directions, arrivals):
         else:
             if port not in sdc.loads:
                 fail(f"{port} has no set_load in {sdc.path}")
-            # A model holds only the latest clock to output, so the hold margin rests on it.
+            # Setup rests on the latest clock to output, hold on the earliest, each from its own model.
             tables = arc_tables(models[corner], port, "rising_edge", clock_port, corner)
             output = clock_to_output(tables, sdc.loads[port], where)
+            early_tables = arc_tables(early_models[corner], port, "rising_edge", clock_port, corner)
+            early = clock_to_output(early_tables, sdc.loads[port], f"{where} early")
+            if early["load_max"] > output["load_max"]:
+                fail(f"{where}: the early model's clock to output exceeds the late model's")
+            output["early_first_min"] = early["first_min"]
+            output["early_load_min"] = early["load_min"]
             figures["arcs"][corner] = output
-            figures["margins"][(corner, "setup")] = (period + arrival - delay["max"] - output["load_max"]
-                                                     - setup_uncertainty)
-            figures["margins"][(corner, "hold")] = output["load_min"] + delay["min"] - arrival - hold_uncertainty
+            # The outside capture edge is sign-off's own required time at the port: the SDC's reference
+            # register as OpenSTA clocks it, with the derates and the output delay. The launch adds the
+            # clock's source latency, which the arcs leave out. The margins then differ from the routed
+            # slack by the arcs alone.
+            required = {check: routed[corner].get((port, check)) for check in ("setup", "hold")}
+            if None in required.values():
+                fail(f"{where}: the routed {corner} report lacks setup or hold of {port}")
+            figures["margins"][(corner, "setup")] = (required["setup"]["required"]
+                                                     - (output["load_max"] + latency["late"]))
+            figures["margins"][(corner, "hold")] = (early["load_min"] + latency["early"]
+                                                    - required["hold"]["required"])
     return figures
 
 
@@ -603,7 +625,8 @@ def read_routed(path, corner):
         fields = line.split()
         if len(fields) != 7 or fields[1] not in ("setup", "hold"):
             fail(f"{path}:{line_number}: cannot read {line!r}")
-        slack[(fields[0], fields[1])] = {"slack": number(fields[2], path), "latency": number(fields[5], path),
+        slack[(fields[0], fields[1])] = {"slack": number(fields[2], path), "arrival": number(fields[3], path),
+                                         "required": number(fields[4], path), "latency": number(fields[5], path),
                                          "register": fields[6]}
     return slack, arrivals
 
@@ -621,11 +644,26 @@ def main():
 
     views = Path(arguments.views)
     paths = {corner: views / f"danube_duc_{corner}.lib" for corner in CORNERS}
-    print(f"reading {paths['slow']} and {paths['fast']}", flush=True)
+    early_paths = {corner: views / f"danube_duc_{corner}_early.lib" for corner in CORNERS}
+    print(f"reading {', '.join(str(paths[corner]) for corner in CORNERS)}", flush=True)
     models = {corner: read_model(paths[corner]) for corner in CORNERS}
+    print(f"reading {', '.join(str(early_paths[corner]) for corner in CORNERS)}", flush=True)
+    early_models = {corner: read_model(early_paths[corner]) for corner in CORNERS}
     directions = {name: pin["direction"] for name, pin in models["slow"].items()}
-    if set(directions) != set(models["fast"]):
-        fail("the SS and FF models have different pins")
+    for corner in CORNERS:
+        for model, label in ((models[corner], ""), (early_models[corner], " early")):
+            if {name: pin["direction"] for name, pin in model.items()} != directions:
+                fail(f"the {CORNER_LABELS[corner]}{label} model's pins differ from the SS model's")
+        # The early model differs from the late one only in its clock-to-output arcs.
+        for name, pin in models[corner].items():
+            early = early_models[corner][name]
+            if pin["tree"] != early["tree"] or \
+                    {key: arcs for key, arcs in pin["arcs"].items() if key[0] != "rising_edge"} != \
+                    {key: arcs for key, arcs in early["arcs"].items() if key[0] != "rising_edge"}:
+                fail(f"pin {name}: the {CORNER_LABELS[corner]} early model differs from the late one "
+                     f"beyond the clock-to-output arcs")
+            if set(pin["arcs"]) != set(early["arcs"]):
+                fail(f"pin {name}: the {CORNER_LABELS[corner]} early model has other arcs than the late one")
     inputs = {name for name, direction in directions.items() if direction == "input"}
     outputs = {name for name, direction in directions.items() if direction == "output"}
 
@@ -691,7 +729,7 @@ def main():
             print(f"clock {clock} at {CORNER_LABELS[corner]}: mean arrival {arrival:.1f} ps, model tree "
                   f"{low:.1f} to {high:.1f} ps  {'PASS' if inside else 'FAIL'}")
 
-    figures = {port: port_figures(port, models, sdc, directions, arrivals) for port in timed}
+    figures = {port: port_figures(port, models, early_models, sdc, directions, arrivals, routed) for port in timed}
 
     def margin_of(port):
         return min(figures[port]["margins"].values()), figures[port]["clock"]
@@ -728,6 +766,9 @@ def main():
                 band[4] += 1
                 if abs(gap) > arguments.tolerance:
                     problems.append(f"model {check} {CORNER_LABELS[corner]} {gap:+.0f} ps from routed")
+                # The early model must not promise an output more hold margin than the routed block has.
+                if row["direction"] == "output" and check == "hold" and gap > EARLY_ROUNDING:
+                    problems.append(f"early model hold {CORNER_LABELS[corner]} {gap:+.2f} ps above routed")
         results[port] = problems
         failures += bool(problems)
 
@@ -738,9 +779,10 @@ def main():
             print(f"{'port':<20} {'edge':<5} {'clock':<5} {'max':>5} {'min':>4} {'SS su':>6} {'SS ho':>6} "
                   f"{'FF su':>6} {'FF ho':>6} {'su SS':>6} {'su FF':>6} {'ho SS':>6} {'ho FF':>6}", end="")
         else:
-            print("Outputs: clock to output at the first load index / at the SDC load, and the margin (ps)")
+            print("Outputs: clock to output at the first load index / at the SDC load (SS latest, FF earliest), "
+                  "and the margin (ps)")
             print(f"{'port':<20} {'edge':<5} {'clock':<5} {'max':>5} {'min':>4} {'load':>4} {'SS max':>13} "
-                  f"{'FF min':>13} {'su SS':>6} {'su FF':>6} {'ho SS':>6} {'ho FF':>6}", end="")
+                  f"{'FF early':>13} {'su SS':>6} {'su FF':>6} {'ho SS':>6} {'ho FF':>6}", end="")
         print(f" {'routed su':>9} {'routed ho':>9} {'gap su':>6} {'gap ho':>6}  result")
         for port in sample:
             row = figures[port]
@@ -754,7 +796,7 @@ def main():
             else:
                 slow, fast = row["arcs"]["slow"], row["arcs"]["fast"]
                 line += f"{sdc.loads[port]:>4g} {slow['first_max']:>6.1f}/{slow['load_max']:<6.1f} "
-                line += f"{fast['first_min']:>6.1f}/{fast['load_min']:<6.1f}"
+                line += f"{fast['early_first_min']:>6.1f}/{fast['early_load_min']:<6.1f}"
             line += " " + " ".join(f"{margins[(corner, check)]:>6.1f}" for check in ("setup", "hold")
                                    for corner in CORNERS)
             line += (f" {row[('slow', 'setup')]:>9.1f} {row[('fast', 'hold')]:>9.1f}"

@@ -1,41 +1,81 @@
 # Hand-off views
 
-`make views` writes the views into `build/views` with `flow/views.tcl`, from
-the routed layout after the ECO stage (`build/flow/results/asap7/danube_duc/eco/6_final.odb`).
-It reads that database and does not build it, so `make finish` or
-`make signoff` comes first. Each timing model is written in an OpenROAD
-session of its own with only its corner's libraries loaded, after the
-routed wires are extracted and read back, with the clocks propagated and
-without the driving cell that `constraints/func.sdc` puts on the clock
-ports.
+`make views` writes the views into `build/views` with `flow/views.tcl` and
+`scripts/liberty_views.py`, from the routed layout after the ECO stage
+(`build/flow/results/asap7/danube_duc/eco/6_final.odb`). It reads that
+database and does not build it, so `make finish` or `make signoff` comes
+first. Each corner's timing models are written in an OpenROAD session of
+their own with only that corner's libraries loaded, after the routed wires
+are extracted and read back, with the clocks propagated and without the
+driving cell that `constraints/func.sdc` puts on the clock ports.
 
 The files kept here are copied unchanged from the build of the release run
 named in the top-level README. Sign-off's `rebuilt` check compares them with
 every new build. The layout repeats exactly only at the thread count that
 built it (`NUM_CORES=8`), so a build at another count need not match them.
+Two builds of the views from one routed database give the same files, byte
+for byte (runs/views_repeat.rst).
 
 | File | Content | Kept here |
 |---|---|---|
 | `danube_duc.lef` | Abstract: outline, pins, M1 to M7 obstructions, M7 supply pins | yes |
-| `danube_duc_slow.lib` | Timing model at SS, 0.63 V, 100 C | yes |
-| `danube_duc_fast.lib` | Timing model at FF | yes |
+| `danube_duc_slow.lib` | Timing model at SS, 0.63 V, 100 C, for setup | yes |
+| `danube_duc_slow_early.lib` | Timing model at SS, for hold | yes |
+| `danube_duc_fast.lib` | Timing model at FF, for setup | yes |
+| `danube_duc_fast_early.lib` | Timing model at FF, for hold | yes |
 | `danube_duc_pin_order.txt` | Pin order for the top: edge, layer, position in um, port | yes |
 | `danube_duc.gds` | Layout | no, `build/views` |
 | `danube_duc.v` | Routed netlist, without taps, fillers and decaps | no, `build/views` |
-| `danube_duc_slow.spef`, `danube_duc_fast.spef` | Extracted parasitics (one extraction, written in each corner's session) | no, `build/views` |
+| `danube_duc_slow.spef`, `danube_duc_fast.spef` | Extracted parasitics (one extraction, written in each corner's session; the `*DATE` field is left empty so that builds repeat) | no, `build/views` |
 | `func.sdc`, `shift.sdc` | Constraints of the functional and shift modes | no, `constraints/` |
 
-What the models do not carry:
+## Which model serves which check
 
-- Each output has one clock-to-output arc, from the latest launching
-  register. Output hold at the top therefore reads more slack than the
-  block's own routed timing: 183 ps (SS) and 103 ps (FF) more on
-  `axi_rvalid`, 176 and 98 ps on `axi_bvalid`, 122 and 60 ps on `smp_valid`,
-  61 to 90 ps at SS on the other handshake outputs and about 60 ps at SS on
-  `ifft_rd_data` (release run R1, runs/views_check.rst). Time hold on the
-  outputs with the routed netlist and SPEF.
-- No on-chip variation. The block's own timing applies 5% derates on cells
-  and nets and 10% on the SRAMs.
+Each corner has two models of one cell, `danube_duc`. They are the same but
+for the clock-to-output arcs:
+
+- `danube_duc_CORNER.lib` is the model that OpenROAD's `write_timing_model`
+  writes, with each pin's timing groups put in a fixed order. Its
+  clock-to-output arc of each output comes from the latest launching
+  register. Use it for setup (max) analysis.
+- `danube_duc_CORNER_early.lib` (library `danube_duc_CORNER_early`) has
+  each clock-to-output arc from the earliest launching register instead,
+  measured on the routed block with sign-off's 5% derates on cells and nets
+  (10% on the SRAMs) and without the clock's source latency. At each table
+  load, midway between table loads and at the output's load in the SDC
+  (10 fF, 20 fF on the `ifft_*` outputs), a straight-line reading of the
+  table is at or below the block's earliest arrival. Use it for hold (min)
+  analysis.
+
+In OpenSTA or OpenROAD, read both for each corner, for example at FF:
+
+    read_liberty -corner ff -max views/danube_duc_fast.lib
+    read_liberty -corner ff -min views/danube_duc_fast_early.lib
+
+and the same at SS with the slow pair. A timer given one model alone for
+both checks is wrong for one of them: the setup model reads up to 115 ps
+(FF) and 203 ps (SS) more output hold than the block has (`axi_rvalid`),
+and the early model reads output setup as early as the earliest launch.
+One Liberty file cannot carry both: a file with two clock-to-output arcs on
+an output was tried, and OpenSTA timed both arcs with the first one's delays.
+
+`make views-check` reads all four models against the port budgets and the
+routed slack of every timed port (runs/views_check.rst), and is one of the
+project's own checks in `make signoff`.
+
+## What the models do not carry
+
+- The input arcs and the setup model's clock-to-output arcs carry no
+  on-chip variation, while the block's own timing applies 5% derates on
+  cells and nets and 10% on the SRAMs. The input margins that the models
+  give are 23 to 52 ps above the routed slack at the same budget, for setup
+  and for hold (runs/views_check.rst). Leave that margin at the top, or time
+  the block's inputs on the routed netlist and SPEF.
+- Between the loads at which the early arcs were measured, a straight-line
+  reading can pass above the earliest arrival where the arrival bends
+  between them. It was measured at the table loads, midway between them and
+  at the SDC loads only.
+- The early models keep the setup model's output transition tables.
 - Input arcs are scalar, written with the `BUFx4_ASAP7_75t_L` driver that
   the constraints assume on every data input.
 - The SRAM timing and power come from the `fakeram_256x64` model, which is
