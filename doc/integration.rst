@@ -20,7 +20,9 @@ R1 ended in ``SIGNOFF FAIL`` on the ``rebuilt`` check alone, because
 ``views/`` still held the timing models of the previous layout when it ran.
 Every other check passed. With R1's models kept, the release run R2 (commit
 bf6940d, release 1.0) rebuilt the same layout from a fresh clone and ended
-in ``SIGNOFF PASS`` with the same figures (runs/release.rst).
+in ``SIGNOFF PASS`` with the same figures (runs/release.rst). The figures
+on the timing models come from ``make views-check`` on the views that
+commit 2691c60 writes from R2's database (``runs/views_check.rst``).
 
 Outline and pins
 ----------------
@@ -365,15 +367,31 @@ edge at that driver's input, which is at most 4.7 ps earlier than the pin
 edge in R1 (``clk`` at SS). Compare the clock latency that your timer reports
 for the block's registers with the table on that basis.
 
-The models carry no on-chip variation, while the block's own timing applies
-5% derates on cells and nets and 10% on the SRAMs. Each output has only one
-clock-to-output arc, from its latest launching register. Where an output has
-launching registers with different clock-to-output times, a timer that uses
-the models reads more hold slack on it than the block has. This is worst on
-``axi_bvalid`` and ``axi_rvalid`` and smaller on the ``ifft_rd_data`` bits.
-Time output hold at the top on the block's routed netlist and SPEF from
-``build/views``. ``runs/views_check.rst`` gives the amounts and the check of
-the models against the port budgets.
+Each corner has two models, and your timer needs both. The setup model
+(``danube_duc_slow.lib``, ``danube_duc_fast.lib``) gives each output the
+clock-to-output time of its latest launching register. The early model
+(``danube_duc_slow_early.lib``, ``danube_duc_fast_early.lib``) is the same
+but for those arcs, which give the earliest launch, measured on the routed
+block with the sign-off derates. Read the setup model for max analysis and
+the early model for min analysis at each corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max views/danube_duc_slow.lib
+   read_liberty -corner ss -min views/danube_duc_slow_early.lib
+   read_liberty -corner ff -max views/danube_duc_fast.lib
+   read_liberty -corner ff -min views/danube_duc_fast_early.lib
+
+The setup model alone reads up to 203 ps (SS) and 115 ps (FF) more output
+hold on ``axi_rvalid`` than the block has, because that output is gated by
+the ``aclk`` reset synchronizer as well as by its response register. At
+the SDC loads the early arcs read no more than the block's earliest
+arrival, and up to 4.1 ps less. The input arcs and the setup model's
+clock-to-output arcs carry no on-chip variation, while the block's own
+timing applies 5% derates on cells and nets and 10% on the SRAMs, so the
+input margins read through the models are 23 to 52 ps larger than the
+block's own, for setup and for hold. ``runs/views_check.rst`` gives the
+check of all four models against the port budgets.
 
 Port timing
 -----------
@@ -600,7 +618,8 @@ Hand-off views
      - Outline, pins, M1 to M7 and implant obstructions, M7 supply pins
    * - Liberty
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written one
-       corner a session from the extracted parasitics, with propagated clocks
+       corner a session from the extracted parasitics, with propagated
+       clocks. A setup model and an early (hold) model at each corner
    * - Netlist
      - Final Verilog netlist with scan
    * - SPEF
@@ -610,9 +629,10 @@ Hand-off views
    * - Pin order
      - ``danube_duc_pin_order.txt``
 
-``make views`` writes every view to ``build/views``. The LEF, both Liberty
-files and the pin order are also kept in ``views/``, and sign-off checks that
-they equal a fresh build. The kept files are those of R1.
+``make views`` writes every view to ``build/views``. The LEF, the four
+Liberty files and the pin order are also kept in ``views/``, and sign-off
+checks that they equal a fresh build. Two builds from one routed database
+give the same files, byte for byte (``runs/views_repeat.rst``).
 
 What these figures leave out
 ----------------------------
@@ -623,6 +643,7 @@ What these figures leave out
 * Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints of
   its own and was not timed. Only the flush was simulated, and no test
   patterns come with the block.
-* Output hold read through the timing models is optimistic on outputs with
-  several launching registers (see Reading the timing models).
+* Input timing read through the models is 23 to 52 ps more generous than
+  the block's own, since the input arcs carry no derates (see Reading the
+  timing models).
 * Power was measured at the typical corner only.

@@ -193,3 +193,25 @@ clocks.
      - 0
      - 10,286 (67,847 cells, 47.9%)
      - release.rst (SIGNOFF PASS, 29 passed, own checks pass)
+   * - Clean rebuild of 75eff1b (flow inputs of release 1.0)
+     - 75eff1b
+     - ``make signoff``
+     - +20.3 (extracted)
+     - 0
+     - +0.4 (func and shift)
+     - 0
+     - 0
+     - 10,286 (67,847 cells, 47.9%)
+     - views_repeat.rst (SIGNOFF FAIL on ``rebuilt`` only: the order of
+       ``rst_n``'s timing groups in the slow model; 209 minutes)
+   * - Views built twice from the R2 database, with early models
+     - 2691c60
+     - ``make views``, ``make views-check``
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_repeat.rst (every view the same byte for byte),
+       views_check.rst (601 of 601 ports pass)

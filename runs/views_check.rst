@@ -1,132 +1,109 @@
 Liberty models against the port budgets
 =======================================
 
-The hand-off timing models ``danube_duc_slow.lib`` (SS) and
-``danube_duc_fast.lib`` (FF) are read against the port budgets of
-``constraints/func.sdc`` and against the routed slack of the same layout.
+Each corner has two hand-off timing models. ``danube_duc_slow.lib`` (SS)
+and ``danube_duc_fast.lib`` (FF) are the models of ``write_timing_model``,
+whose clock-to-output arcs come from the latest launch and serve setup.
+``danube_duc_slow_early.lib`` and ``danube_duc_fast_early.lib`` are the
+same with each clock-to-output arc from the earliest launch, and serve hold.
+``make views-check`` reads all four against the port budgets of
+``constraints/func.sdc`` and against the routed slack of the same layout, on
+every one of the 601 timed ports, and is one of the project's own checks in
+``make signoff``.
 
-The figures here come from the release layout, run R1 of
-``runs/release.rst``, which was built from a clean checkout of commit
-d55bd83. The views are those of that build, written by ``flow/views.tcl``
-from its ECO database ``eco/6_final.odb``. They equal the copies in
-``views/`` byte for byte (both models, the LEF and the pin order).
+The figures here come from ``make views-check`` on commit 2691c60, with the
+views that ``make views`` wrote from the ECO database of release run R2
+(runs/release.rst). The release run of 1.0.1 repeats the check as part of
+``make signoff``.
 
 How the check counts
 --------------------
 
 The models are written with the SPEF read back and the clocks propagated,
 so every arc counts from the edge at the clock pin and holds the clock
-tree. The budgets count from the mean clock arrival at the registers, so
-``scripts/liberty_budgets.py`` moves the outside edge by the mean arrival
-``L`` of the port's clock at that corner:
+tree. ``scripts/liberty_budgets.tcl`` reports the worst setup and hold path
+through every timed port at each corner, in a session that reads the
+constraints as ``flow/views.tcl`` does, without the clock ports' driving
+cell. ``scripts/liberty_budgets.py`` then works out a margin from the
+models for each port, check and corner, and compares it with the routed
+slack.
+
+For an input, the budget counts from the mean clock arrival ``L`` of the
+port's clock at the registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Setup margin
-     - Hold margin
-   * - Input
+   * - Check
+     - Margin from the model
+   * - Input setup
      - period - ``L`` - max delay - setup arc - setup uncertainty
+   * - Input hold
      - ``L`` + min delay - hold arc - hold uncertainty
-   * - Output
-     - period + ``L`` - max delay - clock-to-output - setup uncertainty
-     - clock-to-output + min delay - ``L`` - hold uncertainty
 
-On ``aclk`` both uncertainties grow by the 40 ps spread of its source
-latency. ``L`` is measured by ``scripts/liberty_budgets.tcl`` with the
-procedure that the SDC uses for ``at_mean_arrival``, and it must lie between
-the model's own ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
-That session reads the constraints as ``flow/views.tcl`` does, without the
-clock ports' driving cell, so that its times count from the pin edge like
-the model's. It reports the worst setup and hold slack of all 601 timed
-ports at each corner, and every one of them is judged.
+For an output, the margin counts from sign-off's own required time at the
+port, which holds the SDC's reference register as OpenSTA clocks it, the
+output delay and the derates. The launch adds the clock's source latency,
+which the arcs leave out (20 ps either way on ``aclk``, none on ``clk``).
 
-Each margin is compared with the routed slack of the same check and corner.
-The models carry no OCV, and the 5% derates of sign-off can move a margin
-by about 52 ps on the longest port path at SS, so the tolerance is 60 ps
-either way at both corners. A port fails on a negative model margin, a
-negative routed slack, or a difference beyond the tolerance.
-
-Commands
---------
-
-``make views-check`` runs these steps on ``build/views``. For the release
-build they were run by hand from the repository, with ``VIEWS`` set to that
-build's views folder, ``ECO`` to its ECO results and ``OUT`` to a folder of
-its own:
-
-.. code-block:: text
-
-   python3 scripts/liberty_budgets.py --views $VIEWS --ports-out $OUT/ports.txt
-   make -C /opt/orfs/flow DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$OUT/flow NUM_CORES=4 \
-     FLOW_VARIANT=views run RUN_SCRIPT=$PWD/scripts/liberty_budgets.tcl \
-     RUN_LOG_NAME_STEM=liberty_budgets_slow CORNERS=slow DUC_FINAL_ODB=$ECO/6_final.odb \
-     DUC_SPEF=$VIEWS/danube_duc_slow.spef DUC_BUDGET_PORTS=$OUT/ports.txt \
-     DUC_BUDGET_REPORT=$OUT/port_slack_slow.txt
-   (the same with fast)
-   python3 scripts/liberty_budgets.py --views $VIEWS \
-     --routed slow=$OUT/port_slack_slow.txt --routed fast=$OUT/port_slack_fast.txt
-
-The ``make`` line also took the Makefile's ``DONT_USE_CELLS`` list. Each
-session of ``scripts/liberty_budgets.tcl`` took just under two minutes on
-four threads.
-
-Cause and fix
--------------
-
-The views first kept from run 3 were written with ideal clocks and without
-the SPEF read back. OpenSTA reported 76,038 unannotated drivers in that
-session, and no arc carried wire delay or the register's own clock arrival.
-Their margins did not track the routed slack. They were optimistic by up to
-222 ps on inputs, and ``scan_in[4]`` missed its FF hold budget by 0.1 ps.
-
-``flow/views.tcl`` now extracts the routed wires, reads the SPEF back,
-reads the constraints with the tree built and propagates the clocks before
-it writes the models. The check then counts from the mean clock arrival, as
-above. The release build wrote its views with this script.
-
-.. list-table:: Sampled ports, run 3 with ideal clocks and the release layout (ps)
+.. list-table::
    :header-rows: 1
 
-   * - Port
-     - Setup SS, run 3, model / routed
-     - Setup SS, release, model / routed
-     - Hold FF, run 3, model / routed
-     - Hold FF, release, model / routed
-   * - ``cb_valid``
-     - 345.9 / 129.2
-     - 163.1 / 127.4
-     - 30.1 / 59.4
-     - 87.7 / 58.2
-   * - ``ifft_smp_valid``
-     - 63.3 / 24.4
-     - 76.1 / 26.5
-     - 92.3 / 28.6
-     - 57.5 / 26.4
-   * - ``scan_in[4]``
-     - 419.6 / 290.2
-     - 314.8 / 272.0
-     - -0.1 / 6.7
-     - 46.8 / 18.9
-   * - ``cb_ready``
-     - 320.5 / 191.3
-     - 174.8 / 192.1
-     - 90.9 / 138.3
-     - 175.6 / 136.2
-   * - ``ifft_rd_data[30]``
-     - 179.1 / 127.1
-     - 104.6 / 154.5
-     - 58.2 / 73.9
-     - 92.5 / 61.0
-   * - ``axi_awready``
-     - 722.9 / 648.8
-     - 627.2 / 645.1
-     - 55.2 / 45.9
-     - 98.8 / 46.2
+   * - Check
+     - Margin from the model
+   * - Output setup
+     - required - latest clock-to-output (setup model) - late source latency
+   * - Output hold
+     - earliest clock-to-output (early model) + early source latency - required
+
+The clock-to-output figures are read at the port's load in the SDC. The
+output margins then differ from the routed slack by the arcs alone. At 1.0
+the outputs counted from ``L`` as the inputs do, which put the margins 11 to
+15 ps below the routed slack on output hold, because OpenSTA clocks the
+reference register earlier than its mean for a hold check.
+
+A port fails on a negative model margin, a negative routed slack, or a
+margin more than 60 ps from the routed slack (the models carry no OCV, and
+the 5% derates move a margin by about 52 ps on the longest port path at
+SS). An output also fails where the early model's hold margin exceeds the
+routed hold slack by more than 0.01 ps, the resolution of the routed
+report. The mean arrival ``L`` must lie between the model's own
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the early
+model must equal the setup model in every pin and arc but the
+clock-to-output arcs.
+
+The early arcs
+--------------
+
+``flow/views.tcl`` measures each output's earliest arrival after it writes
+the tool's model. It takes the clock's source latency out, keeps the
+sign-off derates, and sets every output to each load that the tables index,
+to each load midway between two of them and to its own SDC load in turn.
+``scripts/liberty_views.py`` writes those arrivals into the early model's
+``cell_rise`` and ``cell_fall`` tables, rounded down. Where a straight line
+between two table loads passes above the arrival midway or at the SDC load,
+both ends come down by the difference. On ``ifft_rd_data[16]`` at SS, whose
+falling arrival stays at 407.3 ps up to 20 fF and then rises, the 11.52 and
+23.04 fF points came down by 3.4 ps, so that the table reads 407.3 ps at the
+port's SDC load of 20 fF.
+
+One Liberty file with both arcs on each output was tried first. OpenSTA
+timed the two parallel clock-to-output arcs with the delays of the first,
+so a top could not get the early figure from it. With the setup model read
+by ``read_liberty -max`` and the early one by ``read_liberty -min``, a small
+top in OpenSTA read ``axi_rvalid`` at 378.5 ps for setup and 257.3 ps for
+hold at FF and 10 fF.
 
 Results
 -------
+
+All 601 ports pass, with exit code 0:
+
+.. code-block:: text
+
+   axi_rdata[14]  south aclk  1000  0  10  454.3/477.1  234.6/234.6  789.5  865.8  64.6  7.0  792.7  7.0  -3.2  -0.0  PASS
+   irq            south aclk  1000  0  10  446.3/469.0  232.3/232.3  797.5  868.6  58.2  4.6  801.5  4.6  -4.0  -0.0  PASS
+   tolerance 60 ps; 601 timed ports, 601 pass, 0 fail
 
 The mean clock arrivals lie inside the model's tree arcs at both corners:
 
@@ -149,11 +126,6 @@ The mean clock arrivals lie inside the model's tree arcs at both corners:
      - 189.7
      - 181.1 to 197.0
 
-Every model margin and every routed slack is positive at both corners. The
-least routed slack is 22.5 ps of setup at SS (``ifft_smp_path``) and 4.0 ps
-of hold at FF (``scan_in[7]``). The least model margin is 22.4 ps of hold at
-FF (``irq``).
-
 .. list-table:: Model margin less routed slack over all 601 ports (ps)
    :header-rows: 1
 
@@ -175,13 +147,13 @@ FF (``irq``).
    * - ``clk`` outputs
      - setup
      - 142
-     - -50.5 to -9.8
-     - -23.9 to -4.5
+     - -29.1 to 11.6
+     - -10.0 to 9.4
    * - ``aclk`` outputs
      - setup
      - 41
-     - -24.4 to -13.7
-     - -11.6 to -4.8
+     - -4.1 to 6.7
+     - 0.3 to 7.2
    * - ``clk`` inputs
      - hold
      - 350
@@ -195,26 +167,42 @@ FF (``irq``).
    * - ``clk`` outputs
      - hold
      - 142
-     - 31.4 to 122.3 (``smp_valid``)
-     - 19.1 to 59.9 (``smp_valid``)
+     - -4.1 to 0.0
+     - -3.0 to 0.0
    * - ``aclk`` outputs
      - hold
      - 41
-     - 35.3 to 183.1 (``axi_rvalid``)
-     - 17.8 to 103.4 (``axi_rvalid``)
+     - -1.4 to 0.0
+     - -1.1 to 0.0
 
-Inputs and output setup agree with the routed slack within the tolerance.
-The check fails on output hold alone, with exit code 1:
+No early arc reads more than the routed earliest arrival at the SDC load.
+Where the table came down to stay under the arrival between two loads, the
+model gives up to 4.1 ps less output hold than the block has. The input
+margins stay 23 to 52 ps above the routed slack, for setup and for hold,
+because the input arcs carry no derates.
+
+Fault check
+-----------
+
+A copy of the views was made with each setup model copied over its early
+model, as the 1.0 views would give. The check failed on all 183 outputs
+with arcs, with exit code 1:
 
 .. code-block:: text
 
-   smp_valid            north clk   ...  FAIL (model hold SS +122 ps from routed)
-   axi_bvalid           south aclk  FAIL (model hold SS +176 ps from routed, model hold FF +98 ps from routed)
-   axi_rvalid           south aclk  FAIL (model hold SS +183 ps from routed, model hold FF +103 ps from routed)
-   tolerance 60 ps; 601 timed ports, 555 pass, 46 fail
+   axi_rvalid  south aclk  FAIL (model hold SS +203 ps from routed, early model hold SS +203.43 ps above routed,
+                                 model hold FF +115 ps from routed, early model hold FF +115.45 ps above routed)
+   tolerance 60 ps; 601 timed ports, 418 pass, 183 fail
 
-Every failing port gives the model more hold slack than the routed block.
-They fall into two groups.
+Release 1.0
+-----------
+
+The 1.0 views had only the setup models, and the check then failed on 46
+ports, all on output hold. Every failing port gave the model more hold
+slack than the routed block, by the amounts below (counted from ``L`` as
+the check did then). The ten handshake outputs are gated by their unit's
+reset synchronizer, so each has two launching registers, and the model kept
+the later one.
 
 .. list-table:: Failing ports (model hold less routed hold, ps)
    :header-rows: 1
@@ -279,12 +267,7 @@ That adds up to the 61.1 ps of the report. The model's arcs on this bit lie
 (511.2 ps), which the derates alone do not explain, and the cause was not
 traced.
 
-A timer at the top level that uses these models will overstate the hold
-slack of all these outputs by the amounts above. Time output hold on the
-block's own netlist and SPEF instead.
-
-Fault check
------------
+At 1.0 the check was also seen to fail on a bad input:
 
 A copy of the release views was made with the SS setup arc of
 ``cb_data[0]`` raised from -146.0 ps to 400 ps, past the 226.6 ps that the
@@ -306,6 +289,10 @@ Not checked
 
 * The tolerance is derived at SS. At FF the longest port path is about
   600 ps, so OCV would explain at most about 30 ps, and 60 ps is loose there.
+* The early arcs were measured at the table loads, midway between them and
+  at the SDC loads. A straight-line reading can pass above the arrival at
+  other loads where the arrival bends between two measured loads.
+* The early models keep the setup model's output transitions.
 * The input arcs are scalar, written with the SDC's ``BUFx4_ASAP7_75t_L``
   driver in place, so no other input slew can be checked.
 * The models were not compared with a model written by another tool.
