@@ -215,3 +215,14 @@ clocks.
      -
      - views_repeat.rst (every view the same byte for byte),
        views_check.rst (601 of 601 ports pass)
+   * - SRAM clock branches, a study for the next release, on the R2
+       layout and its placed database
+     - 74732cc with ``studies/clock_next/sram_branch.patch``
+     - Clock tree stage with repair
+     - +17.4 (tree stage, estimated; +23.3 without the patch)
+     -
+     - +7.6 (tree stage, estimated; +5.6 without the patch)
+     -
+     -
+     - 3,085 hold buffers at the tree (4,073 without the patch)
+     - clock_next.rst
