@@ -226,3 +226,14 @@ clocks.
      -
      - 3,085 hold buffers at the tree (4,073 without the patch)
      - clock_next.rst
+   * - Release run R3, clean clone, release 1.0.1
+     - 2691c60
+     - ``make signoff``
+     - +20.3 (extracted)
+     - 0
+     - +0.4 (func and shift)
+     - 0
+     - 0
+     - 10,286 (67,847 cells, 47.9%)
+     - release.rst (SIGNOFF PASS, 29 passed, own checks pass with
+       views-check; runs/signoff.csv unchanged)

@@ -1,7 +1,7 @@
 Release runs
 ============
 
-Both runs are ``make signoff SIGNOFF_FLAGS=--record`` on eight threads, each
+Every run is ``make signoff SIGNOFF_FLAGS=--record`` on eight threads, each
 in a fresh clone with its own empty build folder and the locked limits
 beside it, so that ``lock`` is judged.
 
@@ -71,6 +71,50 @@ buffers, the same 15 ECO swaps and +0.4 ps), and its sign-off wrote the same
 
 ``make views-check`` is not part of ``make signoff``. Run on R1's views,
 which equal R2's, it fails on 46 output-hold ports (runs/views_check.rst).
+
+A later clean rebuild of 75eff1b, whose commits after bf6940d change
+documents only, ended in ``SIGNOFF FAIL`` on ``rebuilt`` alone after 209
+minutes, with every figure equal to R2's. The tool had written the two
+timing groups of ``rst_n`` in the slow model in the other order
+(runs/views_repeat.rst).
+
+Run R3 (commit 2691c60), release 1.0.1
+--------------------------------------
+
+R3 is the same command in a fresh clone of 2691c60. That commit changes the
+views and the checks around them, and no input of the flow up to the ECO's
+GDS: ``flow/views.tcl`` also measures the earliest clock-to-output
+arrivals, ``scripts/liberty_views.py`` writes the four models in a fixed
+order, the SPEF header's date is left empty, and ``make views-check`` is one
+of the project's own checks (runs/views_repeat.rst, runs/views_check.rst).
+The locked folder now also holds the testbench, which equals ``tb/``.
+
+R3 took 131 minutes (2:11:26 wall clock) and peaked at 28.6 GB. Its flow
+logs give the same figures as R1 and R2 (20,737 router violations in the
+first pass, 4,073 and 358 hold buffers, 15 ECO swaps, +0.4 ps), and its
+sign-off wrote a ``runs/signoff.csv`` equal to the committed one byte for
+byte, so every recorded figure equals release 1.0's.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 211 s
+   PASS  clocks       16 of 16 items passed, 829 s
+   PASS  drc          3 of 3 items passed, 976 s
+   PASS  mutants      2 of 2 items passed, 1047 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS danube_duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   PASS  views-check
+
+The four models, the LEF and the pin order that R3 built equal the copies
+in ``views/``, which ``make views`` had written from R2's database, and its
+``views-check`` ended in ``601 timed ports, 601 pass, 0 fail`` with the
+figures of runs/views_check.rst.
 
 Before and after
 ----------------
@@ -236,9 +280,10 @@ SPEF.
 
 The SRAM leaf drivers hang on the parent net of the nearest register leaf,
 which is not the leaf of the bank's own write registers, so the SRAM clock
-is the later one on these paths. Driving each SRAM from the parent of its
-write registers' leaf would take this skew away. That needs the clock-tree
-stage and routing again and was not tried.
+is the later one on these paths. runs/clock_next.rst measures these
+clocks and estimates a branch of their own for the next release. Hanging
+each SRAM driver on its write registers' leaf parent was estimated there
+too, and gained at some banks and lost at others.
 
 The two report scripts were seen to stop on bad input: ``clock_report.tcl``
 with a missing SPEF (``cannot read file /tmp/missing.spef``, exit 2), and

@@ -22,6 +22,24 @@ edge and the discard gate (pink) at the north-east corner. The register file
 mask SRAMs, and buffer control (purple) in the middle band. Light grey cells
 are clock, repair and hold buffers.
 
+**Release 1.0.1, commit 2691c60: signed off.** `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of 2691c60, with the locked
+limits beside it, ended in `SIGNOFF PASS` in run R3 of runs/release.rst: 29
+checks passed, `lock` and `rebuilt` among them, and frozen, antenna,
+levels, faults and record had nothing to judge. All five of the project's
+own checks passed: four-state reset check, scan flush through all eight
+chains, floorplan and pins, SLVT share, and `views-check`, which reads the
+timing models against the port budgets and the routed slack (601 of 601
+ports). The flow's inputs are those of 1.0, and R3 wrote the same
+runs/signoff.csv, so every figure below is also R3's. The run took 131
+minutes on eight threads. Later commits change documents, records and a
+study only, no input of `make signoff`.
+
+Release 1.0.1 changes only the views. The timing models are written in a
+fixed order, so that two builds from one routed database give the same
+files (runs/views_repeat.rst), and each corner has an early model for hold
+beside the setup model (views/README.md, runs/views_check.rst).
+
 **Release 1.0, commit bf6940d.** `make signoff SIGNOFF_FLAGS=--record`
 from a fresh clone of bf6940d, with the locked limits beside it, ended in
 `SIGNOFF PASS` in run R2 of runs/release.rst: 29 checks passed, `lock` and
@@ -38,6 +56,7 @@ same, but the slow timing model listed the two timing groups of `rst_n`
 that integration receives depended on the run. The timing models of 1.0
 also give each output one clock-to-output arc, from the latest launch,
 which reads up to 183 ps more output hold at the top than the block has.
+Release 1.0.1 mends both.
 
 What stays open: the weaknesses listed under Known weaknesses.
 
@@ -50,9 +69,9 @@ The block is flat, so there is no timing across levels to run.
 
 ## Targets and results
 
-Figures are from the release run R2 (commit bf6940d, runs/release.rst),
-whose sign-off figures equal those of R1 (d55bd83) in runs/signoff.csv,
-unless the run column names another source.
+Figures are from the release run R2 (commit bf6940d, runs/release.rst)
+unless the run column names another source. R1 (d55bd83) and R3 (2691c60)
+gave the same sign-off figures, which runs/signoff.csv holds.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -87,11 +106,18 @@ unless the run column names another source.
   on its cells, and is an estimate.
 - The hold margin is thin: +0.4 ps at FF on a bank's write data into its
   SRAM, whose clock comes from a leaf driver that arrives 36 to 56 ps after
-  the write registers' leaf (runs/release.rst).
-- The timing models give each output one clock-to-output arc, from the
-  latest launching register, so output hold at the top reads more slack than
-  the block's own timing. `make views-check` fails on this
-  (runs/views_check.rst). Time output hold with the netlist and SPEF.
+  the write registers' leaf (runs/release.rst). runs/clock_next.rst
+  estimates a branch of their own for the SRAM clocks, which was run
+  through the clock-tree stage only and is not in the flow.
+- The input arcs of the timing models carry no derates, so input setup
+  and hold read through them are 23 to 52 ps more generous than the block's
+  own timing (runs/views_check.rst). The early models' arcs were measured
+  at the table loads, midway between them and at the SDC loads, and can
+  read above the earliest arrival at other loads where it bends between two
+  of them.
+- The comments at the head of `scripts/liberty_views.py` do not follow the
+  team's style. It was not changed, because it is an input of the release
+  run.
 - The ECO stage repairs only by flavour swaps and stops if a hold miss is
   left (runs/eco.rst).
 - The queue-depth model's bench load is run by hand, and its cross-check
@@ -116,16 +142,16 @@ need not match the views kept in `views/` or the figures in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the flow through global placement with its checks, and runs `signoff run --early` on that database |
+| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the flow through global placement with its checks, runs `signoff run --early` on that database, and tests the view generator (`scripts/test_liberty_views.py`) |
 | `make bench` | All testbench runs on the RTL (`TEST=name` for one) |
 | `make model`, `make model-check`, `make model-banks`, `make model-queue` | Protocol models, reference model self-test, bank conflicts, queue depth |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | Flow stages, each saving its database under `build/flow`. A stage runs again when the content of its inputs changes, not their dates. `make finish` takes two to three and a half hours on eight threads, depending on the machine, an hour or more of it in detailed routing |
-| `make views` | Hand-off views in `build/views` (GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF, both SDCs and the pin order), written from the ECO's routed database in a few minutes. It does not build that database, so run `make finish` first. The LEF, Liberty and pin order are also kept in `views/` |
-| `make views-check` | The timing models against the port budgets and the routed slack |
+| `make views` | Hand-off views in `build/views` (GDS, abstract LEF, a setup and an early timing model at the slow and fast corners, netlist, SPEF, both SDCs and the pin order), written from the ECO's routed database in about ten minutes. It does not build that database, so run `make finish` first. The LEF, Liberty and pin order are also kept in `views/` |
+| `make views-check` | The four timing models against the port budgets and the routed slack, on every timed port |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. It took 128 and 209 minutes on eight threads on two machines, and up to 29 GB of memory |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. It took 128 to 209 minutes on eight threads on the machines it ran on, and up to 29 GB of memory |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`. The

@@ -9,8 +9,9 @@ their own with only that corner's libraries loaded, after the routed wires
 are extracted and read back, with the clocks propagated and without the
 driving cell that `constraints/func.sdc` puts on the clock ports.
 
-The files kept here are copied unchanged from the build of the release run
-named in the top-level README. Sign-off's `rebuilt` check compares them with
+The files kept here were written by `make views` from the routed database
+of release run R2, and equal the build of release run R3 (release 1.0.1)
+byte for byte. Sign-off's `rebuilt` check compares them with
 every new build. The layout repeats exactly only at the thread count that
 built it (`NUM_CORES=8`), so a build at another count need not match them.
 Two builds of the views from one routed database give the same files, byte
