@@ -12,6 +12,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   } $command]
 }
 
+# Load the placed stage
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
@@ -20,9 +21,9 @@ read_sdc $::env(DUC_SDC)
 set block [ord::get_db_block]
 set failures 0
 
-# Find the registers behind clock gates whose test enable is held at 1. OpenSTA passes no clock through
-# such a gate, so these registers, and the endpoints fed only by them, look unconstrained here while
-# sign-off times them.
+# Find the registers behind held clock gates
+# OpenSTA passes no clock through a clock gate whose test enable is held at 1. The registers behind it,
+# and the endpoints fed only by them, look unconstrained here while sign-off times them.
 set held_gates 0
 set behind_held_gates {}
 set by_name {}
@@ -49,42 +50,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tell whether every register that reaches a pin sits behind such a gate
-proc fed_by_held_gates { inst pin } {
-  upvar behind_held_gates gated
-  set nets [list [[$inst findITerm $pin] getNet]]
-  set seen {}
-  set registers 0
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets net]
-    if { $net eq "NULL" || [dict exists $seen $net] } {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] } {
-        continue
-      }
-      set driver [$iterm getInst]
-      if { [$driver findITerm CLK] ne "NULL" } {
-        if { ![dict exists $gated $driver] } {
-          return 0
-        }
-        incr registers
-      } else {
-        foreach input [$driver getITerms] {
-          if { [$input isInputSignal] } {
-            lappend nets [$input getNet]
-          }
-        }
-      }
-    }
-  }
-  return [expr { $registers > 0 }]
-}
-
-# Check that every endpoint is constrained. The resets are asynchronous and bounded by a maximum delay,
-# so they are the only inputs allowed without an input delay.
+# Check that every endpoint is constrained
+# The resets are asynchronous and bounded by a maximum delay, so they are the only inputs allowed without
+# an input delay.
 set left_to_signoff 0
 set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
 foreach problem $problems {
@@ -100,8 +68,48 @@ foreach problem $problems {
   if { [string match "*unconstrained endpoints*" [lindex $problem 0]] } {
     set objects [lmap pin $objects {
       set name [file dirname $pin]
-      if { [dict exists $by_name $name] && ([dict exists $behind_held_gates [dict get $by_name $name]] ||
-           [fed_by_held_gates [dict get $by_name $name] [file tail $pin]]) } {
+      set held 0
+      if { [dict exists $by_name $name] } {
+        set inst [dict get $by_name $name]
+        set held [dict exists $behind_held_gates $inst]
+
+        # Tell whether every register that reaches the pin sits behind such a gate
+        if { !$held } {
+          set nets [list [[$inst findITerm [file tail $pin]] getNet]]
+          set seen {}
+          set registers 0
+          set held 1
+          while { $held && [llength $nets] > 0 } {
+            set nets [lassign $nets net]
+            if { $net eq "NULL" || [dict exists $seen $net] } {
+              continue
+            }
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+              if { ![$iterm isOutputSignal] } {
+                continue
+              }
+              set driver [$iterm getInst]
+              if { [$driver findITerm CLK] ne "NULL" } {
+                if { ![dict exists $behind_held_gates $driver] } {
+                  set held 0
+                  break
+                }
+                incr registers
+              } else {
+                foreach input [$driver getITerms] {
+                  if { [$input isInputSignal] } {
+                    lappend nets [$input getNet]
+                  }
+                }
+              }
+            }
+          }
+          set held [expr { $held && $registers > 0 }]
+        }
+      }
+
+      if { $held } {
         incr left_to_signoff
         continue
       }
@@ -117,7 +125,8 @@ if { $left_to_signoff > 0 } {
   utl::info FLW 941 "$left_to_signoff endpoints behind $held_gates clock gates with a held test enable are left to sign-off."
 }
 
-# Check the macros: placed, unrotated, inside the core, on the grid and apart
+# Check the macros
+# Each must be placed, unrotated, inside the core and on the grid, and none may overlap another.
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
@@ -155,7 +164,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 937 "Checked [llength $macros] macros."
 
-# Check that every supply pin is on its net and that each grid is in one piece
+# Check that every supply pin is on its net
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -173,9 +182,12 @@ if { $unconnected > 0 } {
   utl::warn FLW 938 "$unconnected supply pins are not on a supply net."
   incr failures
 }
+
+# Check that each grid is in one piece
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# Stop on any failure
 if { $failures > 0 } {
   utl::error FLW 939 "$failures placement checks failed with $::env(DUC_SDC)."
 }

@@ -1,6 +1,7 @@
 # Clock-pin slew on the routed block
 
-# Load the typical corner, where sign-off limits the slew at clock pins to 60 ps
+# Load the typical corner
+# Sign-off limits the slew at clock pins to 60 ps at this corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DUC_ROUTED_ODB)
@@ -10,9 +11,8 @@ read_sdc $::env(DUC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Find the clock nets whose flip-flop clock pins see the most slew
-# Sign-off judges the clock pins of the flip-flops. The margin of 2 ps covers the difference between the
-# flow's extraction and sign-off's.
+# Worst slew at the flip-flop clock pins of a net
+# Sign-off judges the clock pins of the flip-flops, not those of the SRAMs.
 proc duc_register_slew { net } {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -23,6 +23,9 @@ proc duc_register_slew { net } {
   return $worst
 }
 
+# Find the clock nets over the limit
+# The limit keeps 2 ps below sign-off's to cover the difference between the flow's extraction and
+# sign-off's.
 set limit [expr { 60.0 - 2.0 }]
 set clock_nets 0
 set over {}
@@ -58,4 +61,5 @@ foreach {name worst} $over {
 }
 utl::info FLW 973 "[expr { [llength $over] / 2 }] of $clock_nets clock nets had a flip-flop over $limit ps at the typical corner."
 
+# Write the database
 orfs_write_db $::env(DUC_CLOCK_ODB)

@@ -1,5 +1,6 @@
 # Timing of a routed database at one corner
 
+# Load the routed block
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DUC_FINAL_ODB)
@@ -17,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(DUC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Summary and worst paths
+# Write the summary and the worst paths
 set report [open $::env(DUC_REPORT) w]
 puts $report "database $::env(DUC_FINAL_ODB)"
 puts $report [format "mode func, %s corner, parasitics extracted" $::env(CORNERS)]

@@ -26,17 +26,19 @@ proc duc_summary { label } {
     [worst_slack -min] [total_negative_slack -min] [sta::endpoint_violation_count min]]
 }
 
+# Report the misses of the routed block
 duc_summary "Routed block"
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -slack_max 0 \
   -fields {input_pins fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/7_eco_hold_before.rpt
 
-# Swap cells on the missing paths to the slowest threshold flavour
+# Swap cells on the failing paths to the slowest flavour
 # A flavour swap keeps the footprint and the pins, so the routing stands. From each endpoint below the
 # margin, the cell nearest to it that is not yet RVT and has at least 300 ps of setup slack at this corner
 # (about 200 ps at the slow corner) is swapped, and the paths are timed again.
 set margin $::env(DUC_ECO_HOLD_MARGIN)
 set swapped {}
 for { set round 1 } { $round <= 8 } { incr round } {
+  # Find the endpoints below the margin
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
   set count [llength $ends]
 
@@ -50,6 +52,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
         lappend outputs $pin
       }
     }
+
     # Swap the capturing flop last, since an RVT flop needs less hold time
     set endpoint [get_property $end endpoint]
     if { ![$endpoint is_top_level_port] } {
@@ -58,6 +61,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     lappend paths $outputs
   }
 
+  # Pick the cell nearest each endpoint
   set swaps {}
   foreach outputs $paths {
     foreach pin $outputs {
@@ -75,6 +79,8 @@ for { set round 1 } { $round <= 8 } { incr round } {
       break
     }
   }
+
+  # Swap them and time the paths again
   foreach {inst cell} $swaps {
     replace_cell $inst $cell
   }
@@ -84,11 +90,15 @@ for { set round 1 } { $round <= 8 } { incr round } {
     break
   }
 }
+
+# List the swaps
 set file [open $::env(REPORTS_DIR)/7_eco_swaps.txt w]
 dict for {name masters} $swapped {
   puts $file "$name $masters"
 }
 close $file
+
+# Report the misses after the swaps
 duc_summary "After the swaps"
 
 # Stop on a miss that the swaps left
@@ -104,6 +114,7 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
+# Report the misses after the ECO
 duc_summary "After the ECO"
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 \
   -fields {input_pins fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/7_eco_hold_after.rpt

@@ -7,7 +7,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# Summary at each corner
+# Write the summary at each corner
 set report $::env(REPORTS_DIR)/6_final_corners.rpt
 set file [open $report w]
 puts $file "mode func, parasitics extracted, one SPEF read into each corner"
@@ -18,12 +18,14 @@ foreach corner $::env(CORNERS) {
 }
 close $file
 
-# Worst paths at each corner
+# Report the worst paths at each corner
 foreach corner $::env(CORNERS) {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
     -fields {input_pins fanout cap slew} -digits 1 >> $report
   report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
     -fields {input_pins fanout cap slew} -digits 1 >> $report
 }
+
+# Report slew, capacitance and fanout
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 utl::info FLW 940 "Corner timing written to $report."

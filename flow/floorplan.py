@@ -23,13 +23,14 @@ EAST_SHARE = 0.45
 MIN_STRIP = 16.0
 TAP_DISTANCE = 25.0
 
-# Pins: layer, track offset and pitch, shortest distance between pins and from the corners
+# Pin layers, track offset and pitch, and the least spacing between pins and from the corners
 PIN_LAYER = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 PIN_TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
 PIN_MIN_TRACKS = 4
 PIN_CORNER = 4.0
 
-# Port groups in pin order: west and east edges from north to south, north and south edges from west to east
+# Port groups in pin order
+# The west and east edges are listed from north to south, the north and south edges from west to east.
 PIN_GROUPS = {
     "west": ["cb_valid", "cb_ready", "cb_data", "cb_carrier", "cb_block"],
     "east": ["ifft_smp_valid", "ifft_smp_path", "ifft_smp_first", "ifft_smp_data",
@@ -55,70 +56,12 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def cell_area(block):
-    # Count every flip-flop as the scan cell that replaces it after the floorplan.
-    db = block.getDataBase()
-    area = 0.0
-    flops = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            continue
-        name = master.getName()
-        match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", name)
-        if match:
-            master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
-            flops += 1
-        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    return area, flops
-
-
-def find_macros(block):
-    banks = {}
-    masks = []
-    for inst in block.getInsts():
-        if not inst.getMaster().isBlock():
-            continue
-        name = inst.getName()
-        bank = re.search(r"gen_bank\\?\[(\d+)\\?\]", name)
-        if bank:
-            banks[int(bank.group(1))] = inst
-        elif "u_mask_memory" in name:
-            masks.append(inst)
-        else:
-            sys.exit(f"floorplan: macro {name} has no place in the floorplan")
-    if sorted(banks) != list(range(8)) or len(masks) != 2:
-        sys.exit(f"floorplan: expected banks 0 to 7 and two mask SRAMs, found banks {sorted(banks)} and {len(masks)} mask SRAMs")
-    masks.sort(key=lambda inst: inst.getName())
-    return banks, masks
-
-
 def tap_area(block, width, height):
-    # Two end caps per row and a tap at least every 25 um, in alternate rows offset by half.
+    # Count two end caps a row and a tap at least every 25 um, in alternate rows offset by half.
     tap = block.getDataBase().findMaster("TAPCELL_ASAP7_75t_L")
     rows = round(height / 0.27)
     per_row = 2 + math.ceil(width / (2 * TAP_DISTANCE))
     return rows * per_row * microns(block, tap.getWidth()) * microns(block, tap.getHeight())
-
-
-def port_groups(block):
-    ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
-    placed = set()
-    order = {}
-    for edge, groups in PIN_GROUPS.items():
-        names = []
-        for group in groups:
-            members = [name for name in ports if name == group or re.fullmatch(re.escape(group) + r"\[\d+\]", name)]
-            if not members:
-                sys.exit(f"floorplan: no port matches {group}")
-            members.sort(key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0)
-            names += members
-        order[edge] = names
-        placed.update(names)
-    missing = sorted(set(ports) - placed)
-    if missing:
-        sys.exit(f"floorplan: ports without an edge: {' '.join(missing)}")
-    return order
 
 
 def spread(names, low, high, layer):
@@ -148,29 +91,64 @@ def main():
     parser.add_argument("--output", required=True, help="folder for the floorplan files")
     args = parser.parse_args()
 
+    # Read the synthesized design
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
     block = db.getChip().getBlock()
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
 
-    # Macros
-    banks, masks = find_macros(block)
+    # Find the banks and the mask SRAMs
+    banks = {}
+    masks = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        name = inst.getName()
+        bank = re.search(r"gen_bank\\?\[(\d+)\\?\]", name)
+        if bank:
+            banks[int(bank.group(1))] = inst
+        elif "u_mask_memory" in name:
+            masks.append(inst)
+        else:
+            sys.exit(f"floorplan: macro {name} has no place in the floorplan")
+    if sorted(banks) != list(range(8)) or len(masks) != 2:
+        sys.exit(f"floorplan: expected banks 0 to 7 and two mask SRAMs, found banks {sorted(banks)} and {len(masks)} mask SRAMs")
+    masks.sort(key=lambda inst: inst.getName())
+
+    # Measure the SRAMs
     sram = banks[0].getMaster()
     sram_width = microns(block, sram.getWidth())
     sram_height = microns(block, sram.getHeight())
     macro_area = 10 * sram_width * sram_height
     print(f"floorplan: 10 x {sram.getName()} {sram_width:.2f} x {sram_height:.2f} um, {macro_area:.0f} um2")
 
-    # Core size from the cells after scan replacement, the taps and the macros
-    cells, flops = cell_area(block)
+    # Add up the standard cells
+    # Every flip-flop is counted as the scan cell that replaces it after the floorplan.
+    cells = 0.0
+    flops = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        name = master.getName()
+        match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", name)
+        if match:
+            master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+            flops += 1
+        cells += microns(block, master.getWidth()) * microns(block, master.getHeight())
     print(f"floorplan: {flops} flip-flops to become scan cells, standard cells {cells:.0f} um2")
+
+    # Size the core for the cells, the taps and the SRAMs
     area = (cells + macro_area) / TARGET_UTILIZATION
     for _ in range(3):
         height = math.sqrt(area / ASPECT_RATIO)
         taps = tap_area(block, ASPECT_RATIO * height, height)
         area = (cells + taps + macro_area) / TARGET_UTILIZATION
-    # Rows come in groups of eight so that the north SRAMs, flush with the top edge, keep their pins on M4 tracks.
+
+    # Snap the core to the grid
+    # Keep the rows in groups of eight, so that the north SRAMs, flush with the top edge, keep their pins on
+    # M4 tracks.
     ideal = math.sqrt(area / ASPECT_RATIO)
     candidates = [(snap_up(area / choice, GRID_X), choice) for choice in (snap_down(ideal, GRID_Y), snap_up(ideal, GRID_Y))]
     width, height = min(candidates, key=lambda size: abs(size[0] / size[1] - ASPECT_RATIO))
@@ -178,14 +156,14 @@ def main():
     print(f"floorplan: taps about {taps:.0f} um2, core {width:.3f} x {height:.3f} um, "
           f"aspect {width / height:.3f}, utilization {100 * utilization:.1f}%")
 
+    # Set the die and core edges
     die_width = width + 2 * DIE_MARGIN
     die_height = height + 2 * DIE_MARGIN
     core_left = DIE_MARGIN
     core_bottom = DIE_MARGIN
     core_top = DIE_MARGIN + height
 
-    # North row: mask pair, then banks 0 to 3; south row: banks 4 to 7 below them.
-    # Each pair puts its first SRAM mirrored (pins east) and its second unmirrored (pins west).
+    # Share the spare width between the west and east strips
     mask_pair = 2 * sram_width + MASK_CHANNEL
     bank_pair = 2 * sram_width + BANK_CHANNEL
     row_width = mask_pair + BACK_GAP + 2 * bank_pair + BACK_GAP
@@ -197,6 +175,9 @@ def main():
     print(f"floorplan: west strip {west:.3f} um, east strip {east:.3f} um, "
           f"mask channel {MASK_CHANNEL} um, bank channels {BANK_CHANNEL} um")
 
+    # Place the SRAMs in pairs
+    # The north row holds the mask pair and then banks 0 to 3, and the south row banks 4 to 7 below them.
+    # Each pair puts its first SRAM mirrored (pins east) and its second unmirrored (pins west).
     north_y = core_top - sram_height
     south_y = core_bottom
     sites = []
@@ -214,13 +195,31 @@ def main():
     banks_left = core_left + west + mask_pair + BACK_GAP
     banks_right = banks_left + 2 * bank_pair + BACK_GAP
 
+    # Write the macro sites
     text = "# instance x_um y_um orientation\n"
     for inst, x, y, orient in sites:
         text += f"{inst.getName()} {x:.3f} {y:.3f} {orient}\n"
     write(output / "macros.txt", text)
 
-    # Pins
-    order = port_groups(block)
+    # Put the ports of each edge in pin order
+    ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
+    placed = set()
+    order = {}
+    for edge, groups in PIN_GROUPS.items():
+        names = []
+        for group in groups:
+            members = [name for name in ports if name == group or re.fullmatch(re.escape(group) + r"\[\d+\]", name)]
+            if not members:
+                sys.exit(f"floorplan: no port matches {group}")
+            members.sort(key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0)
+            names += members
+        order[edge] = names
+        placed.update(names)
+    missing = sorted(set(ports) - placed)
+    if missing:
+        sys.exit(f"floorplan: ports without an edge: {' '.join(missing)}")
+
+    # Spread the pins along their edges
     spans = {
         "west": (core_bottom + PIN_CORNER, core_top - PIN_CORNER),
         "east": (core_bottom + PIN_CORNER, core_top - PIN_CORNER),
@@ -241,6 +240,7 @@ def main():
     write(output / "pin_order.txt", text)
     print("floorplan: pins " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
 
+    # Write the area settings for the flow
     write(output / "floorplan.mk",
           f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
           f"export CORE_AREA = {core_left:.3f} {core_bottom:.3f} {core_left + width:.3f} {core_top:.3f}\n"

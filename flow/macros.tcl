@@ -1,6 +1,6 @@
 # SRAM placement
 
-# Read the sites written by floorplan.py
+# Read the macro sites
 set sites [open $::env(DUC_MACRO_SITES)]
 set lines [split [read $sites] "\n"]
 close $sites
@@ -8,6 +8,8 @@ close $sites
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [expr { round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron]) }]
+
+# Place each SRAM at its site
 foreach line $lines {
   if { [string match "#*" $line] || [string trim $line] eq "" } {
     continue
@@ -20,7 +22,8 @@ foreach line $lines {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 
-  # Block placement in the ring that the tap cells cut from the rows, so that global placement keeps out too.
+  # Add a placement blockage over the halo, which the tap cells cut from the rows, so that global
+  # placement keeps out of it too.
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
     [expr { max([$box xMin] - $halo, [$core xMin]) }] [expr { max([$box yMin] - $halo, [$core yMin]) }] \

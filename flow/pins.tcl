@@ -1,10 +1,11 @@
 # Pin placement
 
-# Read the pin order written by floorplan.py
+# Read the pin order
 set order [open $::env(DUC_PIN_ORDER)]
 set lines [split [read $order] "\n"]
 close $order
 
+# Measure the die
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
@@ -19,10 +20,22 @@ foreach line $lines {
   }
   lassign [regexp -all -inline {\S+} $line] edge layer position name
   switch $edge {
-    west { set location [list 0 $position]; set size {0.24 0.024} }
-    east { set location [list $die_width $position]; set size {0.24 0.024} }
-    south { set location [list $position 0]; set size {0.024 0.24} }
-    north { set location [list $position $die_height]; set size {0.024 0.24} }
+    west {
+      set location [list 0 $position]
+      set size {0.24 0.024}
+    }
+    east {
+      set location [list $die_width $position]
+      set size {0.24 0.024}
+    }
+    south {
+      set location [list $position 0]
+      set size {0.024 0.24}
+    }
+    north {
+      set location [list $position $die_height]
+      set size {0.024 0.24}
+    }
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
   incr count

@@ -1,15 +1,18 @@
 # Slow-corner timing of a stage
 
-# Load the stage with the slow libraries only, as sign-off times one corner at a time
+# Load the stage at the slow corner
+# Read the slow libraries alone, because sign-off times one corner at a time.
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(DUC_STAGE).odb
 read_sdc $::env(DUC_FUNC_SDC)
+
+# Estimate the wires
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Summary
+# Write the summary
 set report $::env(DUC_TIMING_REPORT)
 set file [open $report w]
 puts $file "stage $::env(DUC_STAGE), corner slow, mode func, parasitics estimated from placement"
@@ -18,7 +21,8 @@ puts $file "setup tns [format %.1f [total_negative_slack -max]] ps"
 puts $file "setup violating endpoints [sta::endpoint_violation_count max]"
 puts $file "hold wns [format %.1f [worst_slack -min]] ps"
 
-# Count cells, area and threshold flavours, taps and fill aside
+# Count cells, area and flavours
+# Taps and fill cells are left out.
 set block [ord::get_db_block]
 set units [expr { double([$block getDbUnitsPerMicron]) }]
 set counts [dict create L 0 R 0 SL 0]
@@ -35,13 +39,16 @@ foreach inst [$block getInsts] {
     dict incr counts $flavour
   }
 }
+
+# Write the counts
 puts $file "cells $cells, area [format %.0f $area] um2"
 dict for {flavour count} $counts {
   puts $file "flavour ${flavour}VT $count cells, [format %.1f [expr { 100.0 * $count / $cells }]]%"
 }
 close $file
 
-# Worst path to each of the failing endpoints, or the worst few when none fails
+# Report the worst paths
+# Every failing endpoint gets its worst path, followed by the five worst paths.
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0 \
   -fields {input_pins fanout cap slew} -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \

@@ -1,7 +1,7 @@
-# Repair of the test controls
+# Test controls before repair
 
-# repair_design leaves nets under case analysis alone, which would leave scan_en driving every scan cell
-# unbuffered. Free the test controls for the rest of this step, which only repairs slew, capacitance and
-# fanout.
+# Release the case analysis on the test controls for the rest of this step, which repairs only slew,
+# capacitance and fanout. repair_design leaves nets under case analysis alone, and scan_en would then
+# drive every scan cell unbuffered.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

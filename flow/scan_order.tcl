@@ -1,11 +1,5 @@
 # Scan chain order by clock leaf
 
-# A scan link whose two cells sit on one leaf has a few ps of clock skew at most and needs no hold
-# buffer. Across leaves the capturing cell can be clocked later than the launching one, and each such
-# link took one to three hold buffers. Each chain keeps its cells, so its length and clock stay as
-# stitched at placement, and is ordered a leaf at a time, from the leaf nearest its scan input to the
-# leaf nearest its scan output. Between leaves the walk prefers the nearest leaf that is not clocked
-# later. This script runs inside a procedure of the flow, so what the procedures share is global.
 set block [ord::get_db_block]
 set units [expr { double([$block getDbUnitsPerMicron]) }]
 
@@ -13,7 +7,8 @@ set units [expr { double([$block getDbUnitsPerMicron]) }]
 # The derates of the constraints make every link across leaves lose 5% of the clock delay below the
 # point where its two clock paths part, and a link into a later-clocked leaf loses the difference too.
 # A loss up to 3 ps leaves the hold margin of a scan link intact. Beyond that, each ps is weighed as
-# 20 um of extra wire.
+# 20 um of extra wire. These settings, like every value that the procedures below share, are global
+# because the script runs inside a procedure of the flow.
 set ::duc_allowance 3.0
 set ::duc_loss_weight 20.0
 set ::duc_derate 0.05
@@ -32,25 +27,6 @@ foreach cell [get_cells *] {
       }
     }
   }
-}
-
-# Clock cells above a leaf net, from the leaf up
-proc duc_ancestors { net } {
-  set names {}
-  while { [llength [$net getBTerms]] == 0 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      utl::error FLW 917 "Clock net [$net getName] has no driver."
-    }
-    set inst [$driver getInst]
-    lappend names [string map {\\ {}} [$inst getName]]
-    set input [$inst findITerm A]
-    if { $input eq "NULL" } {
-      set input [$inst findITerm CLK]
-    }
-    set net [$input getNet]
-  }
-  return $names
 }
 
 # Loss of hold slack on a link from one leaf into another, in ps
@@ -85,74 +61,6 @@ proc duc_port_location { block name } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 / $units }] [expr { ([$box yMin] + [$box yMax]) / 2 / $units }]]
 }
 
-# Find the next scan input or the output buffer behind a net, through the buffers that repair put in
-proc duc_next_link { net output } {
-  set nets [list $net]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "SI" || $inst eq $output } {
-        return $inst
-      }
-      if { [string match BUF* [[$inst getMaster] getName]] } {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return ""
-}
-
-# Follow a chain from its input buffer to its output buffer
-proc duc_chain_cells { block chain } {
-  set output [$block findInst scan_output_$chain]
-  set net [[[$block findInst scan_input_$chain] findITerm Y] getNet]
-  set cells {}
-  while { 1 } {
-    set next [duc_next_link $net $output]
-    if { $next eq $output } {
-      return $cells
-    }
-    if { $next eq "" || [llength $cells] > 20000 } {
-      utl::error FLW 912 "Scan chain $chain breaks after [llength $cells] cells at net [$net getName]."
-    }
-    lappend cells $next
-    set net [[$next findITerm QN] getNet]
-  }
-}
-
-# Remove buffers left without a load
-proc duc_remove_unloaded { block } {
-  set removed 0
-  set found 1
-  while { $found } {
-    set found 0
-    foreach inst [$block getInsts] {
-      if { ![string match BUF* [[$inst getMaster] getName]] } {
-        continue
-      }
-      set net [[$inst findITerm Y] getNet]
-      if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        $iterm disconnect
-      }
-      odb::dbInst_destroy $inst
-      if { $net ne "NULL" } {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set found 1
-    }
-  }
-  return $removed
-}
-
 # Walk a set of points from a start, nearest first, with a cost for each step
 proc duc_walk { names start cost } {
   set order {}
@@ -174,7 +82,7 @@ proc duc_walk { names start cost } {
   return $order
 }
 
-# Chain figures: links across leaves, those that lose more than the allowance, and wire length
+# Links across leaves, those among them that lose more than the allowance, and wire length of a chain
 proc duc_chain_figures { cells start end } {
   set cross 0
   set rising 0
@@ -236,8 +144,50 @@ proc duc_cell_cost { here inst } {
   return [duc_distance $here [dict get $points $inst]]
 }
 
+# Order each chain a leaf at a time
+# A scan link whose two cells sit on one leaf has a few ps of clock skew at most and needs no hold
+# buffer. Across leaves the capturing cell can be clocked later than the launching one, and each such
+# link took one to three hold buffers. Each chain keeps its cells, so its length and clock stay as
+# stitched at placement, and is ordered from the leaf nearest its scan input to the leaf nearest its
+# scan output. Between leaves the walk prefers the nearest leaf that is not clocked later.
 for { set chain 0 } { $chain < 8 } { incr chain } {
-  set cells [duc_chain_cells $block $chain]
+  # Follow the chain from its input buffer to its output buffer
+  set output_buffer [$block findInst scan_output_$chain]
+  set net [[[$block findInst scan_input_$chain] findITerm Y] getNet]
+  set cells {}
+  while { 1 } {
+    # Find the next scan input or the output buffer, through the buffers that repair put in
+    set next ""
+    set nets [list $net]
+    while { $next eq "" && [llength $nets] > 0 } {
+      set link [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$link getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] eq "SI" || $inst eq $output_buffer } {
+          set next $inst
+          break
+        }
+        if { [string match BUF* [[$inst getMaster] getName]] } {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+
+    if { $next eq $output_buffer } {
+      break
+    }
+    if { $next eq "" || [llength $cells] > 20000 } {
+      utl::error FLW 912 "Scan chain $chain breaks after [llength $cells] cells at net [$net getName]."
+    }
+    lappend cells $next
+    set net [[$next findITerm QN] getNet]
+  }
+
+  # Find the ends of the chain
   set start [duc_port_location $block "scan_in\[$chain\]"]
   set end [duc_port_location $block "scan_out\[$chain\]"]
 
@@ -256,7 +206,25 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   set ::duc_leaf_arrival {}
   set ::duc_leaf_ancestors {}
   dict for {leaf members} $leaves {
-    dict set ::duc_leaf_ancestors $leaf [duc_ancestors [[[lindex $members 0] findITerm CLK] getNet]]
+    # List the clock cells above the leaf, from the leaf up
+    set names {}
+    set net [[[lindex $members 0] findITerm CLK] getNet]
+    while { [llength [$net getBTerms]] == 0 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        utl::error FLW 917 "Clock net [$net getName] has no driver."
+      }
+      set inst [$driver getInst]
+      lappend names [string map {\\ {}} [$inst getName]]
+      set input [$inst findITerm A]
+      if { $input eq "NULL" } {
+        set input [$inst findITerm CLK]
+      }
+      set net [$input getNet]
+    }
+    dict set ::duc_leaf_ancestors $leaf $names
+
+    # Average the position and the arrival of its cells
     set x 0.0
     set y 0.0
     set time 0.0
@@ -270,6 +238,8 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
     dict set ::duc_centre $leaf [list [expr { $x / $count }] [expr { $y / $count }]]
     dict set ::duc_leaf_arrival $leaf [expr { $time / $count }]
   }
+
+  # Measure the chain as stitched
   lassign [duc_chain_figures $cells $start $end] cross_before rising_before wire_before
 
   # Pick the leaves nearest the two ports as the ends
@@ -313,10 +283,34 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   $output disconnect
   $output connect $previous
 
+  # Report the chain before and after
   lassign [duc_chain_figures $order $start $end] cross_after rising_after wire_after
   utl::info FLW 915 [format "Scan chain %d: %d cells on %d leaves; links across leaves %d before, %d after; losing over %.0f ps %d before, %d after; wire %.0f um before, %.0f um after." \
     $chain [llength $order] [dict size $leaves] $cross_before $cross_after $::duc_allowance $rising_before $rising_after $wire_before $wire_after]
 }
 
 # Remove the buffers that only drove the old links
-utl::info FLW 916 "Removed [duc_remove_unloaded $block] buffers left without a load by the new scan order."
+set removed 0
+set found 1
+while { $found } {
+  set found 0
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+utl::info FLW 916 "Removed $removed buffers left without a load by the new scan order."

@@ -1,39 +1,8 @@
 # Scan chains
 
-# Chains 0 to 6 take the clk registers and chain 7 the aclk registers, so no chain mixes clocks. Each
-# chain runs up the west half of its stripe and back down the east half, so that both of its ends lie
-# near the south edge, where its ports are.
+# Find the port buffer cell
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-
-# Trace a clock pin back through buffers, inverters and clock gates to its port
-proc clock_port { net } {
-  while { $net ne "NULL" } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" } {
-      return ""
-    }
-    set cell [[$driver getMaster] getName]
-    if { [string match ICG* $cell] } {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|INV|HB)} $cell] } {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
 
 # Put a buffer behind an input port, placed at the core edge next to the pin
 proc buffer_input { bterm name } {
@@ -64,7 +33,39 @@ foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+
+  # Trace the clock pin back to its port through buffers, inverters and clock gates
+  set port ""
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        set port [$bterm getName]
+        break
+      }
+    }
+    if { $port ne "" } {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set cell [[$driver getMaster] getName]
+    if { [string match ICG* $cell] } {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB)} $cell] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+
   if { ![dict exists $registers $port] } {
     lappend unclocked [$inst getName]
     continue
@@ -97,6 +98,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Cut each clock's registers into stripes by x, one for each chain, and stitch them
+# Chains 0 to 6 take the clk registers and chain 7 the aclk registers, so no chain mixes clocks. Each
+# chain runs up the west half of its stripe and back down the east half, so that both of its ends lie
+# near the south edge, where its ports are.
 foreach {clock chains} {clk {0 1 2 3 4 5 6} aclk {7}} {
   set cells [lsort -integer -index 0 [dict get $registers $clock]]
   set count [llength $chains]
@@ -108,6 +112,7 @@ foreach {clock chains} {clk {0 1 2 3 4 5 6} aclk {7}} {
     set up [lsort -integer -index 1 [lrange $stripe 0 [expr { $half - 1 }]]]
     set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
 
+    # Connect the chain from its scan input
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if { [$scan_in getNet] eq "NULL" } {
       $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
@@ -119,6 +124,8 @@ foreach {clock chains} {clk {0 1 2 3 4 5 6} aclk {7}} {
       $scan_input connect $previous
       set previous [[[lindex $cell 2] findITerm QN] getNet]
     }
+
+    # Drive the scan output through a buffer at the core edge
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set outer [$scan_out getNet]
     set buffer [odb::dbInst_create $block $port_buffer scan_output_$chain]
@@ -127,6 +134,8 @@ foreach {clock chains} {clk {0 1 2 3 4 5 6} aclk {7}} {
     set pin [$scan_out getBBox]
     $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
     $buffer setPlacementStatus PLACED
+
+    # Buffer the scan input
     buffer_input $scan_in scan_input_$chain
     utl::info FLW 911 "Scan chain $chain on $clock: [llength $stripe] cells."
   }

@@ -1,16 +1,16 @@
-# Scan flip-flops
+# Scan flip-flop swap
 
-# Every plain flip-flop becomes the scan cell of its size and flavour. The synchronizer stages have an
-# asynchronous reset, which no scan cell offers, so they stay as they are and off the chains.
+# Every plain flip-flop becomes the scan cell of its size and flavour. The synchronizer stages stay as
+# they are and off the chains, because no scan cell has an asynchronous reset.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Find the scan enable net
-set scan_en [$block findBTerm scan_en]
-set scan_enable [$scan_en getNet]
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable [$scan_enable_port getNet]
 if { $scan_enable eq "NULL" } {
   set scan_enable [odb::dbNet_create $block scan_en]
-  $scan_en connect $scan_enable
+  $scan_enable_port connect $scan_enable
 }
 
 # Rebuild each flip-flop as a scan cell with the same name and nets

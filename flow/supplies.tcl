@@ -1,4 +1,4 @@
 # Supply connections
 
-# Connect the cells that placement and repair added to the supply nets
+# Connect cells added by placement and repair
 global_connect

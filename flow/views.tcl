@@ -1,6 +1,8 @@
 # Hand-off views of one corner
 
-# Load one corner only: with several loaded, the fast model would take the slow clock-to-output
+# Load one corner
+# Read the libraries of this corner alone, because with both corners loaded the fast model would take the
+# slow clock-to-output.
 set corner $::env(DUC_VIEW_CORNER)
 set views $::env(DUC_VIEWS_DIR)
 if { $corner == "slow" } {
@@ -27,18 +29,20 @@ set ::clock_tree_built 1
 read_sdc $::env(DUC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Timing model as the tool writes it
+# Write the timing model as the tool gives it
 # scripts/liberty_views.py puts its arcs in a fixed order, and writes the early model from the figures below.
 set raw $::env(DUC_VIEWS_RAW)
 write_timing_model -library_name danube_duc_$corner $raw/danube_duc_$corner.lib
 
-# Early clock-to-output arcs
+# Measure the early clock-to-output arcs
 # The model writer keeps one clock-to-output arc per output, from the latest launch, so it holds no figure
-# for hold at the top. Here each output's earliest arrival is measured at every load that the model's
-# tables index, midway between them and at the output's own load in the SDC, from the edge at the clock
-# pin: the derates of sign-off stay in and the clock's source latency, which the top brings itself, is
-# taken out. The generator keeps a timer's straight-line reading between two table loads at or below the
-# arrival at the midway and SDC loads.
+# for hold at the top. Each output's earliest arrival is therefore measured at every load that the
+# model's tables index, midway between them and at the output's own load in the SDC. It is measured from
+# the edge at the clock pin, with the sign-off derates kept and the clock's source latency, which the top
+# brings itself, taken out. The generator keeps a timer's straight-line reading between two table loads
+# at or below the arrival at the midway and SDC loads.
+
+# Collect the table loads of the model
 set file [open $raw/danube_duc_$corner.lib]
 set text [read $file]
 close $file
@@ -52,10 +56,14 @@ set loads [lsort -real -unique $loads]
 if { [llength $loads] == 0 } {
   utl::error FLW 922 "No load index in $raw/danube_duc_$corner.lib."
 }
+
+# Add the midway loads
 set points $loads
 foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
   lappend points [format %.5f [expr { ($low + $high) / 2.0 }]]
 }
+
+# Add the SDC load of each output
 set outputs {}
 foreach port [all_outputs] {
   lappend outputs [get_full_name $port]
@@ -68,9 +76,13 @@ foreach name $outputs {
   lappend points $load
 }
 set loads [lsort -real -unique $points]
+
+# Take out the source latency
 foreach clock [all_clocks] {
   set_clock_latency -source 0 $clock
 }
+
+# Write the earliest arrival of each output and edge at each load
 set early [open $raw/danube_duc_$corner.early w]
 puts $early "# corner $corner: port edge clock load_fF earliest_ps, from flow/views.tcl"
 foreach {name load} $sdc_loads {
@@ -97,7 +109,7 @@ puts $early "# end"
 close $early
 utl::info FLW 923 "Earliest clock to output of [llength $outputs] outputs at [llength $loads] loads written."
 
-# Layout views, once
+# Write the layout views with the slow corner
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/danube_duc.lef
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} \

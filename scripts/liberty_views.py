@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-# Hand-off timing models of one corner, from the one that write_timing_model writes
-#
-# danube_duc_CORNER.lib is the tool's model with each pin's timing groups in a fixed order (related pin,
-# timing type, then the group's own text). The tool gives a pin's arcs in an order that changes from run
-# to run where the pin has arcs to both clocks (rst_n), so the same database gave two different files.
-#
-# danube_duc_CORNER_early.lib is the same model with each clock-to-output arc taken from the earliest
-# launch. The tool keeps one arc per output, from the latest launch, which serves setup at the top and
-# hides hold there. flow/views.tcl measures each output's earliest arrival at every load that the tables
-# index, midway between them and at the output's SDC load, with the sign-off derates in place, and this
-# script writes those figures as cell_rise and cell_fall, rounded down, and lowered where a straight line
-# between two loads would pass above the arrival midway or at the SDC load. The transition tables stay the tool's, since the output's driver is the same
-# cell on both paths. One Liberty cannot carry both: OpenSTA gave two parallel arcs of one type the
-# first one's delays. A top reads the early model for hold (read_liberty -min) and the other for setup.
-#
-# Every line of the input must be one that this script knows, or it stops with exit code 2.
+# Hand-off timing models of one corner
 
 import argparse
 import math
@@ -75,6 +60,7 @@ class Group:
         return out
 
 
+# Every line of the input must have one of the forms above, or the script stops with exit code 2.
 def parse(path):
     text = Path(path).read_text()
     if not text.endswith("\n"):
@@ -246,6 +232,9 @@ def generate(raw, early_path, corner, output, early_output):
     pins = cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]
 
     # Put each pin's arcs in a fixed order, where the first one stood
+    # The tool gives a pin's arcs in an order that changes from run to run where the pin has arcs to both
+    # clocks (rst_n), so one database gave two different files. The arcs are sorted by related pin, then
+    # timing type, then the group's own text.
     for pin in pins:
         arcs = pin.children("timing")
         for arc in arcs:
@@ -257,7 +246,13 @@ def generate(raw, early_path, corner, output, early_output):
     set_comment(library, raw, "arcs in a fixed order; the clock-to-output arcs are the latest launch, for setup")
     Path(output).write_text(text_of(root))
 
-    # The early model: the same, with each clock-to-output arc from the earliest launch
+    # Write the early model, with each clock-to-output arc from the earliest launch
+    # The tool keeps one arc per output, from the latest launch, which serves setup at the top and hides
+    # hold there. The early arcs take the earliest arrivals that flow/views.tcl measured with the sign-off
+    # derates in place, and keep the tool's transition tables, because the output's driver is the same cell
+    # on both paths. They go in a model of their own, because OpenSTA gave two parallel arcs of one type
+    # the first one's delays. A top reads the early model for hold (read_liberty -min) and the other for
+    # setup.
     used = set()
     measured_ports = {key[0] for key in figures}
     early_count = 0

@@ -1,8 +1,9 @@
 # Worst endpoints by unit
 
+# Load the final layout
 source [file join [file dirname [info script]] read_final.tcl]
 
-# Unit of a pin: the top-level instance that holds it, or the port
+# Unit of a pin, which is the top-level instance that holds it or the port
 proc duc_unit { pin } {
   if { [$pin is_top_level_port] } {
     return "port [get_full_name $pin]"
@@ -14,9 +15,10 @@ proc duc_unit { pin } {
   return "top"
 }
 
-# Collect the worst path of every endpoint below the bound, then keep the ten worst
+# Find the ten worst endpoints
 set kind $::env(DUC_PATH_KIND)
 set paths [find_timing_paths -path_delay $kind -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+
 # Copy the figures out of the paths first, since a pin query drops the found paths
 set found {}
 foreach path $paths {
@@ -49,11 +51,14 @@ foreach entry $found {
   lappend rows [list $slack [duc_unit $start] [duc_unit $end] [expr { $arrival - $launch }] $skew $stages \
     [get_full_name $start] [get_full_name $end]]
 }
+
+# Keep the ten worst
 if { [llength $rows] < 10 } {
   utl::error FLW 970 "Only [llength $rows] $kind paths found."
 }
 set rows [lrange [lsort -real -index 0 $rows] 0 9]
 
+# Write the table
 set report [open $::env(DUC_REPORT) w]
 puts $report [format "%s paths at the %s corner, %s" $kind $::env(CORNERS) $::env(DUC_FINAL_ODB)]
 puts $report [format "%8s  %-24s %-24s %9s %9s %6s  %s" slack_ps from_unit to_unit data_ps skew_ps cells "startpoint -> endpoint"]
