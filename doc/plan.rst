@@ -561,10 +561,11 @@ rise, as the testbench's engine does. Each engine order runs with the built
 queues of eight entries and with no limit, and the run fails if a mean swap
 interval exceeds 1,562.5 cycles.
 
-With ``--load bench`` the model replays the carrier table of the testbench's
-sustained workload instead. That is one carrier of 512, one of 256 and six
-of 128 on each path, 3,072 bins a block, with beats interleaved at random as
-the testbench does but in a sequence of the model's own.
+``make model-queue-bench`` runs the same model on the carrier table of the
+testbench's sustained workload instead. That is one carrier of 512, one of
+256 and six of 128 on each path, 3,072 bins a block, with beats interleaved
+at random as the testbench does but in a sequence of the model's own. It
+fails on the same limit, and ``make model`` runs it.
 
 .. list-table::
    :header-rows: 1
@@ -627,16 +628,57 @@ The testbench's sustained workload measures 1,156.7 cycles a block on the RTL,
 but its load is not the band load above. It carries half as many bins again,
 and its 384 beats at three cycles (1,152 cycles) make it bound by the lanes
 rather than by the engine, so its figure is longer than the 1,032 cycles of
-the band load. On its own carrier table the model gives 1,156.5 cycles in
-both word orders (the testbench reads the paths alternating), within 0.2
-cycles of the measured figure. Reading bank 0's words first, which the
+the band load. On its own sequence of that carrier table the model gives
+1,156.5 cycles in both word orders. Reading bank 0's words first, which the
 sustained workload does not do, raises the interval to 1,301.4 cycles, still
 within real time.
 
 To see the limit fail, run ``python3 model/queue_depth.py --slow-bank 6``.
 Bank 0 then starts an update read at most once every six cycles, its 256
 updates no longer fit beside the readout, and intervals of 1,599 to 1,706
-cycles fail the run.
+cycles fail the run. The testbench's load fails in the same way with
+``make model-queue-bench QUEUE_OPTIONS="--slow-bank 6"``, at intervals of
+2,367 to 2,474 cycles.
+
+``make model-queue-rtl`` checks the model against the RTL on the workload's
+own beats. It builds the testbench in Verilator under a probe
+(``tests/queue_depth/queue_probe.sv``) and runs ``+test=workload``
+unchanged. The probe records every accepted beat, the opening and end of each
+block, each swap, and the deepest entry count of each bank's update queue in
+each block, read by hierarchical reference. ``model/queue_crosscheck.py``
+then replays the recorded beats in the model with three lanes, queues of
+eight and the paths read alternately, as the workload reads them. Every swap
+interval, every fill, every bank's deepest queue in every block and the mean
+interval over the workload's steady blocks must agree exactly. The target
+also fails if the workload itself fails. It takes about two minutes, nearly
+all of it in the Verilator build, so ``make model`` does not run it.
+
+.. list-table:: Model against the RTL, sustained workload, 16 blocks
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Model
+   * - Swap interval, blocks 1 to 15
+     - 1,156 to 1,158
+     - the same, block for block
+   * - Mean swap interval, 12 steady blocks
+     - 1,156.7
+     - 1,156.7
+   * - Fill
+     - 1,148 to 1,150
+     - the same, block for block
+   * - Deepest queue
+     - 6 (bank 2, block 14)
+     - the same, bank for bank and block for block
+
+The check covers only what this workload does. The lanes set its pace, the
+paths are read alternately and no queue fills, so a full queue holding the
+head beat back, and the bank-burst order that causes it, are shown by the
+model alone. To see the check fail, replay the same record in a slowed model
+with ``python3 model/queue_crosscheck.py --record FILE --slow-bank 3``, where
+``FILE`` is ``model/queue_probe/record.txt`` in the build folder. Every
+block then differs.
 
 The model keeps counts rather than words, because no address compare stalls
 the bank pipeline. It takes the intake's port and judging stages as always

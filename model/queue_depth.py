@@ -123,6 +123,7 @@ class Bank:
         self.pending = [False, False]
         self.hold = 0
         self.deepest = 0
+        self.block_deepest = 0
 
     def clock(self, sweep, read_index, enqueue):
         read_valid = read_index is not None
@@ -146,6 +147,7 @@ class Bank:
         self.queue_count += int(enqueue) - int(update_read)
         self.queue_full = self.queue_count == self.depth
         self.deepest = max(self.deepest, self.queue_count)
+        self.block_deepest = max(self.block_deepest, self.queue_count)
 
         # advance the update pipeline
         assert int(self.read_update) + int(self.merge_valid) + self.write_count <= WRITE_DEPTH
@@ -213,6 +215,8 @@ def simulate(source, order, depth, groups, credits_built, blocks_needed, slow_sp
     swaps = []
     opened_at = None
     fills = []
+    block_fills = []
+    block_deepest = []
     source_stalls = []
     full_cycles = []
     errors = 0
@@ -290,8 +294,10 @@ def simulate(source, order, depth, groups, credits_built, blocks_needed, slow_sp
             assert len(waiting) <= max(1, credits_built - 1)
         if open_block:
             opened_at = t
-        if ended and opened_at is not None and measuring:
-            fills.append(t + 1 - opened_at)
+        if ended and opened_at is not None:
+            block_fills.append(t + 1 - opened_at)
+            if measuring:
+                fills.append(t + 1 - opened_at)
         if finished:
             head = None
             head_opened = False
@@ -333,6 +339,9 @@ def simulate(source, order, depth, groups, credits_built, blocks_needed, slow_sp
             fill_state = duc.EMPTY
             released = [False, False]
             swaps.append(t + 1)
+            block_deepest.append([bank.block_deepest for bank in banks])
+            for bank in banks:
+                bank.block_deepest = 0
         else:
             if close_block:
                 fill_state = duc.ENDED
@@ -367,6 +376,9 @@ def simulate(source, order, depth, groups, credits_built, blocks_needed, slow_sp
         "full": sum(full_cycles) / len(intervals),
         "deepest": [bank.deepest for bank in banks],
         "errors": errors,
+        "swaps": swaps,
+        "block_fills": block_fills,
+        "block_deepest": block_deepest,
     }
 
 

@@ -120,8 +120,11 @@ gave the same sign-off figures, which runs/signoff.csv holds.
   run.
 - The ECO stage repairs only by flavour swaps and stops if a hold miss is
   left (runs/eco.rst).
-- The queue-depth model's bench load is run by hand, and its cross-check
-  against the RTL was a scratch harness that is not in the repository.
+- The queue-depth model is compared with the RTL only on the sustained
+  workload (`make model-queue-rtl`, exact agreement over 16 blocks), where
+  the lanes set the pace and no queue fills. A full queue that holds the
+  scheduler back, as when the engine reads bank 0's words first, is shown by
+  the model alone.
 - runs/lanes.rst chose three lanes on an earlier 3,456-bin workload. Two
   lanes on the current 3,072-bin workload were not run again.
 - Scan capture mode has no constraints of its own and was not timed, and no
