@@ -52,6 +52,13 @@ export POST_DETAIL_PLACE_TCL = $(DUC_FLOW)/supplies.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DUC_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DUC_FLOW)/post_cts.tcl
+# Balancing targets for flow/clock_balance.tcl, derived in doc/floorplan.rst
+export DUC_CLOCK_PERCENTILE = 90
+export DUC_FAST_WEIGHT = 0.5
+export DUC_SRAM_LEAD = 40
+export DUC_PORT_LEAD = 10
+# Width of the window that the skew step on the routed block pulls the flip-flop leaves into, in ps
+export DUC_SKEW_WINDOW = 20
 
 # Hold repair aims 8 ps above zero to cover the gap between the flow's estimated parasitics and sign-off's
 # extraction. At 15 ps nearly every scan link (Q straight to SI) needed a buffer, 13,800 in all.

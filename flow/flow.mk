@@ -70,7 +70,7 @@ $(FLOW_REPORTS)/3_timing.rpt: $(FLOW_RESULTS)/3_place.odb $(call stamp,place_rep
 		DUC_STAGE=3_place DUC_TIMING_REPORT=$@
 
 # Clock tree, routing and finishing
-STAMP_cts := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/hold_census.tcl
+STAMP_cts := flow/pre_cts.tcl flow/clock_balance.tcl flow/handshake.tcl flow/post_cts.tcl flow/scan_order.tcl flow/hold_census.tcl
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,cts)
 	$(ORFS) do-cts
 
@@ -94,15 +94,21 @@ $(FLOW_ECO)/6_base.spef: $(FLOW_RESULTS)/6_final.gds $(call stamp,corner_report)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/corner_report.tcl) RUN_LOG_NAME_STEM=7_base_fast \
 		CORNERS=fast DUC_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb DUC_SPEF=$@ DUC_REPORT=$(FLOW_ECO_REPORTS)/7_base_fast.rpt
 
+# The skew step works at the slow corner, where sign-off judges the skew of the flip-flops.
+STAMP_clock_skew := flow/clock_skew.tcl
+$(FLOW_ECO)/6_skew.odb: $(FLOW_ECO)/6_base.spef $(call stamp,clock_skew)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) RUN_LOG_NAME_STEM=7_clock_skew \
+		CORNERS=slow DUC_ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb DUC_ECO_SPEF=$< DUC_SKEW_ODB=$@
+
 STAMP_clock_slew := flow/clock_slew.tcl
-$(FLOW_ECO)/6_clock.odb: $(FLOW_ECO)/6_base.spef $(call stamp,clock_slew)
+$(FLOW_ECO)/6_clock.odb: $(FLOW_ECO)/6_skew.odb $(call stamp,clock_slew)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/clock_slew.tcl) RUN_LOG_NAME_STEM=7_clock_slew \
-		CORNERS=typical DUC_ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb DUC_ECO_SPEF=$< DUC_CLOCK_ODB=$@
+		CORNERS=typical DUC_ROUTED_ODB=$< DUC_ECO_SPEF=$(FLOW_ECO)/6_base.spef DUC_CLOCK_ODB=$@
 
 STAMP_eco := flow/eco.tcl
 $(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/6_clock.odb $(call stamp,eco)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
-		CORNERS=fast DUC_ROUTED_ODB=$< DUC_ECO_SPEF=$(FLOW_ECO)/6_base.spef DUC_ECO_HOLD_MARGIN=2
+		CORNERS=fast DUC_ROUTED_ODB=$< DUC_ECO_SPEF=$(FLOW_ECO)/6_base.spef DUC_ECO_HOLD_MARGIN=5
 
 $(FLOW_ECO)/6_final.gds: $(FLOW_ECO)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -117,6 +123,13 @@ $(FLOW_ECO_REPORTS)/7_hold_census.log: $(FLOW_ECO_REPORTS)/7_corner_fast.rpt flo
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/hold_census.tcl) RUN_LOG_NAME_STEM=7_hold_census \
 		CORNERS=fast DUC_CENSUS_ODB=$(FLOW_ECO)/6_final.odb DUC_CENSUS_SPEF=$(FLOW_ECO)/6_final_fast.spef
 	grep FLW-0940 $(FLOW_LOGS)/../eco/7_hold_census.log > $@
+
+# Functional hold buffers of the final layout by class at the fast corner
+hold-classes: $(FLOW_ECO_REPORTS)/7_corner_fast.rpt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/hold_classes.tcl) RUN_LOG_NAME_STEM=7_hold_classes \
+		CORNERS=fast DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_fast.spef \
+		DUC_REPORT=$(FLOW_ECO_REPORTS)/7_hold_classes.txt
+	cat $(FLOW_ECO_REPORTS)/7_hold_classes.txt
 
 # Ten worst setup endpoints at the slow corner and hold endpoints at the fast corner
 worst-paths: $(FLOW_ECO_REPORTS)/7_corner_slow.rpt $(FLOW_ECO_REPORTS)/7_corner_fast.rpt
@@ -165,4 +178,4 @@ ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 		DUC_STAGE=3_3_place_gp DUC_SDC=$(abspath constraints/shift.sdc)
 	$(FLOW_PYTHON) scripts/check_floorplan.py --db $< --config flow/config.mk --global-placement
 
-.PHONY: synth floorplan place ci-place cts route finish eco worst-paths clock-report layout-picture FORCE
+.PHONY: synth floorplan place ci-place cts route finish eco worst-paths clock-report hold-classes layout-picture FORCE

@@ -8,95 +8,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(DUC_FUNC_SDC)
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree
-# Only leaves that reach the clk port through buffers qualify, so no SRAM lands behind a clock gate.
-proc duc_ungated_leaf { inst } {
-  for { set depth 0 } { $depth < 40 } { incr depth } {
-    set input ""
-    foreach pin [$inst getITerms] {
-      if { [$pin isInputSignal] } {
-        set input $pin
-      }
-    }
-    set net [$input getNet]
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      foreach port [$net getBTerms] {
-        if { [$port getName] eq "clk" } {
-          return 1
-        }
-      }
-      return 0
-    }
-    set inst [$driver getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
-      return 0
-    }
-  }
-  return 0
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if { [string match clkbuf_leaf_* [$inst getName]] && [duc_ungated_leaf $inst] } {
-    lappend leaves $inst
-  }
-}
-utl::info FLW 932 "[llength $leaves] ungated leaf buffers of the clk tree."
-
-# Give each SRAM clock pin a leaf driver of its own, beside the pin
-# The driver copies the nearest leaf buffer of the register tree and hangs on the same parent net, so
-# the SRAM is clocked with that leaf's registers. A leaf shared with registers gave the SRAM clock pins
-# over 60 ps of slew at the typical corner.
-global duc_sram_clocks
-set units [expr { double([$block getDbUnitsPerMicron]) }]
-set index 0
-foreach entry $duc_sram_clocks {
-  lassign $entry name old_net
-  set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set master [$best getMaster]
-  set driver [odb::dbInst_create $block $master clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect [[$best findITerm A] getNet]
-  [$driver findITerm Y] connect $net
-  $pin connect $net
-
-  # Place the driver just outside the SRAM's halo, on the side of its clock pin
-  set box [$sram getBBox]
-  set halo [expr { round(2.0 * $units) }]
-  if { $x < ([$box xMin] + [$box xMax]) / 2 } {
-    set driver_x [expr { [$box xMin] - $halo - [$master getWidth] }]
-  } else {
-    set driver_x [expr { [$box xMax] + $halo }]
-  }
-  $driver setLocation $driver_x [expr { $y - [$master getHeight] / 2 }]
-  $driver setPlacementStatus PLACED
-  utl::info FLW 933 [format "%s clk on clkbuf_sram_%d, beside %s %.1f um away." $name $index \
-    [$best getName] [expr { $best_distance / $units }]]
-  incr index
-}
-
-# Buffer the clk pin
-# The pin stays at the end of the south pin strip, which is the free edge position nearest the tree's
-# root, about 110 um of wire away. The chip's driver would otherwise drive that wire alone.
-estimate_parasitics -placement
-set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_L \
-  -location [list [expr { ([$clk_box xMin] + [$clk_box xMax]) / 2 / $units }] [expr { [$clk_box yMax] / $units + 1.0 }]] \
-  -buffer_name clk_pin_buffer -net_name clk_pin_net
+# Balance the clk tree
+source $::env(DUC_FLOW)/clock_balance.tcl
 estimate_parasitics -placement
 
 # Instance of a pin, empty for a port
@@ -119,32 +32,11 @@ proc duc_arrivals { clock } {
 }
 
 # Find the handshake registers
-# These are the pairs of an aclk register of the AXI slave and a clk register of the register file with a
-# path between them, either way.
+source $::env(DUC_FLOW)/handshake.tcl
 lassign [duc_arrivals clk] clk_mean clk_times
 set pairs {}
-foreach slave [all_registers -cells -clock aclk] {
-  set slave_name [get_full_name $slave]
-  if { ![string match u_axi_slave/* $slave_name] } {
-    continue
-  }
-  set outputs {}
-  set data {}
-  foreach pin [get_pins -of_objects $slave] {
-    if { [get_property $pin direction] eq "output" } {
-      lappend outputs $pin
-    } elseif { [get_property $pin lib_pin_name] eq "D" } {
-      lappend data $pin
-    }
-  }
-  set partners [concat [sta::get_fanout -from $outputs -endpoints_only -flat] \
-    [sta::get_fanin -to $data -startpoints_only -flat]]
-  foreach pin $partners {
-    set name [duc_instance_name $pin]
-    if { [string match u_registers/* $name] && [dict exists $clk_times $name] } {
-      dict set pairs [list $slave_name $name] 1
-    }
-  }
+foreach pair [duc_handshake_pairs] {
+  dict set pairs $pair 1
 }
 if { [dict size $pairs] == 0 } {
   utl::error FLW 935 "No handshake registers found between u_axi_slave and u_registers."
@@ -208,6 +100,27 @@ while { $added < 40 } {
   set previous $aclk_mean
   lassign [duc_arrivals aclk] aclk_mean aclk_times
 }
+
+# Tune the buffer at the aclk port
+# A whole buffer moves the aclk tree by about 24 ps at the slow corner. The buffer at the port takes the
+# size that leaves the handshake registers closest.
+set port_buffer [[lindex [[[$block findBTerm aclk] getNet] getITerms] 0] getInst]
+set best_cell [[$port_buffer getMaster] getName]
+lassign [duc_handshake_skew $pairs $clk_times $aclk_times $no_shift] best_skew where
+foreach cell {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R} {
+  replace_cell [$port_buffer getName] $cell
+  estimate_parasitics -placement
+  lassign [duc_arrivals aclk] aclk_mean aclk_times
+  lassign [duc_handshake_skew $pairs $clk_times $aclk_times $no_shift] skew where
+  if { $skew < $best_skew } {
+    set best_skew $skew
+    set best_cell $cell
+  }
+}
+replace_cell [$port_buffer getName] $best_cell
+estimate_parasitics -placement
+lassign [duc_arrivals aclk] aclk_mean aclk_times
+utl::info FLW 1009 [format "aclk port buffer %s, handshake skew %.1f ps." $best_cell $best_skew]
 dict for {corner mean} $clk_mean {
   utl::info FLW 939 [format "Mean arrival at the %s corner: clk %.1f ps, aclk %.1f ps." $corner $mean \
     [dict get $aclk_mean $corner]]

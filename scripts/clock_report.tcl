@@ -29,34 +29,18 @@ foreach clock {clk aclk} {
 }
 
 # Handshake skew between the AXI slave's aclk registers and the register file's clk registers
+source [file join [file dirname [info script]] .. flow handshake.tcl]
 set clk_times [duc_arrivals clk]
 set aclk_times [duc_arrivals aclk]
 set worst 0.0
 set pairs 0
-foreach slave [all_registers -cells -clock aclk] {
-  set slave_name [get_full_name $slave]
-  if { ![string match u_axi_slave/* $slave_name] } {
+foreach pair [duc_handshake_pairs] {
+  lassign $pair slave_name name
+  if { ![dict exists $clk_times $name] } {
     continue
   }
-  set outputs {}
-  set data {}
-  foreach pin [get_pins -of_objects $slave] {
-    if { [get_property $pin direction] eq "output" } {
-      lappend outputs $pin
-    } elseif { [get_property $pin lib_pin_name] eq "D" } {
-      lappend data $pin
-    }
-  }
-  foreach pin [concat [sta::get_fanout -from $outputs -endpoints_only -flat] [sta::get_fanin -to $data -startpoints_only -flat]] {
-    if { [$pin is_top_level_port] } {
-      continue
-    }
-    set name [get_full_name [$pin instance]]
-    if { [string match u_registers/* $name] && [dict exists $clk_times $name] } {
-      incr pairs
-      set worst [expr { max($worst, abs([dict get $aclk_times $slave_name] - [dict get $clk_times $name])) }]
-    }
-  }
+  incr pairs
+  set worst [expr { max($worst, abs([dict get $aclk_times $slave_name] - [dict get $clk_times $name])) }]
 }
 if { $pairs == 0 } {
   utl::error FLW 981 "No handshake registers found."
