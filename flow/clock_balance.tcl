@@ -131,11 +131,11 @@ utl::info FLW 1015 "$removed tree buffers left without a load were removed."
 
 # Hang each SRAM on the parent of its write registers' leaf
 # The write registers are those of the SRAM's own unit whose paths end at its write pins. Where their leaf
-# lies behind a clock gate, the SRAM hangs on the gate's clock input instead, so that it is never gated.
-# The net that feeds most of the write registers wins, since the clock path that the SRAM shares with them
-# takes no derate on hold. The SRAM's own driver copies a leaf buffer and stands beside that leaf or gate,
-# near the write registers, and drives the wire to the SRAM's clock pin. Hung on the nearest leaf's parent
-# with the driver at the pin, the SRAM was clocked 36 to 56 ps after its write registers.
+# lies behind a clock gate, the SRAM takes the gate's clock input instead, so that it is never gated. The
+# net that feeds most of the write registers wins, since the clock path that the SRAM shares with them
+# takes no derate on hold. The SRAM's own driver copies a leaf buffer, stands beside the SRAM's clock pin
+# and hangs one level above that net, since the wire up to the pin at the top of the macro makes the SRAM
+# late. Driven from beside the write registers, the SRAM clock pins saw 120 to 140 ps of slew at FF.
 global duc_sram_clocks
 set index 0
 foreach entry $duc_sram_clocks {
@@ -150,7 +150,6 @@ foreach entry $duc_sram_clocks {
     }
   }
   set counts {}
-  set beside {}
   set registers 0
   foreach start [sta::get_fanin -to $write_pins -startpoints_only -flat] {
     set register [sta::sta_to_db_inst [$start instance]]
@@ -170,26 +169,36 @@ foreach entry $duc_sram_clocks {
     }
     set net [[duc_clock_input $node] getNet]
     dict incr counts [$net getName]
-    dict set beside [$net getName] $node
     incr registers
   }
   if { [dict size $counts] == 0 } {
     utl::error FLW 1002 "No write register of $name hangs on the clk tree."
   }
   set net_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  set node [dict get $beside $net_name]
+  set upper [[$block findNet $net_name] getFirstOutput]
+  if { $upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]] } {
+    set net_name [[[duc_clock_input [$upper getInst]] getNet] getName]
+  }
   set driver [odb::dbInst_create $block $leaf_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   [$driver findITerm A] connect [$block findNet $net_name]
   [$driver findITerm Y] connect $net
   $sram_pin connect $net
-  lassign [$node getLocation] node_x node_y
-  $driver setOrient [$node getOrient]
-  $driver setLocation [expr { $node_x + [[$node getMaster] getWidth] }] $node_y
+
+  # Place the driver just outside the SRAM's halo, on the side of its clock pin
+  lassign [$sram_pin getAvgXY] found pin_x pin_y
+  set box [$sram getBBox]
+  set halo [expr { round(2.0 * $units) }]
+  if { $pin_x < ([$box xMin] + [$box xMax]) / 2 } {
+    set driver_x [expr { [$box xMin] - $halo - [$leaf_master getWidth] }]
+  } else {
+    set driver_x [expr { [$box xMax] + $halo }]
+  }
+  $driver setLocation $driver_x [expr { $pin_y - [$leaf_master getHeight] / 2 }]
   $driver setPlacementStatus PLACED
-  utl::info FLW 933 [format "%s clk on clkbuf_sram_%d, fed from %s beside %s, which clocks %d of its %d write registers." \
-    $name $index $net_name [$node getName] [dict get $counts $net_name] $registers]
+  utl::info FLW 933 [format "%s clk on clkbuf_sram_%d, fed from %s, one level above the net that clocks %d of its %d write registers." \
+    $name $index $net_name [dict get $counts [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]] $registers]
   incr index
 }
 
@@ -247,6 +256,55 @@ proc duc_register_skew { corner } {
   }
   return [expr { ([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12 }]
 }
+
+# Size the leaf buffers
+# The tree builder gives every leaf the largest buffer it characterized. A leaf takes the smallest of three
+# sizes whose clock pins stay within the slew limit at the slow corner, which is the limit that sign-off
+# sets at the typical corner less a margin for the routed wires. Most of the clock power is in the leaves.
+set leaf_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slew_limit $::env(DUC_LEAF_SLEW)
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne [lindex $leaf_sizes end] || ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK" && ![string match ICG* [[[$pin getInst] getMaster] getName]] } {
+      lappend leaf_drivers $inst
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+foreach inst $leaf_drivers {
+  replace_cell [$inst getName] [lindex $leaf_sizes 0]
+}
+for { set size 1 } { $size < [llength $leaf_sizes] } { incr size } {
+  estimate_parasitics -placement
+  set over {}
+  foreach inst $leaf_drivers {
+    if { [[$inst getMaster] getName] ne [lindex $leaf_sizes [expr { $size - 1 }]] } {
+      continue
+    }
+    set worst 0.0
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$pin isInputSignal] } {
+        set worst [expr { max($worst, [get_property [duc_sta_pin $pin] slew_max]) }]
+      }
+    }
+    if { $worst > $slew_limit } {
+      lappend over $inst
+    }
+  }
+  foreach inst $over {
+    replace_cell [$inst getName] [lindex $leaf_sizes $size]
+  }
+}
+set sized {}
+foreach inst $leaf_drivers {
+  dict incr sized [[$inst getMaster] getName]
+}
+utl::info FLW 1016 "Leaf buffers sized for $slew_limit ps of clock-pin slew at the slow corner: $sized."
 
 # Delay cells for balancing and their delay at the slow corner ahead of a clock buffer, in ps
 set delay_cells {
@@ -469,8 +527,9 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 }
 
 # Tune the leaves
-# A leaf outside the window gets a delay cell of its own, or has it swapped. A late leaf without one
-# stays as it is: hung one level up the tree, it loaded the upper nets and made their other leaves late.
+# A leaf outside the window gets a delay cell of its own, or has it swapped. A late leaf without one takes
+# the SLVT flavour of its buffer and stays where it hangs: hung one level up the tree, late leaves loaded
+# the upper nets and made their other leaves late.
 set own_delay {}
 for { set pass 1 } { $pass <= 6 } { incr pass } {
   estimate_parasitics -placement
@@ -514,6 +573,12 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
       set buffer [duc_delay_node $driver [duc_delay_cell $delay_cells [expr { min($offset, $largest_delay) }]]]
       dict set own_delay $name [$buffer getName]
       incr delays
+      continue
+    }
+
+    # Speed up a late leaf by the SLVT flavour of its buffer
+    if { [regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [[$driver getMaster] getName] -> stem] } {
+      replace_cell $name ${stem}SL
       continue
     }
     incr edits -1

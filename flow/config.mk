@@ -57,6 +57,7 @@ export DUC_CLOCK_PERCENTILE = 90
 export DUC_FAST_WEIGHT = 0.5
 export DUC_SRAM_LEAD = 40
 export DUC_PORT_LEAD = 10
+export DUC_LEAF_SLEW = 50
 # Width of the window that the skew step on the routed block pulls the flip-flop leaves into, in ps
 export DUC_SKEW_WINDOW = 20
 

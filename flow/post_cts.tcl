@@ -146,10 +146,16 @@ source $::env(DUC_FLOW)/hold_census.tcl
 duc_hold_census "Before repair"
 
 # Repair setup, then hold, and legalize the new cells
+# The platform bars its fractional-drive cells to ease congestion, and with them the hold buffers
+# HB1xp67 to HB4xp67. These are delay cells made for hold repair, and one of them gives the delay of two to
+# three BUFx2 on less area, so hold repair may use them.
 repair_timing_helper -setup
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 # The scan links (Q straight to SI) make most of the hold endpoints. The stock limit of 20% new buffers
 # stops the stage with RSZ-0060 before they are all mended.
 repair_timing_helper -hold -max_buffer_percent 30
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 source $::env(DUC_FLOW)/supplies.tcl
