@@ -78,7 +78,8 @@ proc duc_port_clock { pin } {
 }
 
 # Kind, unit and clock of a path's start or end point
-# The clock is a clock pin, or for a port the clock that its delay refers to.
+# The clock is a clock pin, or for a port the clock that its delay refers to. A register's asynchronous
+# clear or preset pin is of kind reset, since its check is a removal check and not a hold check.
 proc duc_point { pin } {
   if { [$pin is_top_level_port] } {
     return [list port "port [regsub {\[[0-9]+\]$} [get_full_name $pin] {}]" [list clock [duc_port_clock $pin]]]
@@ -99,10 +100,63 @@ proc duc_point { pin } {
       if { ![dict exists $kinds $root] } {
         utl::error FLW 993 "Register $name is clocked from $root."
       }
-      return [list [dict get $kinds $root] [duc_unit $name] $clock_pin]
+      set kind [dict get $kinds $root]
+      if { [get_property $pin lib_pin_name] in [duc_reset_pins [[$pin instance] liberty_cell]] } {
+        set kind reset
+      }
+      return [list $kind [duc_unit $name] $clock_pin]
     }
   }
   utl::error FLW 994 "[get_full_name $pin] is on no register, SRAM, clock gate or port."
+}
+
+# Asynchronous clear and preset pins of a register cell, found by their removal checks
+proc duc_reset_pins { cell } {
+  set name [$cell name]
+  if { ![info exists ::duc_reset_pins($name)] } {
+    set ::duc_reset_pins($name) {}
+    foreach arcs [$cell timing_arc_sets] {
+      if { [$arcs role] eq "removal" } {
+        lappend ::duc_reset_pins($name) [[$arcs to] name]
+      }
+    }
+  }
+  return $::duc_reset_pins($name)
+}
+
+# Input of a plain cell whose arcs onward are all disabled by constants
+# get_fanout lists such a pin among the endpoints, though it has no check. The bypass mux of a reset
+# synchronizer is one, with test_mode held low on its other input.
+proc duc_blocked { pin } {
+  if { [$pin is_top_level_port] || [get_property $pin direction] ne "input" } {
+    return 0
+  }
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if { [$master isBlock] || [string match ICG* [$master getName]] } {
+    return 0
+  }
+  foreach other [get_pins -of_objects [$pin instance]] {
+    if { [get_property $other is_register_clock] } {
+      return 0
+    }
+  }
+  set arcs 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while { [$edges has_next] } {
+      set edge [$edges next]
+      if { [$edge role] eq "wire" } {
+        continue
+      }
+      incr arcs
+      if { ![$edge is_disabled_constant] } {
+        $edges finish
+        return 0
+      }
+    }
+    $edges finish
+  }
+  return [expr { $arcs > 0 }]
 }
 
 # Clock arrival in ps, midway between early and late
@@ -188,6 +242,7 @@ if { [llength $functional] == 0 } {
 # Find each buffer's chain head and capture point
 set heads {}
 set head_ends {}
+set blocked {}
 foreach inst $functional {
   set head $inst
   while 1 {
@@ -201,7 +256,14 @@ foreach inst $functional {
   # The census takes any input other than SI as functional, so a buffer that feeds a plain buffer in front
   # of a scan input counts there, and it is classed here as a scan link to match.
   set output [sta::find_pin [duc_name $inst]/Y]
-  set reached [sta::get_fanout -from $output -endpoints_only -flat]
+  set reached {}
+  foreach pin [sta::get_fanout -from $output -endpoints_only -flat] {
+    if { [duc_blocked $pin] } {
+      dict set blocked [get_full_name $pin] 1
+    } else {
+      lappend reached $pin
+    }
+  }
   set ends {}
   foreach pin $reached {
     if { [$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "SI" } {
@@ -220,6 +282,9 @@ foreach inst $functional {
   dict lappend head_ends [duc_name $head] {*}$ends
 }
 utl::info FLW 984 "[llength $functional] functional hold buffers in [dict size $heads] chains."
+if { [dict size $blocked] > 0 } {
+  utl::info FLW 987 "Left out [dict size $blocked] pins where case analysis stops the search, such as [lindex [dict keys $blocked] 0]."
+}
 
 # Find each chain's launch point
 dict for {head members} $heads {
