@@ -33,6 +33,22 @@ proc duc_leaf_arrivals { } {
   return [list $leaves [expr { [tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all] }]]
 }
 
+# Find the leaves of registers that capture inputs
+# They run ahead of the other leaves on purpose, since input hold counts from the mean arrival, so they
+# are never made slower.
+set port_leaves {}
+foreach pin [sta::get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  if { [$pin is_top_level_port] } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set clock_pin [$inst findITerm CLK]
+  if { [[$inst getMaster] isBlock] || $clock_pin eq "NULL" } {
+    continue
+  }
+  dict set port_leaves [[[[$clock_pin getNet] getFirstOutput] getInst] getName] 1
+}
+
 # Trim the leaves in passes
 # Each pass finds the window that holds the most flip-flop leaves and swaps the drivers of the leaves
 # outside it, a late one to the next faster flavour and an early one to the next slower flavour. The swap
@@ -70,6 +86,9 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour] } {
       continue
     }
+    if { $mean < $low && [dict exists $port_leaves $name] } {
+      continue
+    }
     set index [lsearch -exact $flavours $flavour]
     incr index [expr { $mean > $high ? -1 : 1 }]
     if { $index < 0 || $index >= [llength $flavours] } {
@@ -84,6 +103,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     break
   }
 }
+utl::info FLW 1014 "[dict size $port_leaves] leaves of registers that capture inputs are never made slower."
 utl::info FLW 1013 [format "Flip-flop skew %.1f ps after %d leaf driver swaps, %.1f ps before." $skew $swaps $first_skew]
 
 # Write the database
