@@ -165,7 +165,7 @@ test or run that checks it. Test names are runs of the testbench
      - The workload keeps sixteen carriers of mixed sizes (one of 512, one
        of 256 and six of 128 on each path) and carries 3,072 bins a block,
        more than the plan's 2,048.
-     - ``workload``, ``make model-queue``
+     - ``workload``, ``make model-queue-bench``, ``make model-queue-rtl``
    * - M1
      - Protocol model, two tags: with no carrier enabled and a source that
        alternates two tags, the third block's first beat carries the tag of

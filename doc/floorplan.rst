@@ -203,62 +203,145 @@ cells and nets, and 10% on the SRAMs, whose model is typical only. The chip
 may leave 20 ps between the two pins, which the constraints enter as source
 latency on ``aclk``.
 
-The clock tree is built in ``make cts``, with clock wires estimated as M5
-wires. Before the build the flow takes the ten SRAM clock pins off the clock
-net, because the tree builder would otherwise put the SRAMs on a macro tree
-of their own, whose arrival does not follow the registers'. After the build
-each SRAM clock pin gets a leaf driver of its own. It is a copy of the
-nearest leaf buffer of the ``clk`` tree that reaches the pin through buffers
-only, never behind a clock gate, hangs on that leaf's parent net and stands
-beside the SRAM's clock pin. A leaf shared with registers had given the mask
-SRAMs' clock pins over 60 ps of slew at the typical corner. The clock gates
-themselves stay on the tree builder's macro branch, and the tree builder
-balances their registers against the ungated ones.
+The clock tree is built in ``make cts`` in two steps. The tree builder
+lays out the branches, and ``flow/clock_balance.tcl`` then balances them
+with the STA's own arrivals. The main figures are these.
 
-The ``clk`` pin sits at the end of the south pin strip, the free edge
-position nearest the tree's root, about 110 um of wire away. A
-``BUFx24_ASAP7_75t_L`` beside the pin drives that wire, so that the chip's
-driver sees one buffer input.
+.. list-table:: Clock tree figures
+   :header-rows: 1
 
-The ``aclk`` tree drives about 100 registers and comes out some 230 ps
+   * - Figure
+     - Value
+     - Reason
+   * - Trunk and branch wires
+     - Estimated as M5 (19 ohm/um)
+     - Clock nets route on M4 to M7. The platform's average is nearly three
+       times as resistive and gave up to 480 ps of insertion
+   * - Tree buffers
+     - ``BUFx24_ASAP7_75t_L`` at root and trunk, ``BUFx12f_ASAP7_75t_L`` at
+       the leaves
+     - The tree builder characterizes one buffer. Each leaf then takes the
+       smallest of ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` whose clock pins
+       stay within 50 ps of slew at SS, which is sign-off's 60 ps at TT
+       less a margin for the routed wires. The LVT flavour leaves room for a
+       swap either way
+   * - Leaves of the ungated tree
+     - 384 leaves of about 17 flip-flops within 50 um
+     - The tree builder's own clustering (20 sinks, 50 um), which keeps the
+       spread inside a leaf under 5 ps
+   * - Target insertion of ``clk``
+     - About 329 ps at SS and 214 ps at FF at the tree stage
+     - The 90th percentile of the ungated leaves, since balancing can only
+       add delay
+   * - Window around the target
+     - 6.5 ps either way
+     - Half the smallest delay cell, ``BUFx12f_ASAP7_75t_SL`` (13 ps at SS)
+   * - SRAM clocks
+     - 40 ps ahead of the target at SS
+     - The SRAM model asks for 50 ps of hold time at every corner
+   * - Leaves of registers that capture inputs
+     - 10 ps ahead of the target at SS
+     - Input hold counts from the mean arrival with a minimum delay of 0,
+       and sign-off allows port registers 30 ps from the mean
+
+Before the build the flow takes the ten SRAM clock pins off the clock net,
+because the tree builder would otherwise put the SRAMs on a macro tree of
+their own, whose arrival does not follow the registers'. The 98 clock
+gates stay on the tree builder's macro branch, clustered by position.
+
+After the build the balancing script works in this order:
+
+#. A ``BUFx24_ASAP7_75t_L`` beside the ``clk`` pin drives the 110 um of
+   wire to the tree's root, so that the chip's driver sees one buffer
+   input. The pin sits at the end of the south pin strip, the free edge
+   position nearest the root.
+#. The clock gates of each unit (the register file, the scheduler, the
+   intake and each bank) move to one buffer of their own amid them, hung on
+   the net that fed most of them. Registers behind different gates of one
+   unit pass data straight from one to the next, and the derates on the
+   clock paths below the point where two gates part cost those paths hold
+   margin. Tree buffers left without a load are removed.
+#. Each SRAM clock pin gets a driver of its own beside the pin. It hangs
+   one level above the net that feeds most of the SRAM's own write
+   registers, which is the parent of their leaf, or the clock input of
+   their gate when the leaf lies behind one, so that no SRAM is gated. The
+   level above makes up for the wire to the pin at the top of the macro.
+   Hung on the nearest leaf's parent, the SRAMs had been clocked 36 to
+   56 ps after their write registers.
+#. Each leaf buffer is sized for the slew limit above.
+#. A parent whose leaves spread over a long net clocks its far leaves
+   late. A copy of the parent amid those leaves takes them over, which cut
+   the latest leaf of the ungated tree from 362 to 343 ps at SS.
+#. Delay cells go in ahead of the highest tree nodes whose leaves are all
+   early, then ahead of single leaves, until every leaf lies within the
+   window or cannot be moved. A late leaf takes the SLVT flavour of its
+   buffer and stays where it hangs. Hung one level up the tree, late
+   leaves loaded the upper nets and made their other leaves late.
+
+A leaf's offset from the target is the mean of its offsets at SS and FF,
+the FF one scaled to SS by the ratio of the two targets. Cell delays shrink
+by about 40% from SS to FF while wire delays, with one set of extraction
+rules, stay the same. Balanced at SS alone, registers behind two gates of
+the intake lay 15 ps apart at FF and needed a hold buffer on most of their
+links.
+
+The ``aclk`` tree drives about 100 registers and comes out some 250 ps
 shorter than the ``clk`` tree. The flow therefore puts
 ``BUFx4_ASAP7_75t_L`` buffers between the ``aclk`` pin and the root of its
 tree, first in batches while the gap to the mean ``clk`` insertion is
 several buffers wide, then one at a time for as long as the skew of the
-handshake pairs shrinks. A handshake pair is an ``aclk`` register of the AXI
-slave and a ``clk`` register of the register file with a timing path between
-them, either way (709 pairs). The stage fails if any pair lies more than
-30 ps apart at either corner. The arrivals are measured under
+handshake pairs shrinks. The buffer at the port then takes the size that
+leaves the pairs closest. A handshake pair is an ``aclk`` register of the
+AXI slave and a ``clk`` register of the register file with a timing path
+between them, either way (709 pairs). The stage fails if any pair lies more
+than 30 ps apart at either corner. The arrivals are measured under
 ``constraints/func.sdc``, as sign-off measures them.
 
-.. list-table:: Clock tree at the end of ``make cts`` (estimated parasitics, release run R1)
+On the routed block, ``flow/clock_skew.tcl`` reads the extracted wires at
+SS, finds the 20 ps window that holds the most flip-flop leaves, and swaps
+the driver of each leaf outside it to the next faster or slower flavour,
+in up to three passes. A flavour swap keeps the footprint and the pins, so
+the routing stands.
+
+After that the flow reads the constraints again, so that the port budgets
+count from the registers' final mean clock arrival, repairs setup and then
+hold with 8 ps of margin, and legalizes the new cells. The platform bars
+its fractional-drive cells to ease congestion, and with them the hold
+buffers ``HB1xp67`` to ``HB4xp67``. Hold repair alone may use them, since
+one gives the delay of two to three ``BUFx2`` on less area.
+
+Before the repair the scan chains are put in a new order by clock leaf (see
+Scan below). A scan link inside one leaf needs no hold buffer, while a link
+across leaves needed one to four when the capturing leaf was the later one.
+With chains stitched by position, hold repair had added about 10,500
+buffers, most of them on scan links (runs/hold_buffers.rst). The flow
+allows 30% new buffers, against the stock 20%, which an earlier margin of
+15 ps had exhausted (RSZ-0060).
+
+.. list-table:: Clock tree at the end of ``make cts`` (estimated parasitics, release run R4)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Mean ``clk`` arrival at the registers
-     - 317.6 ps
-     - 209.0 ps
-   * - Mean ``aclk`` arrival, with 10 root buffers
-     - 326.1 ps
-     - 193.4 ps
-   * - Worst handshake pair
+     - 333.2 ps
+     - 217.3 ps
+   * - Mean ``aclk`` arrival
+     - 347.1 ps
+     - 204.4 ps
+   * - ``clk`` skew of the flip-flops
+     - 33.8 ps
+     - 17.6 ps
+   * - Delay cells and split parents
+     - 206 and 2
      -
-     - 28.1 ps
-
-After that the flow reads the constraints again, so that the port budgets
-count from the registers' final mean clock arrival, repairs setup and then
-hold with 8 ps of margin, and legalizes the new cells.
-
-Before the repair the scan chains are put in a new order by clock leaf (see
-Scan below). A scan link inside one leaf needs no hold buffer, while a link
-across leaves needed one to four when the capturing leaf was the later one.
-With chains stitched by position, hold repair had added about 10,500
-buffers, most of them on scan links. With the leaf order it adds 4,073, 191
-of them on scan links (runs/hold_buffers.rst). The flow allows 30% new
-buffers, against the stock 20%, which an earlier margin of 15 ps had
-exhausted (RSZ-0060).
+   * - Hold buffers, functional and on scan links
+     -
+     - 1,116 and 184
+   * - Placed cells after repair
+     - 64,911
+     -
 
 Power grid
 ----------

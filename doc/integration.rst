@@ -6,7 +6,12 @@ SS corner (0.63 V, 100 C). Its signals use M1 to M7, its supply pins are M7
 straps, and M8 and M9 are left to your power grid and your routing. The chip
 places eight instances, one for each pair of transmit chains.
 
-Every measured figure on this page comes from run R1 of
+Release 1.1 changed the clock tree, and its first table below gives the
+clock figures of its release run R4 (runs/release.rst). Its sign-off
+figures are in ``runs/signoff.csv`` and runs/clock_balance.rst, and its
+timing models in ``views/``. Every other measured figure on this page is
+release 1.0's and has not been measured again on the new layout. Those
+figures come from run R1 of
 ``runs/signoff_clean.rst``, which built the release layout from a clean
 checkout of commit d55bd83. Its main figures are recorded in
 ``runs/signoff.csv``. The rest are read from its sign-off report
@@ -281,7 +286,39 @@ the insertion delay gets exactly its budget. The slew limit of 60 ps holds at
 the typical corner, and the clock pins of every register and SRAM are
 measured.
 
-.. list-table:: Clock trees (R1: ``make clock-report`` on its final layout,
+.. list-table:: Clock trees of release 1.1 (R4: ``make clock-report`` on its final layout)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, 12,251 flip-flops
+     - 313.9 ps
+     - 244.0 ps
+     - 204.4 ps
+   * - ``aclk`` insertion delay, 100 flip-flops
+     - 338.2 ps
+     - 252.0 ps
+     - 200.9 ps
+   * - ``clk`` skew
+     - 38.1 ps
+     - 25.7 ps
+     - 24.7 ps
+   * - ``aclk`` skew
+     - 9.4 ps
+     - 9.1 ps
+     - 9.3 ps
+   * - Worst handshake pair between the trees, 709 pairs
+     - 36.6 ps
+     - 16.9 ps
+     - 8.6 ps
+   * - Worst transition at a clock pin, 12,361 pins of registers and SRAMs
+     - 47.9 ps
+     - 38.5 ps
+     - 34.8 ps
+
+.. list-table:: Clock trees of release 1.0 (R1: ``make clock-report`` on its final layout,
    its sign-off report and timing reports, and its views)
    :header-rows: 1
 

@@ -237,3 +237,25 @@ clocks.
      - 10,286 (67,847 cells, 47.9%)
      - release.rst (SIGNOFF PASS, 29 passed, own checks pass with
        views-check; runs/signoff.csv unchanged)
+   * - Clock-tree balancing trials, ten runs on the placed database of R2
+     - b9131a7 to 1961e71
+     - Clock tree
+     - 0 to -0.4 (estimated)
+     -
+     - +5.5 to +7.0 (estimated)
+     -
+     -
+     - 64,885 to 68,223 cells
+     - clock_balance.rst
+   * - Release run R4, release 1.1 (fresh clone to routing, same build
+       folder from the skew step on)
+     - 1961e71, e740047, 5c0ca09
+     - ``make signoff``
+     - +30.4 (extracted)
+     - 0
+     - +2.8 (func and shift)
+     - 0
+     - 0
+     - 9,995 (65,006 cells, 47.1%)
+     - release.rst (SIGNOFF PASS, 29 passed; views-check fails on 1 of
+       601 ports)

@@ -291,3 +291,58 @@ with a missing SPEF (``cannot read file /tmp/missing.spef``, exit 2), and
 handshake-pair search of ``clock_report.tcl`` repeats that of
 ``flow/post_cts.tcl``. It was not shared, because ``post_cts.tcl`` is an input
 of the release run.
+
+Run R4 (commits 1961e71, e740047 and 5c0ca09), release 1.1
+-----------------------------------------------------------
+
+R4 builds the balanced clock tree of runs/clock_balance.rst on the RTL,
+outline and limits of release 1.0. It started as ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of 1961e71 beside the locked
+folder, on eight threads. Global routing had no overflow on any layer, and
+detailed routing ended with no violation after 52 minutes (peak 27.8 GB).
+
+The ECO stage then stopped:
+
+.. code-block:: text
+
+   [INFO FLW-1013] Flip-flop skew 30.6 ps after 89 leaf driver swaps, 38.2 ps before.
+   [INFO FLW-0950] After the swaps, fast corner: setup wns 176.7 ps tns 0.0 ps, hold wns -1.1 ps tns -1.1 ps, 1 hold endpoints below 0.
+   [ERROR FLW-0954] Hold misses remain after the swaps, worst -1.1 ps: flavour swaps cannot reach them.
+
+The miss was ``scan_in[3]`` into the scan input of
+``gen_bank[4].u_bank/read_data[0]``, whose leaf the skew step had swapped to
+RVT. Input hold counts from the mean arrival, and the leaves of registers
+that capture inputs run ahead of the others on purpose. e740047 keeps the
+skew step from slowing those leaves. That commit was pulled into the same
+clone, and ``make signoff`` reran the skew step and every stage after it,
+since the content stamps of the earlier stages were unchanged. The ECO then
+ended at +2.8 ps. ``signoff`` failed ``rebuilt`` only, on the committed
+views of release 1.0.1. 5c0ca09 commits the views that R4 built and its
+record, and ``make signoff`` in the same clone, with nothing left to build,
+gave the verdict below. R4 is therefore a fresh clone for every stage up to
+routing and a kept build folder for the rest, not one clean-clone run.
+
+.. code-block:: text
+
+   [INFO FLW-1013] Flip-flop skew 38.1 ps after 61 leaf driver swaps, 38.2 ps before.
+   [INFO FLW-0940] 6_final.odb at the fast corner: hold endpoints under 8 ps 16 at scan inputs, 80 elsewhere, worst 2.8 ps; hold buffers 204 on scan links, 1180 on functional paths, 2 on both; 65016 cells.
+   figures: bench_block_cycles=1156.7 synth_cells=65130 die_area_um2=38152 core_area_um2=36462 cell_area_um2=9995.2 wire_length_um=4.0416e+05 power_mw=99.528 period_ns=1 setup_slack_ns=0.030388 hold_slack_ns=0.002826 timed_endpoints=51380 exceptions=10 excepted_endpoints=18 max_delays_ns=3
+
+The third ``make signoff`` in that clone built nothing and ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   SIGNOFF PASS danube_duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   Misses among the other timed ports
+   axi_bready           south aclk   FAIL (model setup SS +63 ps from routed)
+   tolerance 60 ps; 601 timed ports, 600 pass, 1 fail
+
+The sign-off took about 15 minutes of that run. runs/signoff.csv is R4's
+record, and views/ holds the models that R4 built. runs/clock_balance.rst
+compares the figures with release 1.0.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of danube-duc: cells coloured by unit, macros, die outline. Run with $PYTHON_EXE."""
+"""Placement picture of danube-duc: cells coloured by unit or clock cells by role, macros, die outline. Run with $PYTHON_EXE."""
 
 import argparse
 import os
@@ -25,6 +25,15 @@ UNITS = [
 OTHER = "#c7c7c7"
 MACRO = "#303030"
 
+# Clock cells by role, for the clock tree picture
+CLOCK = [
+    (r"^clkdelay", "#ff7f0e"),
+    (r"^clkbuf_(gates|sram|split)_", "#d62728"),
+    (r"^clkbuf_leaf_", "#2ca02c"),
+    (r"^(clkbuf_|clk_pin_buffer|delaybuf_)", "#1f3f9f"),
+]
+GATE = "#9467bd"
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -32,6 +41,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--clock", action="store_true", help="colour the clk tree's cells by role, the rest grey")
     arguments = parser.parse_args()
 
     # read cell sizes from the LEF files
@@ -52,7 +62,11 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("danube_duc")
     layers = {}
-    for index, (_, colour) in enumerate(UNITS + [("other", OTHER), ("macro", MACRO), ("die", "#000000")]):
+    if arguments.clock:
+        palette = [("other", OTHER), ("macro", MACRO)] + CLOCK + [("gate", GATE), ("die", "#000000")]
+    else:
+        palette = UNITS + [("other", OTHER), ("macro", MACRO), ("die", "#000000")]
+    for index, (_, colour) in enumerate(palette):
         layers[colour] = layout.layer(index + 1, 0)
 
     print("placement_picture: drawing cells")
@@ -73,9 +87,19 @@ def main():
             colour = MACRO
         elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
+        elif arguments.clock:
+            tail = name.split("/")[-1]
+            if master.startswith("ICG"):
+                colour = GATE
+            else:
+                colour = next((colour for pattern, colour in CLOCK if re.match(pattern, tail)), OTHER)
         else:
             colour = next((colour for prefix, colour in UNITS if name.lstrip("\\").startswith(prefix)), OTHER)
-        top.shapes(layers[colour]).insert(db.DBox(x0, y0, x0 + width, y0 + height))
+        box = db.DBox(x0, y0, x0 + width, y0 + height)
+        if arguments.clock and colour not in (OTHER, MACRO):
+            # Draw clock cells larger than life, so that the tree shows at this scale
+            box = box.enlarged(1.2, 1.2)
+        top.shapes(layers[colour]).insert(box)
         drawn += 1
     outline = db.DBox(die[0], die[1], die[2], die[3])
     top.shapes(layers["#000000"]).insert(db.DPath([outline.p1, db.DPoint(die[2], die[1]), outline.p2,

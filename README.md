@@ -22,43 +22,44 @@ edge and the discard gate (pink) at the north-east corner. The register file
 mask SRAMs, and buffer control (purple) in the middle band. Light grey cells
 are clock, repair and hold buffers.
 
-**Release 1.0.1, commit 2691c60: signed off.** `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of 2691c60, with the locked
-limits beside it, ended in `SIGNOFF PASS` in run R3 of runs/release.rst: 29
-checks passed, `lock` and `rebuilt` among them, and frozen, antenna,
-levels, faults and record had nothing to judge. All five of the project's
-own checks passed: four-state reset check, scan flush through all eight
-chains, floorplan and pins, SLVT share, and `views-check`, which reads the
-timing models against the port budgets and the routed slack (601 of 601
-ports). The flow's inputs are those of 1.0, and R3 wrote the same
-runs/signoff.csv, so every figure below is also R3's. The run took 131
-minutes on eight threads. Later commits change documents, records and a
-study only, no input of `make signoff`.
+**Release 1.1, commit 5c0ca09: SIGNOFF PASS, with one own check failing.**
+Release 1.1 changes the clock tree (runs/clock_balance.rst, doc/floorplan.rst).
+Its release run R4 started with `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of 1961e71 beside the locked folder, on eight threads. The ECO stage
+stopped on a 1.1 ps hold miss that the skew step had caused. The fix to
+`flow/clock_skew.tcl` (e740047) was pulled into the same clone, and
+`make signoff` reran the stages from the skew step on, since the content
+stamps of every earlier stage were unchanged. `rebuilt` then failed only
+because the committed views were those of 1.0.1. The views that R4 built
+and its record were committed (5c0ca09), pulled, and `make signoff` ran
+again with nothing left to build. It ended in `SIGNOFF PASS` (runs/release.rst):
+29 checks passed, `lock` and `rebuilt` among them, and frozen, antenna,
+levels, faults and record had nothing to judge. Four of the five own checks passed. `views-check`
+failed on one port of 601: the setup model of `axi_bready` reads 63 ps more
+margin than the routed block at SS, against a tolerance of 60 ps, because
+the models' input arcs carry no derates. So R4 is not one clean-clone run,
+and release 1.1 does not meet every own check; both stand open below.
 
-Release 1.0.1 changes only the views. The timing models are written in a
-fixed order, so that two builds from one routed database give the same
-files (runs/views_repeat.rst), and each corner has an early model for hold
-beside the setup model (views/README.md, runs/views_check.rst).
+Release 1.1 reached six of the nine figures that it set out to reach
+(runs/clock_balance.rst): 1,180 functional hold buffers (4,203 before), one
+or two on each `ifft_smp_*` input (seven before), clock-pin slew of at most
+47.9 ps, 31.2 mW of logic and clock power (33.0 before), 65,006 placed
+cells (67,847 before) and +30.4 ps of setup slack at SS. It missed the
+`clk` skew at SS (38.1 ps, goal 30 ps, 64.8 before), the hold slack at FF
+(+2.8 ps, goal +3 ps) and `views-check`. doc/clock_tree.png shows the
+clock cells of the routed block.
 
-**Release 1.0, commit bf6940d.** `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of bf6940d, with the locked limits beside it, ended in
-`SIGNOFF PASS` in run R2 of runs/release.rst: 29 checks passed, `lock` and
-`rebuilt` among them, and frozen, antenna, levels, faults and record had
-nothing to judge. The project's own checks passed (four-state reset check,
-scan flush through all eight chains, floorplan and pins, SLVT share).
+## Releases
 
-A clean rebuild of the same inputs did not repeat it. `make signoff` from a
-fresh clone of 75eff1b, whose commits after bf6940d changed documents only,
-ended in `SIGNOFF FAIL` on `rebuilt` alone, after 209 minutes on eight
-threads. Every figure equalled runs/signoff.csv and the layout was the
-same, but the slow timing model listed the two timing groups of `rst_n`
-(one against `clk`, one against `aclk`) in the other order, so the model
-that integration receives depended on the run. The timing models of 1.0
-also give each output one clock-to-output arc, from the latest launch,
-which reads up to 183 ps more output hold at the top than the block has.
-Release 1.0.1 mends both.
+Each release is built by `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of its commit, with the locked limits beside it, on eight threads
+(`git clone`, `git checkout COMMIT`, `make signoff ...`).
 
-What stays open: the weaknesses listed under Known weaknesses.
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.1 | 5c0ca09 | R4 (runs/release.rst) | `SIGNOFF PASS`, `views-check` fails on 1 of 601 ports | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block |
+| 1.0.1 | 2691c60 | R3 | `SIGNOFF PASS`, all own checks pass | Timing models in a fixed order and an early model for hold |
+| 1.0 | bf6940d | R2 | `SIGNOFF PASS` (a later rebuild failed `rebuilt` on the order of a model's timing groups) | First signed-off layout |
 
 **RTL freeze.** The RTL is frozen at commit 25ba9f5 (`LANES = 3`). The die
 is 229.39 x 166.32 um (38,152 um2, the goal is at most 38,153) and the core
@@ -69,27 +70,29 @@ The block is flat, so there is no timing across levels to run.
 
 ## Targets and results
 
-Figures are from the release run R2 (commit bf6940d, runs/release.rst)
-unless the run column names another source. R1 (d55bd83) and R3 (2691c60)
-gave the same sign-off figures, which runs/signoff.csv holds.
+Figures are from the release run R4 of release 1.1 (runs/release.rst,
+runs/signoff.csv) unless the run column names another source. Release 1.0's
+figures are in runs/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup slack +20.3 ps at SS, +128.9 ps at TT, +178.4 ps at FF | `slack` |
-| Hold, every mode and corner | no negative slack | +0.4 ps worst, at FF in both `func` and `shift` | `slack` |
-| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, with 20 ps allowed between the pins. Handshake registers within 23.6 ps at SS | `slack`, runs/release.rst |
-| Port budgets | 450, 650, 400 and 1,000 ps | met. Port registers within 33.6 ps of the mean arrival (limit 50 ps) | `slack`, `clocks` |
-| Clock-pin slew | 60 ps at typical | 32.0 ps, with no ECO swap | `clocks` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup slack +30.4 ps at SS | `slack` |
+| Hold, every mode and corner | no negative slack | +2.8 ps worst, at FF (`scan_in[3]` into a bank's first scan cell) | `slack` |
+| AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, with 20 ps allowed between the pins. Handshake registers within 36.6 ps at SS on the routed block | `slack`, `make clock-report` |
+| Port budgets | 450, 650, 400 and 1,000 ps | met. Port registers within 21.7 ps of the mean arrival | `slack`, `clocks` |
+| Clock-pin slew | 60 ps at typical | 38.5 ps at TT, 47.9 ps at SS, 34.8 ps at FF, with no slew swap | `clocks`, `make clock-report` |
+| `clk` skew of the flip-flops (release 1.1 goal) | at most 30 ps at SS | 38.1 ps at SS, 25.7 at TT, 24.7 at FF: missed (signoff/pending) | `clocks`, `make clock-report` |
+| Hold buffers on functional paths (release 1.1 goal) | at most 2,100, at most 2 on each `ifft_smp_*` input | 1,180, and 1 or 2 on each `ifft_smp_*` input | `make hold-classes` |
 | Real time | one block every 1,562.5 cycles | 1,156.7 cycles, on RTL and on the routed netlist | `bench`, `gatesim` |
 | Read latency | at most 5 cycles | exactly 5, checked on every request | `+test=readout` |
-| Cells | about 50,000 planned | 65,130 synthesized, 67,847 placed after the tree and repair (`LANES = 3`) | `size`, runs/lanes.rst |
+| Cells | about 50,000 planned | 65,130 synthesized, 65,006 placed after the tree and repair (`LANES = 3`) | `size`, runs/lanes.rst |
 | Die area (goal) | at most 38,153 um2, the outline at RTL freeze | 38,152 um2 | `goals` |
-| Starting utilization | 46% | 45.9% at the floorplan, 47.9% routed | doc/floorplan.rst, `placement` |
+| Starting utilization | 46% | 45.9% at the floorplan, 47.1% routed | doc/floorplan.rst, `placement` |
 | Aspect ratio | about 1.4:1, long side east-west | core 225.07 x 162.00 um (1.39) | `own-floorplan` |
-| SLVT share | at most 35% of cells | 17.8% of 67,847 cells | `own-slvt` |
+| SLVT share | at most 35% of cells | 19.0% of 65,006 cells | `own-slvt` |
 | Signal layers | M1 to M7, M8 and M9 free | M2 to M7, nothing on M8 or M9 | `routing` |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 1.08% (7.6 mV), an estimate on the typical-only SRAM model | `ir` |
-| Power, sustained workload | | 101.4 mW at TT, 68.3 mW of it in the SRAMs by the 4 mW setting | `power` |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 1.10% (7.7 mV), an estimate on the typical-only SRAM model | `ir` |
+| Power, sustained workload | | 99.5 mW at TT, 68.3 mW of it in the SRAMs by the 4 mW setting | `power` |
 | DRC, LVS | no error beyond a stock block's | pass | `drc`, `lvs` |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% and 99.6%, 28 of 30 and 19 of 20 | `coverage`, `mutants` |
 
@@ -104,20 +107,33 @@ gave the same sign-off figures, which runs/signoff.csv holds.
 - Every figure that passes through an SRAM (its timing, the power and the
   IR drop) rests on the typical-only `fakeram_256x64` model, with 10% derates
   on its cells, and is an estimate.
-- The hold margin is thin: +0.4 ps at FF on a bank's write data into its
-  SRAM, whose clock comes from a leaf driver that arrives 36 to 56 ps after
-  the write registers' leaf (runs/release.rst). runs/clock_next.rst
-  estimates a branch of their own for the SRAM clocks, which was run
-  through the clock-tree stage only and is not in the flow.
+- Release 1.1 misses three of its own goals (signoff/pending, rows
+  without a colon, runs/clock_balance.rst). The `clk` skew at SS is
+  38.1 ps against 30, set by the leaves of registers that capture inputs,
+  which run ahead on purpose, and by leaves that are already SLVT. The
+  worst hold slack at FF is +2.8 ps against +3, at `scan_in[3]` into a
+  bank's first scan cell, where every cell is already RVT. `views-check`
+  fails on `axi_bready` (below).
 - The input arcs of the timing models carry no derates, so input setup
-  and hold read through them are 23 to 52 ps more generous than the block's
-  own timing (runs/views_check.rst). The early models' arcs were measured
-  at the table loads, midway between them and at the SDC loads, and can
-  read above the earliest arrival at other loads where it bends between two
-  of them.
-- The comments at the head of `scripts/liberty_views.py` do not follow the
-  team's style. It was not changed, because it is an input of the release
-  run.
+  and hold read through them are 23 to 63 ps more generous than the block's
+  own timing. At 63 ps (`axi_bready`, setup at SS) this is over the 60 ps
+  that `views-check` allows, so the check fails on 1 of 601 ports. The
+  early models' arcs were measured at the table loads, midway between them
+  and at the SDC loads, and can read above the earliest arrival at other
+  loads where it bends between two of them.
+- Release run R4 was not one clean-clone run. The stages from the skew step
+  on ran again in the same build folder after a fix, and the sign-off ran
+  a third time there after the new views were committed (runs/release.rst).
+- The handshake pairs between the `clk` and `aclk` trees lie up to 36.6 ps
+  apart at SS on the routed block. The clock-tree stage checks them
+  against 30 ps and read 20.8 ps with estimated wires. Their paths meet
+  sign-off's slack.
+- `flow/clock_skew.tcl` repeats the loading lines of `flow/clock_slew.tcl`
+  in place of sharing `scripts/read_final.tcl`. It was left so, because it
+  is an input of the release run.
+- The balancing runs that found the HB hold cells ran without the flow's
+  list of cells not to use. Hold repair at the clock-tree stage now uses
+  those cells, which the platform otherwise bars to ease congestion.
 - The ECO stage repairs only by flavour swaps and stops if a hold miss is
   left (runs/eco.rst).
 - The queue-depth model is compared with the RTL only on the sustained
@@ -147,7 +163,7 @@ need not match the views kept in `views/` or the figures in
 |---|---|
 | `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the flow through global placement with its checks, runs `signoff run --early` on that database, and tests the view generator (`scripts/test_liberty_views.py`) |
 | `make bench` | All testbench runs on the RTL (`TEST=name` for one) |
-| `make model`, `make model-check`, `make model-banks`, `make model-queue` | Protocol models, reference model self-test, bank conflicts, queue depth |
+| `make model`, `make model-check`, `make model-banks`, `make model-queue`, `make model-queue-bench`, `make model-queue-rtl` | Protocol models, reference model self-test, bank conflicts, queue depth, queue depth on the testbench workload, queue depth against the RTL |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | Flow stages, each saving its database under `build/flow`. A stage runs again when the content of its inputs changes, not their dates. `make finish` takes two to three and a half hours on eight threads, depending on the machine, an hour or more of it in detailed routing |
 | `make views` | Hand-off views in `build/views` (GDS, abstract LEF, a setup and an early timing model at the slow and fast corners, netlist, SPEF, both SDCs and the pin order), written from the ECO's routed database in about ten minutes. It does not build that database, so run `make finish` first. The LEF, Liberty and pin order are also kept in `views/` |

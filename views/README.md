@@ -10,8 +10,8 @@ are extracted and read back, with the clocks propagated and without the
 driving cell that `constraints/func.sdc` puts on the clock ports.
 
 The files kept here were written by `make views` from the routed database
-of release run R2, and equal the build of release run R3 (release 1.0.1)
-byte for byte. Sign-off's `rebuilt` check compares them with
+of release run R4 (release 1.1). The LEF and the pin order are unchanged
+from release 1.0.1. Sign-off's `rebuilt` check compares them with
 every new build. The layout repeats exactly only at the thread count that
 built it (`NUM_CORES=8`), so a build at another count need not match them.
 Two builds of the views from one routed database give the same files, byte
