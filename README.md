@@ -39,6 +39,8 @@ failed on one port of 601: the setup model of `axi_bready` reads 63 ps more
 margin than the routed block at SS, against a tolerance of 60 ps, because
 the models' input arcs carry no derates. So R4 is not one clean-clone run,
 and release 1.1 does not meet every own check; both stand open below.
+Later commits change documents, records, the picture script and
+signoff/pending (rows of the project's own) only.
 
 Release 1.1 reached six of the nine figures that it set out to reach
 (runs/clock_balance.rst): 1,180 functional hold buffers (4,203 before), one
