@@ -47,7 +47,8 @@ $(VIEWS_DIR)/danube_duc_slow.lib: $(wildcard $(VIEWS_ODB)) $(call stamp,views)
 		DUC_VIEW_CORNER=slow DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR) \
 		DUC_VIEWS_RAW=$(VIEWS_RAW)
 	$(PYTHON) scripts/liberty_views.py --corner slow --raw $(VIEWS_RAW)/danube_duc_slow.lib \
-		--early $(VIEWS_RAW)/danube_duc_slow.early --out $@ \
+		--early $(VIEWS_RAW)/danube_duc_slow.early \
+		--inputs $(VIEWS_RAW)/danube_duc_slow.inputs --out $@ \
 		--out-early $(VIEWS_DIR)/danube_duc_slow_early.lib
 	$(call spef_date,$(VIEWS_DIR)/danube_duc_slow.spef)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/danube_duc.gds
@@ -59,7 +60,8 @@ $(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
 		DUC_VIEW_CORNER=fast DUC_FINAL_ODB=$(abspath $(VIEWS_ODB)) DUC_VIEWS_DIR=$(VIEWS_DIR) \
 		DUC_VIEWS_RAW=$(VIEWS_RAW)
 	$(PYTHON) scripts/liberty_views.py --corner fast --raw $(VIEWS_RAW)/danube_duc_fast.lib \
-		--early $(VIEWS_RAW)/danube_duc_fast.early --out $@ \
+		--early $(VIEWS_RAW)/danube_duc_fast.early \
+		--inputs $(VIEWS_RAW)/danube_duc_fast.inputs --out $@ \
 		--out-early $(VIEWS_DIR)/danube_duc_fast_early.lib
 	$(call spef_date,$(VIEWS_DIR)/danube_duc_fast.spef)
 

@@ -103,7 +103,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     break
   }
 }
-utl::info FLW 1014 "[dict size $port_leaves] leaves of registers that capture inputs are never made slower."
+utl::info FLW 1017 "[dict size $port_leaves] leaves of registers that capture inputs are never made slower."
 utl::info FLW 1013 [format "Flip-flop skew %.1f ps after %d leaf driver swaps, %.1f ps before." $skew $swaps $first_skew]
 
 # Write the database

@@ -109,6 +109,113 @@ puts $early "# end"
 close $early
 utl::info FLW 923 "Earliest clock to output of [llength $outputs] outputs at [llength $loads] loads written."
 
+# Measure the setup and hold arcs of the inputs
+# The model writer's input arcs leave out the sign-off derates, so a top read up to 63 ps more margin at
+# the ports than the routed block has. Each timed input is therefore measured as sign-off times it: data
+# launched at the clock pin's edge with no source latency and no uncertainty, the derates kept, to the
+# worst register check of its clock. Its delay in the constraints is replaced by one of 0 on the same
+# clock. Setup is the latest arrival less the capture clock's arrival, plus the register's setup time;
+# hold is the capture clock's arrival plus the hold time, less the earliest arrival. Each figure is also
+# taken from the slack (the period less the setup slack, the negative hold slack), and the two must agree,
+# which they do only if nothing else enters the check. An input whose paths end in a set_max_delay budget
+# is only named. scripts/liberty_views.py puts the figures in both models.
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup 0 $clock
+  set_clock_uncertainty -hold 0 $clock
+}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  lappend inputs [get_full_name $port]
+}
+set inputs [lsort $inputs]
+set measured [open $raw/danube_duc_$corner.inputs w]
+puts $measured "# corner $corner: port edge clock_port check constraint_ps, from flow/views.tcl"
+set arcs 0
+set kept 0
+foreach name $inputs {
+  set port [get_ports $name]
+  # Find the clock of the input's own delay, and whether a set_max_delay budget binds it
+  set clocks {}
+  set max_delay 0
+  foreach end [find_timing_paths -path_delay max -from $port -sort_by_slack -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    if { [$end is_path_delay] } {
+      set max_delay 1
+    } elseif { [$end is_check] } {
+      set launch [get_property $end startpoint_clock]
+      if { $launch ne "" && $launch ne "NULL" } {
+        lappend clocks [get_name $launch]
+      }
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if { $max_delay } {
+    # An input under set_max_delay (the resets) keeps the model writer's arcs, which carry that budget.
+    if { [llength $clocks] } {
+      utl::error FLW 928 "$name has both a set_max_delay budget and register checks."
+    }
+    puts $measured "$name max_delay"
+    incr kept
+    continue
+  }
+  if { [llength $clocks] == 0 } {
+    continue
+  }
+  if { [llength $clocks] != 1 } {
+    utl::error FLW 929 "$name is launched by [llength $clocks] clocks ($clocks), expected one."
+  }
+  set clock [get_clocks [lindex $clocks 0]]
+  set clock_name [get_name $clock]
+  set sources [get_property $clock sources]
+  if { [llength $sources] != 1 } {
+    utl::error FLW 927 "Clock $clock_name has [llength $sources] source pins, expected its port."
+  }
+  set clock_port [get_full_name [lindex $sources 0]]
+  # The same clock's delay is replaced; OpenSTA cannot remove one that has a reference pin.
+  set_input_delay 0 -clock $clock $port
+  foreach edge {rise fall} {
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach end [find_timing_paths -path_delay $delay -${edge}_from $port -sort_by_slack \
+        -group_path_count 1000 -endpoint_path_count 1] {
+        if { ![$end is_check] || [$end check_role] ne $check \
+          || [get_name [$end target_clk]] ne $clock_name } {
+          continue
+        }
+        set start [[$end path] start_path]
+        if { abs([sta::time_sta_ui [$start arrival]]) > 0.01 } {
+          utl::error FLW 926 "$check of $name $edge: the path starts at [sta::time_sta_ui [$start arrival]] ps,\
+            not at the clock edge."
+        }
+        set arrival [$end data_arrival_time]
+        set latency [$end target_clk_delay]
+        set time [$end margin]
+        if { $check eq "setup" } {
+          set value [expr { $arrival - $latency + $time }]
+          set from_slack [expr { [[$end target_clk] period] - [$end slack] }]
+        } else {
+          set value [expr { $latency + $time - $arrival }]
+          set from_slack [expr { -[$end slack] }]
+        }
+        if { abs([sta::time_sta_ui $value] - [sta::time_sta_ui $from_slack]) > 0.01 } {
+          utl::error FLW 924 "$check of $name $edge at [get_full_name [$end pin]]: [sta::time_sta_ui $value] ps\
+            from the arrivals, [sta::time_sta_ui $from_slack] ps from the slack."
+        }
+        if { $worst eq "" || $value > $worst } {
+          set worst $value
+        }
+      }
+      if { $worst ne "" } {
+        puts $measured [format "%s %s %s %s %.5f" $name $edge $clock_port $check [sta::time_sta_ui $worst]]
+        incr arcs
+      }
+    }
+  }
+}
+puts $measured "# end"
+close $measured
+utl::info FLW 925 "Setup and hold of [llength $inputs] inputs written: $arcs figures, $kept inputs under set_max_delay."
+
 # Write the layout views with the slow corner
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/danube_duc.lef

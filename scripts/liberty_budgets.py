@@ -25,9 +25,12 @@ INTERFACES = (
 )
 
 # Largest difference between a model margin and the routed slack
-# The models carry no OCV, and the longest path through a port, from the launching register's clock arrival
-# to the capturing one's, is about 1,030 ps at SS, so the 5% derates of sign-off can move a margin by about
-# 52 ps. A few ps more cover the reference register's offset from the mean arrival.
+# The input arcs are measured with the sign-off derates (flow/views.tcl) and the clock-to-output arcs count
+# them too. What remains between an input's margin and its routed slack is the outside edge: the budget
+# counts from the mean arrival without OCV, and sign-off launches from the reference register's clock pin,
+# derated late for setup and early for hold (about 25 ps at SS). The bound of 60 ps stands from the models
+# without input derates, where the 5% derates could move a margin by about 52 ps on the longest port path
+# at SS.
 TOLERANCE = 60.0
 
 # An early arc read at the SDC load may exceed the routed earliest arrival by no more than this: the
@@ -357,7 +360,7 @@ def number(text, where):
 # Commands that carry nothing a port budget needs, each with the reason
 IGNORED = {
     "source": "helper procedures",
-    "set_timing_derate": "the models are written without derates, and routed slack includes them",
+    "set_timing_derate": "the models' arcs are measured with the derates, and routed slack includes them",
     "set_case_analysis": "test controls",
     "set_driving_cell": "the models' input arcs are scalar, written with this driver in place",
     "set_max_delay": "reset arrival, not a port budget",

@@ -95,12 +95,18 @@ def parse(path):
     return root, libraries[0]
 
 
-def read_early(path, corner):
+def measurement(path, corner):
+    # The lines of a measurement by flow/views.tcl between its header and its end
     lines = Path(path).read_text().splitlines()
     if not lines or lines[-1] != "# end":
         fail(f"{path}: the measurement is incomplete (no '# end')")
     if not lines[0].startswith(f"# corner {corner}:"):
         fail(f"{path}: not a measurement of the {corner} corner")
+    return lines
+
+
+def read_early(path, corner):
+    lines = measurement(path, corner)
     figures = {}
     sdc_loads = {}
     for number, line in enumerate(lines[1:-1], 2):
@@ -133,6 +139,88 @@ def read_early(path, corner):
     if missing:
         fail(f"{path}: no SDC load for {missing[:3]}")
     return figures, sdc_loads
+
+
+def read_inputs(path, corner):
+    lines = measurement(path, corner)
+    figures = {}
+    max_delay = set()
+    for number, line in enumerate(lines[1:-1], 2):
+        fields = line.split()
+        if len(fields) == 2 and fields[1] == "max_delay":
+            if fields[0] in max_delay:
+                fail(f"{path}:{number}: {fields[0]} is named twice")
+            max_delay.add(fields[0])
+            continue
+        if len(fields) != 5 or fields[1] not in ("rise", "fall") or fields[3] not in ("setup", "hold"):
+            fail(f"{path}:{number}: cannot read {line!r}")
+        port, edge, clock, check, value = fields
+        try:
+            constraint = float(value)
+        except ValueError:
+            fail(f"{path}:{number}: cannot read the number in {line!r}")
+        if not math.isfinite(constraint):
+            fail(f"{path}:{number}: {value} is not a time")
+        key = (port, clock, check, edge)
+        if key in figures:
+            fail(f"{path}:{number}: {check} of {port} {edge} to {clock} is given twice")
+        figures[key] = constraint
+    if not figures:
+        fail(f"{path}: no figures")
+    both = sorted(max_delay & {key[0] for key in figures})
+    if both:
+        fail(f"{path}: {both[:3]} have figures and are named as under set_max_delay")
+    return figures, max_delay
+
+
+# The model writer's scalar input arcs are replaced with the figures that flow/views.tcl measured with the
+# sign-off derates in place. Every setup and hold arc of an input must find its figure, and every figure
+# its arc. The inputs under set_max_delay (the resets) keep the arcs that the model writer made of that
+# budget.
+INPUT_ARCS = {"setup_rising": "setup", "hold_rising": "hold"}
+
+
+def input_arcs(pins, figures, max_delay, where):
+    used = set()
+    changes = []
+    names = {pin.argument for pin in pins}
+    unknown = sorted(max_delay - names)
+    if unknown:
+        fail(f"{where}: {unknown[:3]} are named as under set_max_delay but are not pins of the model")
+    for pin in pins:
+        if pin.attribute("direction") != "input" or pin.argument in max_delay:
+            continue
+        for arc in pin.children("timing"):
+            check = INPUT_ARCS.get(arc.attribute("timing_type"))
+            if check is None:
+                continue
+            clock = arc.attribute("related_pin")
+            for table in arc.children("rise_constraint") + arc.children("fall_constraint"):
+                edge = "rise" if table.kind == "rise_constraint" else "fall"
+                if table.argument != "scalar":
+                    fail(f"{where}: pin {pin.argument} {check} {table.kind} is not scalar")
+                key = (pin.argument, clock, check, edge)
+                if key not in figures:
+                    fail(f"{where}: no {check} figure measured for {pin.argument} {edge} to {clock}")
+                used.add(key)
+                replaced = False
+                for position, line in enumerate(table.items):
+                    match = COMPLEX.match(line) if isinstance(line, str) else None
+                    if match and match.group(2) == "values":
+                        old = numbers(match.group(3), f"pin {pin.argument}")
+                        if len(old) != 1:
+                            fail(f"{where}: pin {pin.argument} {check} {table.kind} has {len(old)} values")
+                        # Rounded up, so that no figure promises more margin than was measured
+                        value = math.ceil(figures[key] * 1e5) / 1e5
+                        table.items[position] = f'{match.group(1)}values("{value:.5f}");'
+                        changes.append((value - old[0], pin.argument, check, edge))
+                        replaced = True
+                if not replaced:
+                    fail(f"{where}: pin {pin.argument} {check} {table.kind} has no values")
+    unused = sorted(set(figures) - used)
+    if unused:
+        fail(f"{where}: figures for {unused[:3]} found no arc in the model")
+    return changes
 
 
 def numbers(text, where):
@@ -223,9 +311,10 @@ def set_comment(library, raw, what):
     library.items[positions[0]] = comment
 
 
-def generate(raw, early_path, corner, output, early_output):
+def generate(raw, early_path, inputs_path, corner, output, early_output):
     root, library = parse(raw)
     figures, sdc_loads = read_early(early_path, corner)
+    input_figures, max_delay = read_inputs(inputs_path, corner)
     cells = library.children("cell")
     if len(cells) != 1:
         fail(f"{raw}: {len(cells)} cells, expected one")
@@ -243,7 +332,12 @@ def generate(raw, early_path, corner, output, early_output):
         ordered = iter(sorted(arcs, key=arc_key))
         pin.items = [next(ordered) if isinstance(item, Group) and item.kind == "timing" else item
                      for item in pin.items]
-    set_comment(library, raw, "arcs in a fixed order; the clock-to-output arcs are the latest launch, for setup")
+    # Put the sign-off derates into the input arcs
+    changes = input_arcs(pins, input_figures, max_delay, inputs_path)
+    if not changes:
+        fail(f"{raw}: no input has a setup or hold arc")
+    set_comment(library, raw, "arcs in a fixed order; input setup and hold measured with the sign-off derates; "
+                "the clock-to-output arcs are the latest launch, for setup")
     Path(output).write_text(text_of(root))
 
     # Write the early model, with each clock-to-output arc from the earliest launch
@@ -275,21 +369,27 @@ def generate(raw, early_path, corner, output, early_output):
     if library.head != f"library ({name}) {{":
         fail(f"{raw}: library is {library.head!r}, expected {name}")
     library.head = f"library ({name}_early) {{"
-    set_comment(library, raw, "arcs in a fixed order; the clock-to-output arcs are the earliest launch, for hold")
+    set_comment(library, raw, "arcs in a fixed order; input setup and hold measured with the sign-off derates; "
+                "the clock-to-output arcs are the earliest launch, for hold")
     Path(early_output).write_text(text_of(root))
-    return early_count
+    return early_count, changes
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off timing model of one corner.")
     parser.add_argument("--raw", required=True, help="model as write_timing_model wrote it")
     parser.add_argument("--early", required=True, help="earliest clock-to-output figures from flow/views.tcl")
+    parser.add_argument("--inputs", required=True, help="input setup and hold figures from flow/views.tcl")
     parser.add_argument("--corner", required=True, choices=("slow", "fast"))
     parser.add_argument("--out", required=True, help="hand-off model to write, for setup")
     parser.add_argument("--out-early", required=True, help="hand-off model to write, for hold")
     arguments = parser.parse_args()
-    count = generate(arguments.raw, arguments.early, arguments.corner, arguments.out, arguments.out_early)
-    print(f"{arguments.out}: arcs ordered")
+    count, changes = generate(arguments.raw, arguments.early, arguments.inputs, arguments.corner, arguments.out,
+                              arguments.out_early)
+    low, high = min(changes), max(changes)
+    print(f"{arguments.out}: arcs ordered, {len(changes)} input constraints measured with the derates, "
+          f"{low[0]:+.1f} ps ({low[1]} {low[2]} {low[3]}) to {high[0]:+.1f} ps ({high[1]} {high[2]} {high[3]}) "
+          f"from the model writer's")
     print(f"{arguments.out_early}: arcs ordered, earliest clock to output on {count} outputs")
     return 0
 
