@@ -91,6 +91,77 @@ for { set round 1 } { $round <= 8 } { incr round } {
   }
 }
 
+# Swap the capture leaves of the endpoints that the swaps left below the margin
+# Where every cell of a path is already RVT, it can gain hold only from a later launch or an earlier
+# capture. The leaf buffer that drives the capturing register's clock pin is swapped one flavour faster
+# (RVT to LVT, LVT to SLVT), which also keeps the footprint and the routing, if every register on that leaf
+# keeps at least 300 ps of setup slack at its data pins at this corner. The registers on the leaf launch
+# earlier too, so the swap is undone if it lowers the worst hold slack or adds endpoints below the margin.
+proc duc_below_margin { margin } {
+  return [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $margin]]
+}
+set faster {R L L SL}
+set tried {}
+for { set round 1 } { $round <= 4 } { incr round } {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  set leaves {}
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    if { [$endpoint is_top_level_port] } {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst [$endpoint instance]] findITerm CLK]
+    if { $clock_pin eq "NULL" } {
+      continue
+    }
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    if { ![dict exists $tried [$leaf getName]] && ![dict exists $leaves [$leaf getName]] } {
+      dict set leaves [$leaf getName] [get_full_name $endpoint]
+    }
+  }
+  set kept 0
+  dict for {name endpoint} $leaves {
+    dict set tried $name 1
+    set leaf [$block findInst $name]
+    set master [[$leaf getMaster] getName]
+    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour] } {
+      continue
+    }
+    # Setup slack at the data pins of every register on the leaf
+    set least 1e30
+    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+      if { [$sink isOutputSignal] } {
+        continue
+      }
+      foreach pin [get_pins -of_objects [sta::find_instance [[$sink getInst] getName]] -filter "direction == input"] {
+        if { [get_property $pin is_clock] } {
+          continue
+        }
+        set least [expr { min($least, [get_property $pin slack_max]) }]
+      }
+    }
+    if { $least < 300.0 } {
+      continue
+    }
+    set before_worst [worst_slack -min]
+    set before_count [duc_below_margin $margin]
+    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */${stem}[dict get $faster $flavour]] 0]
+    if { [worst_slack -min] < $before_worst || [duc_below_margin $margin] > $before_count } {
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
+      utl::info FLW 955 "Leaf $name of $endpoint: the faster $stem[dict get $faster $flavour] lowered other hold slack, kept $master."
+      continue
+    }
+    dict set swapped $name "$master ${stem}[dict get $faster $flavour]"
+    incr kept
+  }
+  utl::info FLW 956 [format "Leaf round %d: %d endpoints below %.1f ps, %d capture leaves swapped faster, hold wns %.1f ps." \
+    $round [llength $ends] $margin $kept [worst_slack -min]]
+  if { $kept == 0 } {
+    break
+  }
+}
+
 # List the swaps
 set file [open $::env(REPORTS_DIR)/7_eco_swaps.txt w]
 dict for {name masters} $swapped {
