@@ -172,72 +172,90 @@ trees, and the release run gives the sign-off figures.
      - 103.0 mW
      - 100.5 mW
 
-Release run R4
+Release run R6
 --------------
 
-The figures of release 1.1 come from release run R4 (runs/release.rst) on
-its final layout, ``eco/6_final.odb`` with its extracted wires: sign-off's
-own figures, ``make clock-report`` for the clock figures,
+The figures of release 1.1 come from its release run R6 (runs/release.rst)
+on its final layout, ``eco/6_final.odb`` with its extracted wires:
+sign-off's own figures, ``make clock-report`` for the clock figures,
 ``flow/hold_census.tcl`` for the hold buffers and ``make hold-classes`` for
-the buffers on each input. Release 1.0 is run R2, and 1.0.1 (run R3) gave
-the same layout and figures.
+the buffers on each input. R6 is the layout of run R4 with one clock leaf
+buffer swapped to SLVT by the ECO, and the R4 column gives that run's
+figures. Release 1.0 is run R2, and 1.0.1 (run R3) gave the same layout and
+figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 / 1.0.1
-     - Release 1.1
+     - R4
+     - Release 1.1 (R6)
      - Goal
      - Met
    * - ``clk`` skew over the flip-flops, SS
      - 64.8 ps
-     - 38.1 ps (TT 25.7, FF 24.7)
+     - 38.1 ps
+     - 42.7 ps (TT 28.1, FF 25.1)
      - at most 30 ps
      - no
    * - Hold buffers on functional paths
      - 4,203
+     - 1,180
      - 1,180
      - at most 2,100
      - yes
    * - Hold buffers on each ``ifft_smp_*`` input
      - 5 to 8
      - 1 or 2
+     - 1 or 2
      - at most 2
      - yes
    * - Worst hold slack, FF, after the ECO
      - +0.4 ps
      - +2.8 ps
+     - +5.0 ps
      - at least +3 ps
-     - no
+     - yes
    * - Worst clock-pin slew, flip-flops and SRAMs
      - 36.1 ps at SS
+     - 47.9 ps at SS
      - 47.9 ps at SS, 38.5 at TT, 34.8 at FF
      - at most 60 ps at every corner
      - yes
    * - Logic and clock power, sustained workload (TT)
      - 33.0 mW (101.4 in all)
-     - 31.2 mW (99.5 in all)
+     - 31.2 mW (99.528 in all)
+     - 31.2 mW (99.530 in all)
+     - lower
+     - yes
+   * - Placed cells
+     - 67,847
+     - 65,006
+     - 65,006
      - lower
      - yes
    * - Setup slack at SS
      - +20.3 ps
      - +30.4 ps
+     - +32.9 ps
      - at least 0
      - yes
    * - ``make views-check``
      - all 601 ports (1.0.1 models)
      - 600 of 601 ports
+     - all 601 ports
      - all pass
-     - no
+     - yes
 
 The power in all includes 68.3 mW for the SRAMs by the ``macro_mw``
 setting, which did not change. Cell area fell from 10,286 to 9,995 um2 and
-routed wire from 405.8 to 404.2 mm.
+routed wire from 405.8 to 404.2 mm. The lines below are R6's ``make
+clock-report`` at SS.
 
 .. code-block:: text
 
-   clk: 12251 registers, mean insertion 313.9 ps, earliest 292.0 ps, latest 330.1 ps, skew 38.1 ps
+   clk: 12251 registers, mean insertion 313.9 ps, earliest 287.4 ps, latest 330.1 ps, skew 42.7 ps
    aclk: 100 registers, mean insertion 338.2 ps, earliest 332.8 ps, latest 342.2 ps, skew 9.4 ps
    handshake: 709 register pairs, worst skew 36.6 ps
    clock pins: 12361, worst slew 47.9 ps at u_intake/head_data[90]$_DFF_P_/CLK
@@ -248,19 +266,22 @@ Ten worst endpoints (``make worst-paths``):
 
    max paths at the slow corner
    slack_ps  from_unit                to_unit                    data_ps   skew_ps  cells  startpoint -> endpoint
-       30.4  port ifft_smp_data[59]   u_discard_gate               205.5         -      2  ifft_smp_data[59] -> u_discard_gate/input_data[59]$_DFF_P_/D
-       33.5  port ifft_smp_data[55]   u_discard_gate               203.4         -      2  ifft_smp_data[55] -> u_discard_gate/input_data[55]$_DFF_P_/D
-       38.1  port ifft_rd_req         u_readout                    208.0         -      3  ifft_rd_req -> u_readout/request_valid$_SDFF_PN0_/D
-       38.3  port ifft_smp_data[62]   u_discard_gate               199.5         -      2  ifft_smp_data[62] -> u_discard_gate/input_data[62]$_DFF_P_/D
-       38.7  port ifft_rd_req         u_readout                    206.3         -      3  ifft_rd_req -> u_readout/request_hit[1]$_SDFF_PN0_/D
-       39.7  port ifft_rd_req         u_readout                    205.5         -      3  ifft_rd_req -> u_readout/request_hit[0]$_SDFF_PN0_/D
-       42.2  port ifft_smp_data[57]   u_discard_gate               196.6         -      2  ifft_smp_data[57] -> u_discard_gate/input_data[57]$_DFF_P_/D
-       44.7  port ifft_smp_data[60]   u_discard_gate               192.8         -      2  ifft_smp_data[60] -> u_discard_gate/input_data[60]$_DFF_P_/D
+   data_ps counts from the launching register's clock pin or the port's arrival; skew_ps is the capture less the launch clock arrival.
+       32.9  port ifft_smp_data[59]   u_discard_gate               205.5         -      2  ifft_smp_data[59] -> u_discard_gate/input_data[59]$_DFF_P_/D
+       36.0  port ifft_smp_data[55]   u_discard_gate               203.4         -      2  ifft_smp_data[55] -> u_discard_gate/input_data[55]$_DFF_P_/D
+       40.6  port ifft_rd_req         u_readout                    208.0         -      3  ifft_rd_req -> u_readout/request_valid$_SDFF_PN0_/D
+       40.8  port ifft_smp_data[62]   u_discard_gate               199.5         -      2  ifft_smp_data[62] -> u_discard_gate/input_data[62]$_DFF_P_/D
+       41.2  port ifft_rd_req         u_readout                    206.3         -      3  ifft_rd_req -> u_readout/request_hit[1]$_SDFF_PN0_/D
+       42.2  port ifft_rd_req         u_readout                    205.5         -      3  ifft_rd_req -> u_readout/request_hit[0]$_SDFF_PN0_/D
+       44.7  port ifft_smp_data[57]   u_discard_gate               196.6         -      2  ifft_smp_data[57] -> u_discard_gate/input_data[57]$_DFF_P_/D
+       47.2  port ifft_smp_data[60]   u_discard_gate               192.8         -      2  ifft_smp_data[60] -> u_discard_gate/input_data[60]$_DFF_P_/D
        47.3  u_readout                gen_bank[*].u_bank           790.7     -86.5     12  u_readout/request_address[6]$_DFF_P_/QN -> gen_bank[0].u_bank/u_sram/u_ram/addr_in[6]
-       48.1  port ifft_smp_data[58]   u_discard_gate               190.9         -      2  ifft_smp_data[58] -> u_discard_gate/input_data[58]$_DFF_P_/D
+       50.6  port ifft_smp_data[58]   u_discard_gate               190.9         -      2  ifft_smp_data[58] -> u_discard_gate/input_data[58]$_DFF_P_/D
    min paths at the fast corner
-        2.8  port scan_in[3]          gen_bank[*].u_bank            30.5         -      1  scan_in[3] -> gen_bank[4].u_bank/read_data[0]$_SDFF_PP0_/SI
+   slack_ps  from_unit                to_unit                    data_ps   skew_ps  cells  startpoint -> endpoint
+   data_ps counts from the launching register's clock pin or the port's arrival; skew_ps is the capture less the launch clock arrival.
         5.0  gen_bank[*].u_bank       gen_bank[*].u_bank            57.3      -5.3      2  gen_bank[1].u_bank/write_data[0][61]$_DFFE_PP_/QN -> gen_bank[1].u_bank/u_sram/u_ram/wd_in[61]
+        5.0  port scan_in[3]          gen_bank[*].u_bank            30.5         -      1  scan_in[3] -> gen_bank[4].u_bank/read_data[0]$_SDFF_PP0_/SI
         5.1  gen_bank[*].u_bank       gen_bank[*].u_bank            57.4      -5.2      2  gen_bank[1].u_bank/write_data[0][60]$_DFFE_PP_/QN -> gen_bank[1].u_bank/u_sram/u_ram/wd_in[60]
         5.2  u_registers              u_axi_slave                   65.0      44.7      3  u_registers/response_data[11]$_SDFFCE_PP0P_/QN -> u_axi_slave/axi_rdata[11]$_SDFFE_PN0P_/D
         5.4  u_axi_slave              port irq                      58.5      43.2      3  u_axi_slave/irq$_SDFF_PN0_/QN -> irq
@@ -272,8 +293,9 @@ Ten worst endpoints (``make worst-paths``):
 
 .. figure:: ../doc/clock_tree.png
 
-   Clock cells of the R4 layout, drawn larger than life: trunk buffers
-   (blue), leaf buffers (green), balancing delay cells (orange), the
+   Clock cells of the R6 layout (the drawing of R4's is the same), drawn
+   larger than life: trunk buffers (blue), leaf buffers (green), balancing
+   delay cells (orange), the
    branches of the unit gates, SRAM drivers at the SRAM pins and split
    parents (red), and the clock gates (purple). Drawn by
    ``$PYTHON_EXE scripts/placement_picture.py 6_final.def doc/clock_tree.png --clock``
@@ -282,21 +304,16 @@ Ten worst endpoints (``make worst-paths``):
 What stays open
 ---------------
 
-- The ``clk`` skew at SS is 38.1 ps against 30. The skew step on the routed
+- The ``clk`` skew at SS is 42.7 ps against 30. The skew step on the routed
   block brought it to 30.6 ps by slowing the leaves of registers that
-  capture inputs, and one of them then missed input hold by 1.1 ps. Those
-  leaves now stay ahead, and they set the earliest arrival. The latest
-  leaves are already SLVT.
-- The worst hold slack at FF is +2.8 ps against +3, at ``scan_in[3]`` into
-  the first scan cell of a bank. Its buffer and flip-flop are already RVT,
-  so the ECO's flavour swaps cannot add delay there.
-- ``views-check`` fails on ``axi_bready`` (63 ps against 60), since the
-  models' input arcs carry no derates and the ``aclk`` tree grew by about
-  20 ps.
+  capture inputs, and one of them then missed input hold by 1.1 ps (R4).
+  Those leaves now stay ahead and set the earliest arrival, the latest
+  leaves are already SLVT, and the skew step ends at 38.1 ps. The ECO's
+  swap of the capture leaf of ``scan_in[3]`` to SLVT, which brought the
+  worst hold at FF from +2.8 to +5.0 ps, made that leaf's flip-flops the
+  earliest at SS and the skew 42.7 ps (runs/eco.rst).
 - The handshake pairs lie up to 36.6 ps apart at SS on the routed block,
   against 20.8 ps at the clock-tree stage, where the stage checks them
   against 30 ps. Their paths meet sign-off's slack.
-- R4 is not one clean-clone run: the stages from the skew step on ran in
-  the same build folder after the fix (runs/release.rst).
 - The snapshot runs in the table above were run without the flow's list of
   cells not to use, which is how the HB cells came to be found.

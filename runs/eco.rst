@@ -111,6 +111,83 @@ layout of commit f698b66, passed every slack item in both modes at the three
 corners. Its one failing item was the pending hold row, under which nothing
 failed any more.
 
+Capture leaf swaps (release 1.1)
+--------------------------------
+
+Release run R4 (runs/release.rst) ended its ECO at +2.8 ps of hold at FF,
+against the goal of +3 ps, with the margin at 5 ps. The one endpoint left
+below the margin was ``scan_in[3]`` into the first scan cell of bank 4. Its
+path is the port, the RVT input buffer ``scan_input_3`` and the RVT
+flip-flop, so no data cell is left to swap, while its capture leaf
+``clkbuf_leaf_367_clk_regs`` (``BUFx12f_ASAP7_75t_L``) clocks it 17 ps after
+the reference register of the port budget at FF, with the derates.
+
+The stage now has a second step for such endpoints. It swaps the leaf
+buffer that drives the capturing register's clock pin one flavour faster
+(RVT to LVT, LVT to SLVT), which keeps the footprint and the routing, if
+every register on that leaf keeps at least 300 ps of setup slack at its data
+pins at FF. The registers on the leaf launch earlier too, so the swap is
+undone if the worst hold slack drops or more endpoints fall below the
+margin. A leaf is tried once.
+
+Run on R4's routed block (``6_clock.odb`` and ``6_base.spef`` of that run,
+four threads):
+
+.. code-block:: text
+
+   [INFO FLW-0953] Round 3: 3 endpoints below 5.0 ps, 2 cells swapped, hold wns 2.8 ps.
+   [INFO FLW-0953] Round 4: 1 endpoints below 5.0 ps, 0 cells swapped, hold wns 2.8 ps.
+   [INFO FLW-0956] Leaf round 1: 1 endpoints below 5.0 ps, 1 capture leaves swapped faster, hold wns 4.9 ps.
+   [INFO FLW-0956] Leaf round 2: 1 endpoints below 5.0 ps, 0 capture leaves swapped faster, hold wns 4.9 ps.
+   [INFO FLW-0950] After the ECO, fast corner: setup wns 175.2 ps tns 0.0 ps, hold wns 4.9 ps tns 0.0 ps, 0 hold endpoints below 0.
+
+A session that read each mode's constraints in turn on that result, with
+R4's fast-corner SPEF, gave the worst hold at FF as below. The next
+endpoint, bank 1's write data into its SRAM, sets the new worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - R4 ECO
+     - With the leaf swap
+   * - func
+     - +2.83 ps (``scan_in[3]``)
+     - +5.00 ps (``write_data[0][61]`` into the SRAM)
+   * - shift
+     - +2.88 ps (``scan_in[3]``)
+     - +4.97 ps (``scan_in[3]``)
+
+The ECO still times the func constraints only. A leaf swap makes the
+registers on that leaf launch earlier in shift mode as well, and only the
+session above checked that mode before the release run.
+
+The swap has a cost in skew. ``clkbuf_leaf_367_clk_regs`` clocks the first
+bits of bank 4's ``read_data`` about 3 ps before the mean at FF without the
+derates, so the faster leaf made them the earliest ``clk`` flip-flops at SS:
+a session at SS on that result gave them 287.4 to 287.9 ps, and the next
+flip-flop 293.8 ps. ``make clock-report`` on that result gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` flip-flops
+     - R4 ECO
+     - With the leaf swap
+   * - SS earliest, latest, skew
+     - 292.0, 330.1, 38.1 ps
+     - 287.4, 330.1, 42.7 ps
+   * - TT skew
+     - 25.7 ps
+     - 28.1 ps
+   * - FF skew
+     - 24.7 ps
+     - 25.1 ps
+
+The skew goal of 30 ps at SS was missed before the swap as well. The swap
+was kept, since it meets the hold goal and sign-off holds no skew limit; the
+step does not weigh skew.
+
 What the ECO stage repairs
 --------------------------
 
@@ -119,7 +196,9 @@ d55bd83, because they had never completed on this design. The stage now
 does two things on the routed database, both without moving a wire. At the
 typical corner it gives an SLVT driver to any clock net whose flip-flop clock
 pins see more than 58 ps of slew, and at the fast corner it swaps cells on
-the hold paths under 2 ps to RVT, as described above. If any hold miss is
+the hold paths under the margin (5 ps since release 1.1) to RVT, as
+described above, and then the capture leaves of the endpoints still under
+it one flavour faster. If any hold miss is
 left after the swaps, the stage stops with ``FLW-0954`` and writes no
 database. Such a miss needs more delay than the slowest flavour gives, and
 it goes back to the hold margin of the clock-tree and global-route stages.

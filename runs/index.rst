@@ -259,3 +259,46 @@ clocks.
      - 9,995 (65,006 cells, 47.1%)
      - release.rst (SIGNOFF PASS, 29 passed; views-check fails on 1 of
        601 ports)
+   * - Timing models with the input arcs measured with the derates, on the
+       R4 layout
+     - 0e795f7
+     - ``make views``, ``make views-check``
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_check.rst (601 of 601 ports pass; inputs a constant 12 to
+       25 ps from the routed slack)
+   * - ECO with capture leaf swaps, on R4's routed block
+     - 616b4f7
+     - ECO
+     - +30.4 (R4)
+     - 0
+     - +5.0 (func), +4.97 (shift)
+     - 0
+     -
+     - 9,995
+     - eco.rst (``clk`` skew at SS 42.7 ps, 38.1 before)
+   * - Release run R5, stopped in placement when the ECO changed
+     - 0e795f7
+     - Placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
+   * - Release run R6, clean clone, release 1.1
+     - a7df04d
+     - ``make signoff``
+     - +32.9 (extracted)
+     - 0
+     - +5.0 (func and shift)
+     - 0
+     - 0
+     - 9,995 (65,006 cells, 47.1%)
+     - release.rst (SIGNOFF PASS, 29 passed, own checks pass with
+       views-check)

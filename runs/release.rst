@@ -346,3 +346,60 @@ The third ``make signoff`` in that clone built nothing and ended:
 The sign-off took about 15 minutes of that run. runs/signoff.csv is R4's
 record, and views/ holds the models that R4 built. runs/clock_balance.rst
 compares the figures with release 1.0.
+
+Run R5 (commit 0e795f7), stopped
+--------------------------------
+
+R5 started as ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+0e795f7, which gives the timing models' input arcs the sign-off derates
+(runs/views_check.rst). It was stopped in placement after about 20 minutes,
+when the ECO's capture leaf swap (runs/eco.rst) was added to the flow, and
+nothing of it is used.
+
+Run R6 (commit a7df04d), release 1.1
+------------------------------------
+
+R6 is the release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--record``,
+run once in a fresh clone of a7df04d with an empty build folder and the
+locked folder beside it, on eight threads. It took 153 minutes, with a peak
+of 28.0 GB. Its placed and clock-tree databases equal R4's byte for byte.
+Its routed databases do not, but its global and detailed routing logs
+repeat R4's but for run times, and the DEF after its ECO equals that of
+R4's routed block put through the same ECO, but for the date. Global
+routing had no overflow, and detailed routing ended with no violation after
+66 minutes.
+The committed views had been built from R4's routed block through the ECO
+of a7df04d, and R6 rebuilt them byte for byte.
+
+.. code-block:: text
+
+   [INFO FLW-0936] Handshake: 709 register pairs, worst skew 20.8 ps (u_axi_slave/slave_ready$_DFF_P_ and u_registers/access_select[15]$_DFFE_PP_ at the slow corner).
+   [INFO FLW-0940] After repair: hold endpoints under 8 ps 0 at scan inputs, 24 elsewhere, worst 7.0 ps; hold buffers 184 on scan links, 1116 on functional paths, 2 on both; 64911 cells.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0973] 0 of 1425 clock nets had a flip-flop over 58.0 ps at the typical corner.
+   [INFO FLW-1013] Flip-flop skew 38.1 ps after 61 leaf driver swaps, 38.2 ps before.
+   [INFO FLW-0953] Round 4: 1 endpoints below 5.0 ps, 0 cells swapped, hold wns 2.8 ps.
+   [INFO FLW-0956] Leaf round 1: 1 endpoints below 5.0 ps, 1 capture leaves swapped faster, hold wns 4.9 ps.
+   [INFO FLW-0950] After the ECO, fast corner: setup wns 175.2 ps tns 0.0 ps, hold wns 4.9 ps tns 0.0 ps, 0 hold endpoints below 0.
+   [INFO FLW-0940] 6_final.odb at the fast corner: hold endpoints under 8 ps 16 at scan inputs, 80 elsewhere, worst 5.0 ps; hold buffers 204 on scan links, 1180 on functional paths, 2 on both; 65016 cells.
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   figures: bench_block_cycles=1156.7 synth_cells=65130 die_area_um2=38152 core_area_um2=36462 cell_area_um2=9995.2 wire_length_um=4.0416e+05 power_mw=99.53 period_ns=1 setup_slack_ns=0.032894 hold_slack_ns=0.005003 ...
+   SIGNOFF PASS danube_duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   PASS  views-check
+
+runs/signoff.csv is R6's record. Against R4, hold at FF rose from +2.8 to
++5.0 ps and setup at SS from +30.4 to +32.9 ps, on the same input paths
+into the discard gate, and the power went from 99.528 to 99.530 mW. The
+``clk`` skew at SS rose from 38.1 to 42.7 ps with the leaf swap
+(runs/eco.rst). ``signoff`` itself gives the port skew as 26.2 ps (21.7 in
+R4) and the IR drop as 1.10%. The SLVT share is 19.0% of 65,006 cells.
+``make clock-report``, ``make worst-paths`` and ``make hold-classes`` ran
+on R6's build afterwards, and runs/clock_balance.rst gives their figures
+against release 1.0. The layout picture (``make layout-picture``) and the
+clock-tree picture came out the same, byte for byte, as those drawn from
+R4.

@@ -5,11 +5,11 @@ danube_duc,core_area_um2,36461.7
 danube_duc,die_area_um2,38152.5
 danube_duc,excepted_endpoints,18
 danube_duc,exceptions,10
-danube_duc,hold_slack_ns,0.002826
+danube_duc,hold_slack_ns,0.005003
 danube_duc,max_delays_ns,3
 danube_duc,period_ns,1
-danube_duc,power_mw,99.528
-danube_duc,setup_slack_ns,0.030388
+danube_duc,power_mw,99.5297
+danube_duc,setup_slack_ns,0.032894
 danube_duc,synth_cells,65130
 danube_duc,timed_endpoints,51380
 danube_duc,wire_length_um,404165

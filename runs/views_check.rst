@@ -3,7 +3,9 @@ Liberty models against the port budgets
 
 Each corner has two hand-off timing models. ``danube_duc_slow.lib`` (SS)
 and ``danube_duc_fast.lib`` (FF) are the models of ``write_timing_model``,
-whose clock-to-output arcs come from the latest launch and serve setup.
+whose clock-to-output arcs come from the latest launch and serve setup, and
+whose input setup and hold arcs are measured with the sign-off derates
+since release 1.1.
 ``danube_duc_slow_early.lib`` and ``danube_duc_fast_early.lib`` are the
 same with each clock-to-output arc from the earliest launch, and serve hold.
 ``make views-check`` reads all four against the port budgets of
@@ -11,10 +13,10 @@ same with each clock-to-output arc from the earliest launch, and serve hold.
 every one of the 601 timed ports, and is one of the project's own checks in
 ``make signoff``.
 
-The figures here come from ``make views-check`` on commit 2691c60, with the
-views that ``make views`` wrote from the ECO database of release run R2
-(runs/release.rst). The release run of 1.0.1 repeats the check as part of
-``make signoff``.
+The figures of the sections up to Release 1.0 come from ``make views-check``
+on commit 2691c60, with the views that ``make views`` wrote from the ECO
+database of release run R2 (runs/release.rst). The section Input arcs with
+the derates gives the change of release 1.1 and its figures.
 
 How the check counts
 --------------------
@@ -63,9 +65,9 @@ the outputs counted from ``L`` as the inputs do, which put the margins 11 to
 reference register earlier than its mean for a hold check.
 
 A port fails on a negative model margin, a negative routed slack, or a
-margin more than 60 ps from the routed slack (the models carry no OCV, and
-the 5% derates move a margin by about 52 ps on the longest port path at
-SS). An output also fails where the early model's hold margin exceeds the
+margin more than 60 ps from the routed slack. The bound dates from the
+models of 1.0.1, whose input arcs carried no OCV, where the 5% derates
+could move a margin by about 52 ps on the longest port path at SS. An output also fails where the early model's hold margin exceeds the
 routed hold slack by more than 0.01 ps, the resolution of the routed
 report. The mean arrival ``L`` must lie between the model's own
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the early
@@ -181,6 +183,96 @@ model gives up to 4.1 ps less output hold than the block has. The input
 margins stay 23 to 52 ps above the routed slack, for setup and for hold,
 because the input arcs carry no derates.
 
+Input arcs with the derates
+---------------------------
+
+Release run R4 (release 1.1) ended with ``views-check`` failing on one port
+of 601: the setup model of ``axi_bready`` read 63 ps more margin at SS than
+the routed block has. The input arcs of ``write_timing_model`` leave out the
+sign-off derates, and the input margins of R4's models lay 40 to 63 ps above
+the routed slack at SS and 24 to 34 ps at FF, varying from port to port.
+
+``flow/views.tcl`` now measures each timed input after it writes the tool's
+model, in the same one-corner session: the clock uncertainty set to 0, the
+source latency taken out, the input's delay replaced by one of 0 on its own
+clock, and the derates kept. For each data edge, setup is the latest
+arrival at the worst register check less the capture clock's arrival plus
+the setup time, and hold is the capture clock's arrival plus the hold time
+less the earliest arrival. Each figure is also worked out from the slack
+(the period less the setup slack, and the negative hold slack), and the
+session stops with ``FLW-0924`` where the two differ by more than 0.01 ps.
+``scripts/liberty_views.py`` writes the figures, rounded up, into both
+models of the corner. The resets, whose paths end in a ``set_max_delay``
+budget, keep the arcs that the model writer made of that budget. On the R4
+layout the 1,672 constraints rose by 14.8 to 41.6 ps at SS and 9.6 to
+21.5 ps at FF over the tool's.
+
+The views committed for release 1.1 (a7df04d) were built from R4's routed
+block through the ECO of that commit, and release run R6 rebuilt them
+byte for byte (``rebuilt``). ``views-check`` in R6 passes on all 601
+ports, and the margin of every input lies a constant distance from its
+routed slack for each clock and corner (before: R4's models, after: R6):
+
+.. list-table:: Model margin less routed slack, inputs (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - ``clk`` inputs (350)
+     - setup
+     - 40.2 to 49.2
+     - 22.2
+     - 23.8 to 29.2
+     - 15.1 to 15.2
+   * - ``clk`` inputs
+     - hold
+     - 42.2 to 49.9
+     - 22.2 to 22.3
+     - 25.4 to 29.8
+     - 15.1 to 15.2
+   * - ``aclk`` inputs (68)
+     - setup
+     - 50.2 to 63.0
+     - 21.3 to 21.4
+     - 27.8 to 33.8
+     - 12.2
+   * - ``aclk`` inputs
+     - hold
+     - 47.5 to 54.8
+     - 21.4
+     - 27.1 to 30.7
+     - 12.3
+
+The distance that remains is the outside edge, not the model. The budget
+counts from the mean arrival ``L`` without OCV, while sign-off launches the
+outside data from the clock pin of the SDC's reference register, late for
+setup and early for hold. On ``cb_data[156]`` at SS on the R4 layout, the
+routed reports give that register's clock at 330.4 ps for setup and
+280.9 ps for hold, either side of ``L`` = 305.7 ps by 24.7 ps, which is the
+distance of every ``clk`` input there. In R6 the distance is 22.2 ps at
+SS, 2.5 ps less, and the setup slack of the ``clk`` input paths at SS rose
+by the same 2.5 ps (runs/release.rst). The ECO's leaf swap (runs/eco.rst) is
+the only change between the two layouts. How it moved the reference
+register's clock was not traced. The outputs are unchanged.
+
+The measurement was seen to stop on a bad input. With the setup
+uncertainty left in place, on the R4 layout at SS:
+
+.. code-block:: text
+
+   [ERROR FLW-0924] setup of axi_araddr[0] rise at u_axi_slave/request_address[0]$_DFFE_PP_/D: -15.536181778204327 ps from the arrivals, 14.463985622611773 ps from the slack.
+
+``scripts/test_liberty_views.py`` (``make ci-scripts``) gives the generator
+an input with figures, an input under ``set_max_delay``, and nine bad
+measurements (cut short, of the other corner, a figure missing, a figure
+without an arc, a figure twice, an unreadable number, an input both
+measured and named under ``set_max_delay``, such an input that the model
+lacks, and one left out). It stops with exit code 2 on each.
+
 Fault check
 -----------
 
@@ -293,8 +385,10 @@ Not checked
   at the SDC loads. A straight-line reading can pass above the arrival at
   other loads where the arrival bends between two measured loads.
 * The early models keep the setup model's output transitions.
-* The input arcs are scalar, written with the SDC's ``BUFx4_ASAP7_75t_L``
+* The input arcs are scalar, measured with the SDC's ``BUFx4_ASAP7_75t_L``
   driver in place, so no other input slew can be checked.
+* The input arcs are measured to the worst register check of each data
+  edge. The resets' arcs are the model writer's, without derates.
 * The models were not compared with a model written by another tool.
 * The ``shift`` mode, the resets and the combinational arcs were not
   checked. The models hold none of the latter.

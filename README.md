@@ -22,34 +22,25 @@ edge and the discard gate (pink) at the north-east corner. The register file
 mask SRAMs, and buffer control (purple) in the middle band. Light grey cells
 are clock, repair and hold buffers.
 
-**Release 1.1, commit 5c0ca09: SIGNOFF PASS, with one own check failing.**
-Release 1.1 changes the clock tree (runs/clock_balance.rst, doc/floorplan.rst).
-Its release run R4 started with `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of 1961e71 beside the locked folder, on eight threads. The ECO stage
-stopped on a 1.1 ps hold miss that the skew step had caused. The fix to
-`flow/clock_skew.tcl` (e740047) was pulled into the same clone, and
-`make signoff` reran the stages from the skew step on, since the content
-stamps of every earlier stage were unchanged. `rebuilt` then failed only
-because the committed views were those of 1.0.1. The views that R4 built
-and its record were committed (5c0ca09), pulled, and `make signoff` ran
-again with nothing left to build. It ended in `SIGNOFF PASS` (runs/release.rst):
-29 checks passed, `lock` and `rebuilt` among them, and frozen, antenna,
-levels, faults and record had nothing to judge. Four of the five own checks passed. `views-check`
-failed on one port of 601: the setup model of `axi_bready` reads 63 ps more
-margin than the routed block at SS, against a tolerance of 60 ps, because
-the models' input arcs carry no derates. So R4 is not one clean-clone run,
-and release 1.1 does not meet every own check; both stand open below.
-Later commits change documents, records, the picture script and
-signoff/pending (rows of the project's own) only.
+**Release 1.1, commit a7df04d: SIGNOFF PASS, and every own check passes.**
+Release 1.1 changes the clock tree (runs/clock_balance.rst, doc/floorplan.rst),
+gives the timing models' input arcs the sign-off derates and lets the ECO
+stage swap a capture leaf for hold (runs/views_check.rst, runs/eco.rst). Its
+release run R6 was `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+a7df04d beside the locked folder, on eight threads, run once. It ended in
+`SIGNOFF PASS` with 29 checks passed, `lock` and `rebuilt` among them,
+and the five own checks (four-state reset check, scan flush, floorplan,
+SLVT share and `views-check`) passed (runs/release.rst). Later commits
+change documents, records and signoff/pending only.
 
-Release 1.1 reached six of the nine figures that it set out to reach
+Release 1.1 reached eight of the nine figures that it set out to reach
 (runs/clock_balance.rst): 1,180 functional hold buffers (4,203 before), one
-or two on each `ifft_smp_*` input (seven before), clock-pin slew of at most
-47.9 ps, 31.2 mW of logic and clock power (33.0 before), 65,006 placed
-cells (67,847 before) and +30.4 ps of setup slack at SS. It missed the
-`clk` skew at SS (38.1 ps, goal 30 ps, 64.8 before), the hold slack at FF
-(+2.8 ps, goal +3 ps) and `views-check`. doc/clock_tree.png shows the
-clock cells of the routed block.
+or two on each `ifft_smp_*` input (five to eight before), a worst hold slack of
++5.0 ps at FF (+0.4 before), clock-pin slew of at most 47.9 ps,
+31.2 mW of logic and clock power (33.0 before), 65,006 placed cells
+(67,847 before), +32.9 ps of setup slack at SS and `views-check` on all
+601 ports. It missed the `clk` skew at SS: 42.7 ps against 30 ps (64.8
+before). doc/clock_tree.png shows the clock cells of the routed block.
 
 ## Releases
 
@@ -59,9 +50,14 @@ clone of its commit, with the locked limits beside it, on eight threads
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.1 | 5c0ca09 | R4 (runs/release.rst) | `SIGNOFF PASS`, `views-check` fails on 1 of 601 ports | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block |
+| 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
 | 1.0.1 | 2691c60 | R3 | `SIGNOFF PASS`, all own checks pass | Timing models in a fixed order and an early model for hold |
 | 1.0 | bf6940d | R2 | `SIGNOFF PASS` (a later rebuild failed `rebuilt` on the order of a model's timing groups) | First signed-off layout |
+
+Run R4 (commit 5c0ca09) built the clock tree of release 1.1 before the
+input arcs and the ECO's leaf swaps, and is recorded in runs/release.rst.
+It is not a release: its `views-check` failed on one port, and it was not
+one clean-clone run.
 
 **RTL freeze.** The RTL is frozen at commit 25ba9f5 (`LANES = 3`). The die
 is 229.39 x 166.32 um (38,152 um2, the goal is at most 38,153) and the core
@@ -72,19 +68,20 @@ The block is flat, so there is no timing across levels to run.
 
 ## Targets and results
 
-Figures are from the release run R4 of release 1.1 (runs/release.rst,
+Figures are from the release run R6 of release 1.1 (runs/release.rst,
 runs/signoff.csv) unless the run column names another source. Release 1.0's
 figures are in runs/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup slack +30.4 ps at SS | `slack` |
-| Hold, every mode and corner | no negative slack | +2.8 ps worst, at FF (`scan_in[3]` into a bank's first scan cell) | `slack` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | setup slack +32.9 ps at SS | `slack` |
+| Hold, every mode and corner | no negative slack, and at least +3 ps at FF (release 1.1 goal) | +5.0 ps worst, at FF (bank 1's write data into its SRAM, and `scan_in[3]` into a bank's first scan cell) | `slack`, `make worst-paths` |
 | AXI4-Lite clock | 500 MHz, `clk` divided by two | timed with `clk`, with 20 ps allowed between the pins. Handshake registers within 36.6 ps at SS on the routed block | `slack`, `make clock-report` |
-| Port budgets | 450, 650, 400 and 1,000 ps | met. Port registers within 21.7 ps of the mean arrival | `slack`, `clocks` |
+| Port budgets | 450, 650, 400 and 1,000 ps | met. Port registers within 26.2 ps of the mean arrival | `slack`, `clocks` |
 | Clock-pin slew | 60 ps at typical | 38.5 ps at TT, 47.9 ps at SS, 34.8 ps at FF, with no slew swap | `clocks`, `make clock-report` |
-| `clk` skew of the flip-flops (release 1.1 goal) | at most 30 ps at SS | 38.1 ps at SS, 25.7 at TT, 24.7 at FF: missed (signoff/pending) | `clocks`, `make clock-report` |
+| `clk` skew of the flip-flops (release 1.1 goal) | at most 30 ps at SS | 42.7 ps at SS, 28.1 at TT, 25.1 at FF: missed (signoff/pending) | `clocks`, `make clock-report` |
 | Hold buffers on functional paths (release 1.1 goal) | at most 2,100, at most 2 on each `ifft_smp_*` input | 1,180, and 1 or 2 on each `ifft_smp_*` input | `make hold-classes` |
+| Timing models against the routed block (release 1.1 goal) | `make views-check` passes on every timed port | 601 of 601 ports, the input margins 12 to 22 ps above the routed slack at every port | `views-check` |
 | Real time | one block every 1,562.5 cycles | 1,156.7 cycles, on RTL and on the routed netlist | `bench`, `gatesim` |
 | Read latency | at most 5 cycles | exactly 5, checked on every request | `+test=readout` |
 | Cells | about 50,000 planned | 65,130 synthesized, 65,006 placed after the tree and repair (`LANES = 3`) | `size`, runs/lanes.rst |
@@ -94,7 +91,7 @@ figures are in runs/release.rst.
 | SLVT share | at most 35% of cells | 19.0% of 65,006 cells | `own-slvt` |
 | Signal layers | M1 to M7, M8 and M9 free | M2 to M7, nothing on M8 or M9 | `routing` |
 | Static IR drop | 3% per rail, 4 mW per SRAM | 1.10% (7.7 mV), an estimate on the typical-only SRAM model | `ir` |
-| Power, sustained workload | | 99.5 mW at TT, 68.3 mW of it in the SRAMs by the 4 mW setting | `power` |
+| Power, sustained workload | | 99.5 mW at TT, 68.3 mW of it in the SRAMs by the 4 mW setting, 31.2 mW of logic and clock (33.0 in release 1.0) | `power` |
 | DRC, LVS | no error beyond a stock block's | pass | `drc`, `lvs` |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% and 99.6%, 28 of 30 and 19 of 20 | `coverage`, `mutants` |
 
@@ -109,23 +106,18 @@ figures are in runs/release.rst.
 - Every figure that passes through an SRAM (its timing, the power and the
   IR drop) rests on the typical-only `fakeram_256x64` model, with 10% derates
   on its cells, and is an estimate.
-- Release 1.1 misses three of its own goals (signoff/pending, rows
-  without a colon, runs/clock_balance.rst). The `clk` skew at SS is
-  38.1 ps against 30, set by the leaves of registers that capture inputs,
-  which run ahead on purpose, and by leaves that are already SLVT. The
-  worst hold slack at FF is +2.8 ps against +3, at `scan_in[3]` into a
-  bank's first scan cell, where every cell is already RVT. `views-check`
-  fails on `axi_bready` (below).
-- The input arcs of the timing models carry no derates, so input setup
-  and hold read through them are 23 to 63 ps more generous than the block's
-  own timing. At 63 ps (`axi_bready`, setup at SS) this is over the 60 ps
-  that `views-check` allows, so the check fails on 1 of 601 ports. The
-  early models' arcs were measured at the table loads, midway between them
-  and at the SDC loads, and can read above the earliest arrival at other
-  loads where it bends between two of them.
-- Release run R4 was not one clean-clone run. The stages from the skew step
-  on ran again in the same build folder after a fix, and the sign-off ran
-  a third time there after the new views were committed (runs/release.rst).
+- Release 1.1 misses one of its own goals (signoff/pending, a row without
+  a colon, runs/clock_balance.rst). The `clk` skew at SS is 42.7 ps
+  against 30. The leaves of registers that capture inputs run ahead on
+  purpose, the latest leaves are already SLVT, and the ECO's swap of one
+  capture leaf to SLVT, which brought the hold of `scan_in[3]` over its
+  goal, made that leaf's flip-flops the earliest (38.1 ps without it,
+  runs/eco.rst).
+- The timing models' input arcs carry the derates, but the resets' arcs
+  (`rst_n`, `aresetn`) are the model writer's, without them. The early
+  models' arcs were measured at the table loads, midway between them and
+  at the SDC loads, and can read above the earliest arrival at other loads
+  where it bends between two of them.
 - The handshake pairs between the `clk` and `aclk` trees lie up to 36.6 ps
   apart at SS on the routed block. The clock-tree stage checks them
   against 30 ps and read 20.8 ps with estimated wires. Their paths meet
@@ -136,8 +128,9 @@ figures are in runs/release.rst.
 - The balancing runs that found the HB hold cells ran without the flow's
   list of cells not to use. Hold repair at the clock-tree stage now uses
   those cells, which the platform otherwise bars to ease congestion.
-- The ECO stage repairs only by flavour swaps and stops if a hold miss is
-  left (runs/eco.rst).
+- The ECO stage repairs only by flavour swaps, of data cells and of
+  capture leaves, and stops if a hold miss is left. It times the func
+  constraints only (runs/eco.rst).
 - The queue-depth model is compared with the RTL only on the sustained
   workload (`make model-queue-rtl`, exact agreement over 16 blocks), where
   the lanes set the pace and no queue fills. A full queue that holds the

@@ -10,7 +10,7 @@ are extracted and read back, with the clocks propagated and without the
 driving cell that `constraints/func.sdc` puts on the clock ports.
 
 The files kept here were written by `make views` from the routed database
-of release run R4 (release 1.1). The LEF and the pin order are unchanged
+of release run R6 (release 1.1). The LEF and the pin order are unchanged
 from release 1.0.1. Sign-off's `rebuilt` check compares them with
 every new build. The layout repeats exactly only at the thread count that
 built it (`NUM_CORES=8`), so a build at another count need not match them.
@@ -36,9 +36,12 @@ Each corner has two models of one cell, `danube_duc`. They are the same but
 for the clock-to-output arcs:
 
 - `danube_duc_CORNER.lib` is the model that OpenROAD's `write_timing_model`
-  writes, with each pin's timing groups put in a fixed order. Its
-  clock-to-output arc of each output comes from the latest launching
-  register. Use it for setup (max) analysis.
+  writes, with each pin's timing groups put in a fixed order and each
+  input's setup and hold arcs replaced by figures measured on the routed
+  block with sign-off's derates (the resets keep the tool's arcs, which
+  carry their `set_max_delay` budget). Its clock-to-output arc of each
+  output comes from the latest launching register. Use it for setup (max)
+  analysis.
 - `danube_duc_CORNER_early.lib` (library `danube_duc_CORNER_early`) has
   each clock-to-output arc from the earliest launching register instead,
   measured on the routed block with sign-off's 5% derates on cells and nets
@@ -66,19 +69,24 @@ project's own checks in `make signoff`.
 
 ## What the models do not carry
 
-- The input arcs and the setup model's clock-to-output arcs carry no
-  on-chip variation, while the block's own timing applies 5% derates on
-  cells and nets and 10% on the SRAMs. The input margins that the models
-  give are 23 to 52 ps above the routed slack at the same budget, for setup
-  and for hold (runs/views_check.rst). Leave that margin at the top, or time
-  the block's inputs on the routed netlist and SPEF.
+- The input arcs carry the block's derates from release 1.1 on (5% on
+  cells and nets, 10% on the SRAMs), so an input's margin through the model
+  follows the block's own slack port by port. Against the port budgets of
+  `constraints/func.sdc`, which count from the mean clock arrival without
+  OCV, the model margins still lie 12 to 22 ps above the routed slack, the
+  same for every input of a clock and corner: sign-off launches the outside
+  data from a reference register's derated clock (runs/views_check.rst).
+  A top that applies its own OCV to its side of the port sees no such
+  distance.
 - Between the loads at which the early arcs were measured, a straight-line
   reading can pass above the earliest arrival where the arrival bends
   between them. It was measured at the table loads, midway between them and
   at the SDC loads only.
 - The early models keep the setup model's output transition tables.
-- Input arcs are scalar, written with the `BUFx4_ASAP7_75t_L` driver that
+- Input arcs are scalar, measured with the `BUFx4_ASAP7_75t_L` driver that
   the constraints assume on every data input.
+- The resets' (`rst_n`, `aresetn`) arcs are the model writer's, without
+  derates.
 - The SRAM timing and power come from the `fakeram_256x64` model, which is
   typical only. The SS and FF figures of the SRAMs, the power and the IR
   drop are estimates on that model.
