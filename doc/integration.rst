@@ -6,33 +6,24 @@ SS corner (0.63 V, 100 C). Its signals use M1 to M7, its supply pins are M7
 straps, and M8 and M9 are left to your power grid and your routing. The chip
 places eight instances, one for each pair of transmit chains.
 
-Release 1.1 changed the clock tree, and its first table below gives the
-clock figures of its release run R4 (runs/release.rst). Its sign-off
-figures are in ``runs/signoff.csv`` and runs/clock_balance.rst, and its
-timing models in ``views/``. Every other measured figure on this page is
-release 1.0's and has not been measured again on the new layout. Those
-figures come from run R1 of
-``runs/signoff_clean.rst``, which built the release layout from a clean
-checkout of commit d55bd83. Its main figures are recorded in
-``runs/signoff.csv``. The rest are read from its sign-off report
-(``build/signoff/danube_duc/report.json`` in its clone) and the timing reports
-beside it, from its flow logs, from the clock figures that ``make
-clock-report`` wrote from its final layout, and from its views, which are kept
-in ``views/``. Each table names its source. Figures that rest on the SRAM
-model, whose Liberty is typical only, are estimates.
-
-R1 ended in ``SIGNOFF FAIL`` on the ``rebuilt`` check alone, because
-``views/`` still held the timing models of the previous layout when it ran.
-Every other check passed. With R1's models kept, the release run R2 (commit
-bf6940d, release 1.0) rebuilt the same layout from a fresh clone and ended
-in ``SIGNOFF PASS`` with the same figures (runs/release.rst). The figures
-on the timing models come from ``make views-check`` on the views that
-commit 2691c60 writes from R2's database (``runs/views_check.rst``).
+The figures on this page come from R6, the release run of release 1.1.
+R6 is a single ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit a7df04d, and it ended in ``SIGNOFF PASS`` with the project's own
+checks passing, ``make views-check`` among them. Its sign-off figures are
+recorded in ``runs/signoff.csv``, the run in runs/release.rst, its clock
+figures in runs/clock_balance.rst and the check of its timing models in
+runs/views_check.rst. The rest are read from its sign-off report
+(``build/signoff/danube_duc/report.json`` in its clone) and the timing
+reports beside it, from its flow logs, from ``make clock-report`` and
+``make worst-paths`` on its final layout, and from its views, which equal
+those kept in ``views/``. Each table names its source. Figures that rest on
+the SRAM model, whose Liberty is typical only, are estimates.
+runs/release.rst also records the release runs before R6.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (R1, sign-off report)
+.. list-table:: Outline (R6, sign-off report)
    :header-rows: 1
 
    * - Item
@@ -42,9 +33,9 @@ Outline and pins
    * - Core
      - 225.072 um x 162.000 um, 2.16 um inside the outline on every side
    * - Cells, without fill, decap and tap cells
-     - 67,847, 10,286 um2
+     - 65,006, 9,995 um2
    * - Utilization of the core
-     - 47.9% (cells, taps and the ten SRAMs)
+     - 47.1% (cells, taps and the ten SRAMs)
 
 The outline was fixed at RTL freeze and will not grow. The specification
 limits it to 38,153 um2.
@@ -54,7 +45,7 @@ on M4, north and south pins on M5. Each is 0.024 um wide, reaches 0.24 um
 into the outline and sits on a routing track.
 
 .. list-table:: Pins by edge (``views/danube_duc_pin_order.txt``, equal to
-   the build of R1)
+   the build of R6)
    :header-rows: 1
 
    * - Edge
@@ -122,7 +113,7 @@ Keep-outs and routing over the block
 
 The LEF obstructs M1 to M7 and the threshold-voltage implant layers over the
 whole outline. You can place no cell inside it and route nothing over it on
-M1 to M7. M8 and M9 are free. In R1 the routing check found no net above M7
+M1 to M7. M8 and M9 are free. In R6 the routing check found no net above M7
 and no wire of the block on M8 or M9, so your signals and your supply grid
 may cross the block on those two layers.
 
@@ -138,7 +129,7 @@ The block's ``VDD`` and ``VSS`` pins are its M7 straps, which run north to
 south over the core. Below them the block has M5 and M6 straps at a 5.4 um
 pitch and M1 and M2 rails in every row.
 
-.. list-table:: Supply pins (``views/danube_duc.lef``, equal to the build of R1)
+.. list-table:: Supply pins (``views/danube_duc.lef``, equal to the build of R6)
    :header-rows: 1
 
    * - Net
@@ -163,7 +154,7 @@ crossing with an M7 strap of the same net. The IR figure below holds for one
 the block's lower edge and at least 0.544 um wide.
 
 .. list-table:: M8 straps assumed by the IR analysis
-   (``signoff/ir_sources.toml``, as read in R1)
+   (``signoff/ir_sources.toml``, as read in R6)
    :header-rows: 1
 
    * - Net
@@ -193,7 +184,7 @@ whole, and the drops of the levels add. The block's share was taken at the
 typical corner with the power of the sustained workload, in which every SRAM
 carries the specification's 4 mW on top of the power of its own model.
 
-.. list-table:: Static IR drop (R1, sign-off report)
+.. list-table:: Static IR drop (R6, sign-off report)
    :header-rows: 1
 
    * - Rail
@@ -201,15 +192,15 @@ carries the specification's 4 mW on top of the power of its own model.
      - Worst place
      - Left for the chip's grid
    * - ``VDD``
-     - 1.04%, 7.31 mV of 0.70 V
+     - 1.04%, 7.29 mV of 0.70 V
      - Bank 0 SRAM, (98.824, 143.328)
-     - 1.96%, 13.69 mV
+     - 1.96%, 13.71 mV
    * - ``VSS``
-     - 1.08%, 7.57 mV of 0.70 V
-     - Bank 0 SRAM, (98.824, 142.944)
-     - 1.92%, 13.43 mV
+     - 1.10%, 7.67 mV of 0.70 V
+     - Clock driver of mask SRAM 0 (``clkbuf_sram_8``), (59.832, 163.620)
+     - 1.90%, 13.33 mV
 
-Your grid must therefore keep every crossing within 13.4 mV of the supply on
+Your grid must therefore keep every crossing within 13.3 mV of the supply on
 either rail, from the bumps to the M8 straps.
 
 Power
@@ -218,27 +209,27 @@ Power
 The power below is that of the testbench's sustained workload on the final
 netlist (``test=workload``, 25.8 us with ``clk`` at 1.0 GHz and ``aclk`` at
 500 MHz), at the typical corner with extracted parasitics. The activity
-covers every pin, and glitches are not counted. In R1 the workload keeps real
+covers every pin, and glitches are not counted. In R6 the workload keeps real
 time with 1,156.7 cycles a block against 1,562.5, on the RTL and on the final
 netlist alike.
 
-.. list-table:: Power on the sustained workload (R1, sign-off report)
+.. list-table:: Power on the sustained workload (R6, sign-off report)
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock network
-     - 10.9 mW
+     - 9.5 mW
    * - Registers
-     - 12.0 mW
+     - 12.1 mW
    * - Combinational logic
-     - 10.1 mW
+     - 9.6 mW
    * - Ten SRAMs, 2.8 mW each from the model plus the 4 mW above
      - 68.3 mW (estimate)
    * - Total, of which 1.5 mW is leakage
-     - 101.4 mW
+     - 99.5 mW
    * - Supply current at 0.70 V
-     - 144.8 mA
+     - 142.2 mA
 
 Clocks
 ------
@@ -258,24 +249,27 @@ Trees inside the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block builds its own trees behind the two pins, from
-``BUFx24_ASAP7_75t_L`` buffers and the kit's clock gates. The ``clk`` pin
-drives only one ``BUFx24_ASAP7_75t_L`` (``clk_pin_buffer``), placed just
-inside the pin at the east end of the south pin strip. That buffer drives the
-long wire to the root of the tree, so your driver sees only its input and a
-short wire. Each of the ten SRAMs takes its clock from a leaf buffer of its
-own (``clkbuf_sram_0`` to ``clkbuf_sram_9``), placed beside the SRAM's clock
-pin. It is a copy of the nearest leaf buffer of the register tree and hangs
-on the same parent net, so the SRAM is clocked with that leaf's registers.
+``BUFx24_ASAP7_75t_L`` buffers at the root and trunk, ``BUFx12f`` leaf
+buffers, balancing delay cells and the kit's clock gates. The ``clk`` pin
+drives only one ``BUFx24_ASAP7_75t_L`` (``clk_pin_buffer5927``), placed
+just inside the pin at the east end of the south pin strip. That buffer
+drives the long wire to the root of the tree, so your driver sees only its
+input and a short wire. Each of the ten SRAMs takes its clock from a driver
+of its own (``clkbuf_sram_0`` to ``clkbuf_sram_9``), placed beside the
+SRAM's clock pin and hung one level above the clock net of the SRAM's own
+write registers, so that the SRAM is clocked ahead of them.
 
 The ``aclk`` tree is much smaller than the ``clk`` tree, and the AXI slave
 hands its requests to the register file as ordinary paths between the two
-clocks. Ten ``BUFx4_ASAP7_75t_L`` in a row at the ``aclk`` pin therefore delay
-the ``aclk`` tree to the mean insertion of the ``clk`` tree. The clock-tree
-stage adds them while the handshake skew shrinks, and it stops the build if
-a pair of handshake registers on the two clocks lies more than 30 ps apart at
-the slow or the fast corner. In R1 the worst pair there was 28.1 ps, with
-placement parasitics (``FLW-0936`` of ``4_1_cts.log``). The table below gives
-the figures of the final layout.
+clocks. Eleven ``BUFx4_ASAP7_75t_L`` in a row at the ``aclk`` pin therefore
+delay the ``aclk`` tree to the mean insertion of the ``clk`` tree. The
+clock-tree stage adds them while the handshake skew shrinks, and it stops
+the build if a pair of handshake registers on the two clocks lies more than
+30 ps apart at the slow or the fast corner. In R6 the worst pair there was
+20.8 ps at the slow corner, with placement parasitics (``FLW-0936`` of
+``4_1_cts.log``). On the final layout the pairs lie up to 36.6 ps apart at
+SS, as the table below gives, and every path between them meets sign-off's
+setup and hold limits.
 
 Insertion delay in the table is the mean arrival at the flip-flops, midway
 between the early and the late arrival with the constraints' 5% OCV, so the
@@ -286,7 +280,8 @@ the insertion delay gets exactly its budget. The slew limit of 60 ps holds at
 the typical corner, and the clock pins of every register and SRAM are
 measured.
 
-.. list-table:: Clock trees of release 1.1 (R4: ``make clock-report`` on its final layout)
+.. list-table:: Clock trees (R6: ``make clock-report`` on its final layout,
+   its sign-off report and timing reports, and its views)
    :header-rows: 1
 
    * - Figure
@@ -302,83 +297,50 @@ measured.
      - 252.0 ps
      - 200.9 ps
    * - ``clk`` skew
-     - 38.1 ps
-     - 25.7 ps
-     - 24.7 ps
+     - 42.7 ps
+     - 28.1 ps
+     - 25.1 ps
    * - ``aclk`` skew
      - 9.4 ps
      - 9.1 ps
      - 9.3 ps
+   * - Port register furthest from the mean, ``clk`` (limit 50 ps)
+     - 26.2 ps
+     - 18.0 ps
+     - 13.5 ps
+   * - Port register furthest from the mean, ``aclk`` (limit 100 ps)
+     - 5.4 ps
+     - 5.3 ps
+     - 5.4 ps
    * - Worst handshake pair between the trees, 709 pairs
      - 36.6 ps
      - 16.9 ps
      - 8.6 ps
    * - Worst transition at a clock pin, 12,361 pins of registers and SRAMs
+       (limit 60 ps at TT)
      - 47.9 ps
      - 38.5 ps
      - 34.8 ps
-
-.. list-table:: Clock trees of release 1.0 (R1: ``make clock-report`` on its final layout,
-   its sign-off report and timing reports, and its views)
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - ``clk`` insertion delay, 12,251 flip-flops
-     - 301.6 ps
-     - 236.0 ps
-     - 198.5 ps
-   * - ``aclk`` insertion delay, 100 flip-flops
-     - 320.6 ps
-     - 239.8 ps
-     - 191.9 ps
-   * - ``clk`` skew
-     - 64.8 ps
-     - 59.6 ps
-     - 57.2 ps
-   * - ``aclk`` skew
-     - 11.0 ps
-     - 10.9 ps
-     - 11.2 ps
-   * - Port register furthest from the mean, ``clk`` (limit 50 ps)
-     - 33.0 ps
-     - 33.2 ps
-     - 33.6 ps
-   * - Port register furthest from the mean, ``aclk`` (limit 100 ps)
-     - 6.3 ps
-     - 6.3 ps
-     - 6.5 ps
-   * - Worst handshake pair between the trees, 709 pairs (limit 30 ps)
-     - 23.6 ps
-     - 7.5 ps
-     - 16.7 ps
-   * - Worst transition at a clock pin, 12,361 pins of registers and SRAMs
-       (limit 60 ps at TT)
-     - 36.1 ps
-     - 32.0 ps
-     - 30.6 ps
    * - Transition at the ``clk`` pin from the sign-off driver
      - 16.4 ps
-     - 11.6 ps
+     - 11.5 ps
      - 9.1 ps
    * - Transition at the ``aclk`` pin from the sign-off driver
-     - 11.7 ps
+     - 11.8 ps
      - 8.1 ps
      - 6.3 ps
    * - Pin capacitance in the Liberty views, ``clk`` and ``aclk``
-     - 2.58 fF, 0.80 fF
+     - 2.57 fF, 0.83 fF
      -
-     - 3.04 fF, 0.88 fF
+     - 3.03 fF, 0.91 fF
    * - Clock-tree path arcs in the Liberty views, ``clk``, rising edge
-     - 253.0 ps to 336.2 ps
+     - 224.8 ps to 329.7 ps
      -
-     - 166.0 ps to 234.3 ps
+     - 152.2 ps to 216.8 ps
    * - Clock-tree path arcs in the Liberty views, ``aclk``, rising edge
-     - 305.8 ps to 325.5 ps
+     - 324.0 ps to 342.5 ps
      -
-     - 181.1 ps to 197.0 ps
+     - 191.1 ps to 205.0 ps
 
 For sign-off each clock pin is driven by a ``BUFx4_ASAP7_75t_L``, like every
 other input. Give the pins edges no slower than the transitions in the
@@ -400,8 +362,8 @@ the block's pins, not to these arcs.
 The models are written without the sign-off driver on the clock pins,
 because a model would count that driver into every arc. The last buffer of
 your tree takes its place. The insertion delays in the table count from the
-edge at that driver's input, which is at most 4.7 ps earlier than the pin
-edge in R1 (``clk`` at SS). Compare the clock latency that your timer reports
+edge at that driver's input, which is at most 4.6 ps earlier than the pin
+edge in R6 (``clk`` at SS). Compare the clock latency that your timer reports
 for the block's registers with the table on that basis.
 
 Each corner has two models, and your timer needs both. The setup model
@@ -419,16 +381,21 @@ the early model for min analysis at each corner:
    read_liberty -corner ff -max views/danube_duc_fast.lib
    read_liberty -corner ff -min views/danube_duc_fast_early.lib
 
-The setup model alone reads up to 203 ps (SS) and 115 ps (FF) more output
+The setup model alone reads up to 196 ps (SS) and 108 ps (FF) more output
 hold on ``axi_rvalid`` than the block has, because that output is gated by
-the ``aclk`` reset synchronizer as well as by its response register. At
-the SDC loads the early arcs read no more than the block's earliest
-arrival, and up to 4.1 ps less. The input arcs and the setup model's
-clock-to-output arcs carry no on-chip variation, while the block's own
-timing applies 5% derates on cells and nets and 10% on the SRAMs, so the
-input margins read through the models are 23 to 52 ps larger than the
-block's own, for setup and for hold. ``runs/views_check.rst`` gives the
-check of all four models against the port budgets.
+the ``aclk`` reset synchronizer as well as by its response register
+(``make views-check`` on R6's views with each setup model copied over its
+early model, runs/views_check.rst). At the SDC loads the early arcs read no more than the
+block's earliest arrival, and up to 3.1 ps less. Since release 1.1 each
+input's setup and hold arcs are measured on the routed block with the
+block's derates (5% on cells and nets, 10% on the SRAMs), so the input
+margins read through the models follow the block's own slack. In R6 they
+lie 21.3 to 22.3 ps above it at SS and 12.2 to 15.2 ps above it at FF on
+every timed input, because the budgets count from the mean clock arrival
+while sign-off launches the outside data from a derated reference register.
+The resets keep the model writer's arcs.
+``runs/views_check.rst`` gives the check of all four models against the
+port budgets, which passed on all 601 timed ports in R6.
 
 Port timing
 -----------
@@ -484,10 +451,11 @@ buffer and about 50 um of wire on the west, north and south edges, and about
 100 um towards the IFFT engine beyond the converter interface. A longer run
 needs a buffer near the pin.
 
-The east inputs have the least margin. The worst setup path of R1 starts at
-``ifft_smp_path``, with 20.3 ps of slack at SS. The worst hold slack of R1 is
-0.4 ps at FF, on a path inside the block, and the worst output hold slack is
-4.6 ps at FF, on ``irq``.
+The east inputs have the least margin. The worst setup path of R6 starts at
+``ifft_smp_data[59]``, with 32.9 ps of slack at SS. The worst hold slack of
+R6 is 5.0 ps at FF, on a path inside the block (bank 1's write data into its
+SRAM), with ``scan_in[3]`` into bank 4's first scan cell at the same figure.
+The worst output hold slack is 5.4 ps at FF, on ``irq``.
 
 Resets
 ------
@@ -518,7 +486,7 @@ What each reset clears and keeps is given in :doc:`interface`. The
 constraints bound each reset's path from its pin to its synchronizer to one
 period of its own clock and check no hold. The testbench's reset tests,
 which apply both resets at their minimum lengths alone and together from
-random states, pass in R1 on the RTL and on the final netlist.
+random states, pass in R6 on the RTL and on the final netlist.
 
 Scan and test modes
 -------------------
@@ -545,7 +513,7 @@ With ``test_mode`` high the resets bypass their synchronizers and reach the
 registers straight from the pins, so keep both high while you shift. The
 clock gates take ``scan_en`` as their test enable and pass the clock during
 shift. In shift mode every port is timed with a 2 ns window against its own
-clock. R1 meets shift hold with 9.0 ps at SS and 0.4 ps at FF.
+clock. R6 meets shift hold with 14.9 ps at SS and 5.0 ps at FF.
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the
 south edge, between 4.3 um and 14.0 um. Each scan port has a buffer of its
@@ -554,7 +522,7 @@ inverted output (``QN``) only. Every link of a chain runs from one cell's
 ``QN`` to the next cell's ``SI``, so a chain inverts the pattern once per
 cell, and the polarity at ``scan_out`` follows the chain's length.
 
-.. list-table:: Scan chains (R1: ``FLW-0911`` of its placement log,
+.. list-table:: Scan chains (R6: ``FLW-0911`` of its placement log,
    ``FLW-0915`` of its clock-tree log and the ``own-flush`` simulation)
    :header-rows: 1
 
@@ -579,7 +547,7 @@ A load takes 1,746 shift cycles, 17.5 us at 100 MHz. The 34 flip-flops of the
 reset synchronizers in the final netlist keep their asynchronous reset and are
 not on the chains. ``make own-flush`` reads the chain lengths from the
 placement log and shifts a pseudo-random pattern through every chain of the
-final netlist (``scripts/gate_sim.py``). It passed in R1 with the
+final netlist (``scripts/gate_sim.py``). It passed in R6 with the
 polarities above.
 
 The chains are stitched by location after global placement and ordered
@@ -619,25 +587,25 @@ a gap of 6.48 um between instances, and each further 21.6 um widens it by
 that much. The x position is free, because every M8 strap crosses all 21 M7
 straps of its net.
 
-.. list-table:: Eight instances, from the figures of R1
+.. list-table:: Eight instances, from the figures of R6
    :header-rows: 1
 
    * - Figure
      - One instance
      - Eight instances
    * - Power on the sustained workload
-     - 101.4 mW
-     - 811 mW
+     - 99.5 mW
+     - 796 mW
    * - Supply current at 0.70 V
-     - 144.8 mA
-     - 1.16 A
+     - 142.2 mA
+     - 1.14 A
    * - Block's IR drop, ``VSS`` (worse rail)
-     - 1.08%
-     - 1.08% in each instance
+     - 1.10%
+     - 1.10% in each instance
 
 The drops of the instances do not add to each other, but each adds to your
 grid's drop at its own crossings. Your grid must keep the crossings of all
-eight within 1.92% (13.4 mV) of the supply while it carries the 1.16 A.
+eight within 1.90% (13.3 mV) of the supply while it carries the 1.14 A.
 Each instance also needs its own ``clk`` and ``aclk`` pins within 20 ps of
 each other. The block sets no limit between instances.
 
@@ -680,7 +648,6 @@ What these figures leave out
 * Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints of
   its own and was not timed. Only the flush was simulated, and no test
   patterns come with the block.
-* Input timing read through the models is 23 to 52 ps more generous than
-  the block's own, since the input arcs carry no derates (see Reading the
+* The resets' arcs in the timing models carry no derates (see Reading the
   timing models).
 * Power was measured at the typical corner only.

@@ -286,6 +286,15 @@ with arcs, with exit code 1:
                                  model hold FF +115 ps from routed, early model hold FF +115.45 ps above routed)
    tolerance 60 ps; 601 timed ports, 418 pass, 183 fail
 
+The same copy made of R6's views, with R6's routed port slack, failed on
+the same 183 outputs, with exit code 1:
+
+.. code-block:: text
+
+   axi_rvalid  south aclk  FAIL (model hold SS +196 ps from routed, early model hold SS +195.70 ps above routed,
+                                 model hold FF +108 ps from routed, early model hold FF +108.40 ps above routed)
+   tolerance 60 ps; 601 timed ports, 418 pass, 183 fail
+
 Release 1.0
 -----------
 
