@@ -318,7 +318,8 @@ buffers, most of them on scan links (runs/hold_buffers.rst). The flow
 allows 30% new buffers, against the stock 20%, which an earlier margin of
 15 ps had exhausted (RSZ-0060).
 
-.. list-table:: Clock tree at the end of ``make cts`` (estimated parasitics, release run R4)
+.. list-table:: Clock tree at the end of ``make cts`` (estimated parasitics,
+   release runs R4 and R6, whose clock-tree databases are the same)
    :header-rows: 1
 
    * - Figure

@@ -186,9 +186,9 @@ because the input arcs carry no derates.
 Input arcs with the derates
 ---------------------------
 
-Release run R4 (release 1.1) ended with ``views-check`` failing on one port
-of 601: the setup model of ``axi_bready`` read 63 ps more margin at SS than
-the routed block has. The input arcs of ``write_timing_model`` leave out the
+Run R4, the first release run of release 1.1, ended with ``views-check``
+failing on one port of 601: the setup model of ``axi_bready`` read 63 ps
+more margin at SS than the routed block has. The input arcs of ``write_timing_model`` leave out the
 sign-off derates, and the input margins of R4's models lay 40 to 63 ps above
 the routed slack at SS and 24 to 34 ps at FF, varying from port to port.
 
