@@ -324,3 +324,15 @@ clocks.
      - 10,090 (65,671 cells, 665 added)
      - interval_eco.rst (SIGNOFF FAIL: electrical, slack, clocks on the new
        logic; rebuilt and record without kept views)
+   * - Interval monitor ECO, run I2, the reworked repair, on R6's block of
+       release 1.1
+     - 676297f (ECO script and route step)
+     - Routed ECO, ``signoff run`` of ``danube_duc_interval``
+     - +33.0
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 10,094 (65,714 cells, 708 added)
+     - interval_eco.rst (29 passed; failed only rebuilt and record, before
+       its views were kept; own checks pass)

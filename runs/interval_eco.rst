@@ -12,9 +12,10 @@ after its timing ECO (``build/flow/results/asap7/danube_duc/eco/6_final.odb``).
 Run I1 was the first full ECO, ``make interval-finish`` with
 ``NUM_CORES=8`` in the main checkout, with the ECO script of commit ea27628
 and the route step of commit 4530627, on the 1.1 block of release run R6.
-Its repair was then reworked, and the reworked chain has been run to the end
-of the repair but not routed. Each section says which of the two its figures
-come from.
+Its repair was then reworked, and run I2 took the reworked chain to the end
+in the same build folder: route, views, sign-off and the project's own
+checks. Each section says which run its figures come from. The release run
+of release 1.2 is recorded in runs/release.rst.
 
 Patch
 -----
@@ -279,10 +280,72 @@ violation:
    [INFO FLW-0969] Cells added: 708 (flip-flop 107, logic 484, tap buffer 31, tap inverter 14, leaf 2, scan_enable 9, buffer 24, hold 37). Cells of release 1.1 rewired: 19.
    [INFO FLW-0969] Nets rerouted: 22268. Wire length of the nets on the new and rewired cells: 1830 um of release 1.1, 9347 um after the ECO.
 
-Sign-off of I2's routed layout, its views and the own checks on it have not
-been run yet.
-
 Run I1 used this step unchanged.
+
+Result of run I2
+----------------
+
+``make views`` with the layout variables of ``eco/interval/interval.mk``
+wrote the views of I2's database into ``build/interval/views``, and
+``signoff run signoff/danube_duc_interval.toml -j 8`` on that layout passed
+29 checks in about 17 minutes. It failed only ``rebuilt``, since no views
+of the ECO were kept yet, and ``record``, since runs/signoff.csv had no row
+for ``danube_duc_interval``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 109 changes
+   PASS  clocks       16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        5 of 5 items passed
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.committed: there is no file views/interval/danube_duc.lef
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL danube_duc_interval (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
+
+The five own checks passed on I2's layout and views: the four-state reset
+check, the scan flush with the chain lengths that the edit step logged, the
+floorplan check, the SLVT share and ``views-check``. Its views were then
+kept in ``views/interval/``.
+
+The worst setup path at SS is the input ``ifft_smp_data[59]`` of release
+1.1 (+33.0 ps), no longer the monitor. The worst hold path at FF is
+``scan_in[3]`` into a bank's scan input (+3.9 ps, +5.0 in R6), a path of
+release 1.1 whose wires the route step laid again. The worst slew pin is a
+pin of release 1.1 at each corner (296 ps at SS against 320), and the new
+``stall_event`` flip-flop is the latest ``clk`` pin of the block.
+
+On the routed netlist, sign-off's ``gatesim`` ran the twelve bench runs at
+four seeds each. In every workload run the blocks took 1,156 to 1,158
+cycles (the bench's ``monitor: interval`` lines), and the bench compared
+``BLOCK_CYCLES`` and ``STALL_CYCLES`` with its own count on every block.
+
+``make interval-clock-report`` on I2's database (``scripts/clock_report.tcl``,
+one corner a session, with the routed wires of the views):
+
+.. code-block:: text
+
+   clock figures at the slow corner
+   clk: 12358 registers, mean insertion 314.2 ps, earliest 287.4 ps, latest 342.2 ps, skew 54.9 ps
+   clock pins: 12468, worst slew 48.2 ps at u_intake/head_data[90]$_DFF_P_/CLK
+   clock figures at the typical corner
+   clk: 12358 registers, mean insertion 244.3 ps, earliest 225.7 ps, latest 266.5 ps, skew 40.8 ps
+   clock pins: 12468, worst slew 38.8 ps at u_intake/head_data[90]$_DFF_P_/CLK
+   clock figures at the fast corner
+   clk: 12358 registers, mean insertion 204.6 ps, earliest 190.5 ps, latest 223.2 ps, skew 32.7 ps
+   clock pins: 12468, worst slew 35.1 ps at u_intake/head_data[90]$_DFF_P_/CLK
+
+The ``clk`` skew at SS grows from 42.7 ps (R6) to 54.9 ps: the earliest
+pin is unchanged (287.4 ps) and the latest is now a new flip-flop
+(``stall_event``, 342.2 ps, against 330.1 ps in R6). The new leaves hang one
+level below the parent net, beside 1.1's leaves, but their flip-flops
+arrive later than those of 1.1's leaves on that net. Release 1.1 missed its
+skew goal of 30 ps already; the ECO moves it further away, and its targets
+set no skew figure. It is listed as open.
 
 Result of run I1
 ----------------
@@ -329,47 +392,68 @@ lengths that the edit step logged (chain 1 with 1,853 cells), the floorplan
 check, the SLVT share (18.8% of 65,671 cells) and ``views-check`` (601 of
 601 ports).
 
-.. list-table:: Release 1.1 (R6) against the ECO of run I1
+.. list-table:: Release 1.1 (R6) against the ECO of runs I1 and I2
    :header-rows: 1
 
    * - Figure
      - R6
      - I1
+     - I2
    * - Setup slack at SS, TT and FF (ps)
-     - +32.9, not recorded, not recorded
+     - +32.9, +125.2, +175.4
      - -305.8, +80.2, +173.8
+     - +33.0, +124.6, +173.9
    * - Hold slack at FF, TT and SS (ps)
-     - +5.0, not recorded, not recorded
+     - +5.0, +9.2, +13.7
      - -0.9, +8.9, +13.5
+     - +3.9, +9.5, +14.5
    * - Placed cells
      - 65,006
      - 65,671
+     - 65,714
+   * - Cells added, moved, removed
+     -
+     - 665, 0, 0
+     - 708, 0, 0
    * - Nets rerouted (sign-off's count)
      -
      - 29,227
+     - 29,449
    * - Wire length (um)
      - 404,165
      - 412,019
+     - 411,939
    * - Power, sustained workload at TT (mW)
      - 99.53
      - 99.74
+     - 99.75
+   * - ``clk`` skew at SS (ps)
+     - 42.7
+     - not measured
+     - 54.9
    * - Worst clock-pin slew (ps)
      - 47.9 (SS)
      - 64.8 (TT)
+     - 48.2 (SS), 38.8 (TT), 35.1 (FF)
    * - Static IR drop
      - 1.10%
      - 1.10%
+     - 1.10%
 
-The figures of I1 are sign-off's (``build/signoff/interval-dev/report.json``).
-R6's come from runs/signoff.csv and runs/release.rst. I1 is a development
-run. Release 1.2 has no release run yet.
+The figures of I1 and I2 are sign-off's (``build/signoff/interval-dev`` and
+``interval-dev2``, ``report.json``), the skew and the slew at SS and FF
+those of the clock report above. R6's setup and hold at TT and FF come from
+sign-off's report in R6's build folder (``build/signoff/danube_duc/report.json``),
+in which I1 and I2 were built too; its recorded figures equal those of
+runs/signoff.csv. The rest of R6's figures come from runs/signoff.csv and
+runs/release.rst. I1 and I2 are development runs.
 
 .. figure:: ../doc/layout_interval.png
 
-   Run I1's layout, the 665 cells that the ECO added in colour. The cluster
-   at the south-west is the monitor beside the register file's response
-   flip-flops. The cells along the west edge are the tap buffers of
-   ``cb_valid`` and ``cb_ready``.
+   Run I2's layout (``make interval-picture``), the 708 cells that the ECO
+   added in colour. The cluster at the south-west is the monitor beside the
+   register file's response flip-flops. The few cells towards the west edge
+   and the north-west are tap cells of ``cb_valid`` and ``cb_ready``.
 
 What failed on the way
 ----------------------
