@@ -341,11 +341,26 @@ one corner a session, with the routed wires of the views):
 
 The ``clk`` skew at SS grows from 42.7 ps (R6) to 54.9 ps: the earliest
 pin is unchanged (287.4 ps) and the latest is now a new flip-flop
-(``stall_event``, 342.2 ps, against 330.1 ps in R6). The new leaves hang one
-level below the parent net, beside 1.1's leaves, but their flip-flops
-arrive later than those of 1.1's leaves on that net. Release 1.1 missed its
-skew goal of 30 ps already; the ECO moves it further away, and its targets
-set no skew figure. It is listed as open.
+(``stall_event``, 342.2 ps, against 330.1 ps in R6). The new leaves hang on the parent
+net beside release 1.1's leaf there, but each ``BUFx24`` drives 53 or 54
+flip-flops, and the one leaf of 1.1 on that net is a ``BUFx12f`` with 19.
+``studies/interval_skew/leaves.tcl`` on I2's database at the slow corner,
+with the routed wires, reads the arrivals on that net (in ps, as the
+script prints them, with the constraints' source latency):
+
+.. code-block:: text
+
+   parent net clkdelay_net6075
+   u_registers/interval_leaf_1    BUFx24_ASAP7_75t_L   in 319.2 out 359.7 sinks  53 361.3..368.1 slew 36.2
+   u_registers/interval_leaf_0    BUFx24_ASAP7_75t_L   in 319.2 out 359.4 sinks  54 361.1..366.4 slew 35.6
+   clkbuf_leaf_369_clk_regs       BUFx12f_ASAP7_75t_L  in 318.2 out 346.5 sinks  19 346.9..348.3 slew 20.5
+
+The new leaves take 40 ps from input to output against 28 ps for 1.1's
+leaf, so their flip-flops land 14 to 20 ps after that leaf's. Smaller
+leaves with about 20 flip-flops each would bring them in line; that was
+not tried. Release 1.1 missed its skew goal of 30 ps already; the ECO moves
+it further away, and the ECO's targets set no skew figure. It is listed as
+open (signoff/pending).
 
 Result of run I1
 ----------------
