@@ -356,11 +356,51 @@ script prints them, with the constraints' source latency):
    clkbuf_leaf_369_clk_regs       BUFx12f_ASAP7_75t_L  in 318.2 out 346.5 sinks  19 346.9..348.3 slew 20.5
 
 The new leaves take 40 ps from input to output against 28 ps for 1.1's
-leaf, so their flip-flops land 14 to 20 ps after that leaf's. Smaller
-leaves with about 20 flip-flops each would bring them in line; that was
-not tried. Release 1.1 missed its skew goal of 30 ps already; the ECO moves
-it further away, and the ECO's targets set no skew figure. It is listed as
-open (signoff/pending).
+leaf, so their flip-flops land 14 to 20 ps after that leaf's.
+
+Smaller leaves were then tried before routing, with
+``studies/interval_skew/leaf_study.sh``: the ECO's edit step and its first
+repair session (slow corner, func mode, estimated wires) on the main
+build's release 1.1 block, with the leaf limit of 55 flip-flops changed in
+a copy of ``flow/eco_interval.tcl``. Mean insertion of each leaf's sinks
+at SS, in ps, from the repair session's ``FLW-0965`` lines (I2's own repair
+log for the first row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - New leaves
+     - New flip-flops
+     - Release 1.1's leaf on the same net
+     - Whole block hold at SS, estimated
+   * - 2 ``BUFx24``, 53 and 54 sinks (I2)
+     - 400.0 and 400.2
+     - 386.0
+     - +17.9 ps
+   * - 4 ``BUFx16f``, 26 and 27 sinks
+     - 402.1 to 404.0
+     - 396.5
+     - +15.2 ps
+   * - 4 ``BUFx12f``, 26 and 27 sinks
+     - 399.1 to 401.7
+     - 395.9
+     - +16.1 ps
+   * - 8 ``BUFx12f``, 13 and 14 sinks
+     - 411.1 to 415.5
+     - 412.2
+     - -2.9 ps
+
+The parent net is the output of a delay buffer of release 1.1's tree
+balancing (``clkdelay6078``), which drove the one leaf before the ECO.
+Every load that the ECO adds slows it, so the new flip-flops land at 400 ps
+or later in every arrangement: smaller leaves only move release 1.1's
+leaf later to meet them, and eight leaves break the block's hold. Bringing
+the new flip-flops in earlier needs a parent higher in the tree than the
+parent of the nearest ungated leaf, which the ECO's clock rule (finding E4)
+names, or a faster driver of that net, which would resize a cell of release
+1.1. Neither was done. Release 1.1 missed its skew goal of 30 ps already;
+the ECO moves it further away, and the ECO's targets set no skew figure. It
+is listed as open (signoff/pending).
 
 Result of run I1
 ----------------
