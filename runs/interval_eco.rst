@@ -345,8 +345,10 @@ pin is unchanged (287.4 ps) and the latest is now a new flip-flop
 net beside release 1.1's leaf there, but each ``BUFx24`` drives 53 or 54
 flip-flops, and the one leaf of 1.1 on that net is a ``BUFx12f`` with 19.
 ``studies/interval_skew/leaves.tcl`` on I2's database at the slow corner,
-with the routed wires, reads the arrivals on that net (in ps, as the
-script prints them, with the constraints' source latency):
+with the routed wires, reads the arrivals on that net. They are late
+arrivals in ps, with the constraints' 5% late derate; the clock report
+above gives the mean of the late and the early arrival, so its figures lie
+lower (342.2 ps for ``stall_event``, whose late arrival is 368.1 ps):
 
 .. code-block:: text
 
@@ -356,7 +358,13 @@ script prints them, with the constraints' source latency):
    clkbuf_leaf_369_clk_regs       BUFx12f_ASAP7_75t_L  in 318.2 out 346.5 sinks  19 346.9..348.3 slew 20.5
 
 The new leaves take 40 ps from input to output against 28 ps for 1.1's
-leaf, so their flip-flops land 14 to 20 ps after that leaf's.
+leaf, so their flip-flops land 14 to 20 ps after that leaf's. The two new
+loads also slow the parent net: ``studies/interval_skew/leaf_arrival.tcl``
+reads that on release 1.1's routed block (the main build's
+``eco/6_final.odb`` with the extracted wires of its views, one load on the
+parent) the same leaf's input arrives at 305.7 ps and its sinks at 329.1
+to 330.0 ps, late and derated, against 318.2 ps and 346.9 to 348.3 ps
+after the ECO.
 
 Smaller leaves were then tried before routing, with
 ``studies/interval_skew/leaf_study.sh``: the ECO's edit step and its first
