@@ -242,10 +242,12 @@ named.
        adding a clock buffer to mend it fails the frozen clock-tree check,
        which compares the master and place of every tree cell.
      - Medium
-     - The new flip-flops hang on a leaf buffer of their own, on the parent of
+     - The new flip-flops hang on leaf buffers of their own, on the parent of
        the register file's nearest ungated leaf, so no leaf of release 1.1
-       gains load. The buffer and its sinks are listed as exceptions to the
-       frozen clock tree, with that reason.
+       gains load. Release 1.2 uses two ``BUFx24`` of at most 55 flip-flops
+       each, since one leaf of all 107 broke the 60 ps limit at TT once
+       routed (runs/interval_eco.rst). The buffers and their sinks are
+       listed as exceptions to the frozen clock tree, with that reason.
      - ``clocks`` and ``frozen`` in ``signoff run`` of
        ``danube_duc_interval``, clock-pin slew report on the ECO layout
    * - E5

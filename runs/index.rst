@@ -336,3 +336,15 @@ clocks.
      - 10,094 (65,714 cells, 708 added)
      - interval_eco.rst (29 passed; failed only rebuilt and record, before
        its views were kept; own checks pass)
+   * - Release run R7, clean clone, release 1.2: release 1.1 and the
+       interval ECO on it
+     - a3a6afe
+     - ``make signoff``
+     - +32.9 (1.1), +33.0 (ECO)
+     - 0
+     - +5.0 (1.1), +3.9 (ECO)
+     - 0
+     - 0
+     - 9,995 (1.1), 10,094 (ECO, 708 cells added)
+     - release.rst (SIGNOFF PASS for both, 29 and 30 passed, own checks
+       pass on both layouts)

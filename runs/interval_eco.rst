@@ -257,11 +257,12 @@ adds 708 cells, and ``make interval-precheck`` passes:
 Sign-off's ``equiv``, ``structure``, ``frozen`` and ``placement`` pass on
 that database.
 
-Not yet run: the route step and sign-off of the routed result. The slew and
-capacitance margins and the hold margin rest on one comparison with
-extracted wires, and the estimate read hold at FF 50 ps pessimistic there but
-setup at SS 140 ps optimistic, so the routed setup of the counter compare
-into ``block_cycles_max`` was the main risk before the compare was shortened.
+At this point the reworked chain had not been routed. The slew and
+capacitance margins and the hold margin rested on one comparison with
+extracted wires (I1), where the estimate read hold at FF 50 ps pessimistic
+but setup at SS 140 ps optimistic, so the routed setup of the counter
+compare into ``block_cycles_max`` was the main risk before the compare was
+shortened. Run I2 then routed and signed off this chain (below).
 
 Route
 -----

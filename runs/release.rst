@@ -403,3 +403,71 @@ on R6's build afterwards, and runs/clock_balance.rst gives their figures
 against release 1.0. The layout picture (``make layout-picture``) and the
 clock-tree picture came out the same, byte for byte, as those drawn from
 R4.
+
+Run R7 (commit a3a6afe), release 1.2
+------------------------------------
+
+R7 is the release run of release 1.2: ``make signoff SIGNOFF_FLAGS=--record``,
+run once in a fresh clone of a3a6afe with an empty build folder and the
+locked folder beside it, on eight threads. It took 197 minutes (19:36 to
+22:53 by the clock of the run's log) with a peak of 29.7 GB, in the ECO's
+detailed route. That one command built release 1.1 to its ECO stage, wrote
+its views, applied the interval ECO to that database, wrote the ECO's
+views, and signed off both configurations with the project's own checks on
+both layouts.
+
+Release 1.1's part repeats R6: the views that it rebuilt equal those kept
+in ``views/`` byte for byte, its detailed route ended with no violation
+after 44 minutes (27.1 GB), and its 14 figures in runs/signoff.csv are R6's,
+unchanged. The ECO's part repeats run I2 (runs/interval_eco.rst): its edit
+and repair databases equal I2's byte for byte, its routed DEF equals I2's
+but for the date, its netlist and SPEF are I2's, and the views that it
+rebuilt equal those kept in ``views/interval/``. The ECO's detailed route
+took 48 minutes.
+
+.. code-block:: text
+
+   [INFO FLW-0950] After the ECO, fast corner: setup wns 175.2 ps tns 0.0 ps, hold wns 4.9 ps tns 0.0 ps, 0 hold endpoints below 0.
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   SIGNOFF PASS danube_duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   PASS  views-check
+   == applying model.patch rtl.patch tb.patch in /work/release7/build/interval
+   [INFO FLW-1124] ECO route: 0 router violations, 0 antenna nets, every net routed: 1.
+   [INFO FLW-0969] Cells added: 708 (flip-flop 107, logic 484, tap buffer 31, tap inverter 14, leaf 2, scan_enable 9, buffer 24, hold 37). Cells of release 1.1 rewired: 19.
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  frozen       7 of 7 items passed, 168 s
+           note: clock_tree: frozen.except allows 109 changes
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_block_cycles=1156.7 synth_cells=65967 die_area_um2=38152 core_area_um2=36462 cell_area_um2=10094 wire_length_um=4.1194e+05 power_mw=99.747 period_ns=1 setup_slack_ns=0.033042 hold_slack_ns=0.003855 ...
+   SIGNOFF PASS danube_duc_interval: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   PASS  views-check
+
+runs/signoff.csv is R7's record: R6's rows of ``danube_duc``, written again
+with the same values, and the new rows of ``danube_duc_interval``. The
+ECO's figures against R6 (setup and hold at each corner, cells, nets
+rerouted, wire length, power, clock skew and slew) are in
+runs/interval_eco.rst; R7's sign-off reports give the same values as I2's.
+``make interval-clock-report`` ran on R7's build afterwards and printed
+the figures of I2: ``clk`` skew 54.9 ps at SS, 40.8 at TT and 32.7 at FF,
+and clock-pin slew at most 48.2 ps at SS, 38.8 at TT and 35.1 at FF.
+
+.. code-block:: text
+
+   clock figures at the slow corner, /work/release7/build/flow/results/asap7/danube_duc/interval/6_final.odb
+   clk: 12358 registers, mean insertion 314.2 ps, earliest 287.4 ps, latest 342.2 ps, skew 54.9 ps
+   clock pins: 12468, worst slew 48.2 ps at u_intake/head_data[90]$_DFF_P_/CLK
+   clock figures at the typical corner, /work/release7/build/flow/results/asap7/danube_duc/interval/6_final.odb
+   clock pins: 12468, worst slew 38.8 ps at u_intake/head_data[90]$_DFF_P_/CLK
+   clock figures at the fast corner, /work/release7/build/flow/results/asap7/danube_duc/interval/6_final.odb
+   clock pins: 12468, worst slew 35.1 ps at u_intake/head_data[90]$_DFF_P_/CLK

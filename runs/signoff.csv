@@ -13,3 +13,17 @@ danube_duc,setup_slack_ns,0.032894
 danube_duc,synth_cells,65130
 danube_duc,timed_endpoints,51380
 danube_duc,wire_length_um,404165
+danube_duc_interval,bench_block_cycles,1156.7
+danube_duc_interval,cell_area_um2,10094.4
+danube_duc_interval,core_area_um2,36461.7
+danube_duc_interval,die_area_um2,38152.5
+danube_duc_interval,excepted_endpoints,18
+danube_duc_interval,exceptions,10
+danube_duc_interval,hold_slack_ns,0.003855
+danube_duc_interval,max_delays_ns,3
+danube_duc_interval,period_ns,1
+danube_duc_interval,power_mw,99.7469
+danube_duc_interval,setup_slack_ns,0.033042
+danube_duc_interval,synth_cells,65967
+danube_duc_interval,timed_endpoints,51808
+danube_duc_interval,wire_length_um,411939

@@ -42,27 +42,28 @@ or two on each `ifft_smp_*` input (five to eight before), a worst hold slack of
 601 ports. It missed the `clk` skew at SS: 42.7 ps against 30 ps (64.8
 before). doc/clock_tree.png shows the clock cells of the routed block.
 
-**Release 1.2, in progress: the block interval monitor.** Release 1.2 adds
-four registers and an interrupt (`BLOCK_CYCLES`, `BLOCK_CYCLES_MAX`,
-`BLOCK_LIMIT`, `STALL_CYCLES`, `IRQ_STATUS.SLOW`, doc/interface.rst and
-doc/integration.rst) as a functional ECO on the routed block of release
-1.1. The RTL, testbench and model changes are patches in `eco/interval/`,
-which `make` applies to copies in `build/interval/`, so `rtl/`, `tb/` and
-`model/` stay those of release 1.1 and `make` still builds and signs it off.
-`flow/eco_interval.tcl` adds the monitor to 1.1's routed block, and
+**Release 1.2, commit a3a6afe: SIGNOFF PASS for both configurations, and
+every own check passes on both layouts.** Release 1.2 adds the block
+interval monitor: four registers and an interrupt (`BLOCK_CYCLES`,
+`BLOCK_CYCLES_MAX`, `BLOCK_LIMIT`, `STALL_CYCLES`, `IRQ_STATUS.SLOW`,
+doc/interface.rst and doc/integration.rst), made as a functional ECO on the
+routed block of release 1.1. The RTL, testbench and model changes are
+patches in `eco/interval/`, which `make` applies to copies in
+`build/interval/`, so `rtl/`, `tb/` and `model/` stay those of release 1.1
+and `make` still builds and signs it off. `flow/eco_interval.tcl` adds the
+monitor to 1.1's routed block (708 cells, none of 1.1's moved or removed),
+routes it by the method of the routing trial (runs/eco_route.rst), and
 `signoff/danube_duc_interval.toml` (design `danube_duc_interval`) signs it
-off with a `[frozen]` table. On the patched RTL the bench, coverage and
-mutants meet the block's bars. The routing trial (runs/eco_route.rst) found
-a route step that routes a patch of this size to the end, by laying every
-net again from its guides in about an hour. The first full ECO run, I1,
-routed clean and passed 26 sign-off checks, equivalence among them, but
-missed slew, capacitance, setup (-306 ps), hold (-0.9 ps) and clock-pin
-slew (64.8 ps) on the new logic (runs/interval_eco.rst). The repair now
-estimates the new wires, buffers the new nets, gives the scan enable a tree
-and the new flip-flops two leaves, and passes its own check at three
-corners with margins. The reworked ECO (708 cells added) routed clean in
-run I2, which has not been signed off yet. Release 1.2 has no release run
-yet.
+off with the same limits, a `[frozen]` table and the ECO's targets. Its
+release run R7 was `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+of a3a6afe beside the locked folder, on eight threads, run once: it built
+release 1.1 and the ECO on it and ended in `SIGNOFF PASS` for both
+`danube_duc` (29 checks passed) and `danube_duc_interval` (30 passed), each
+with `lock` and `rebuilt`, and the five own checks passed on both layouts
+(runs/release.rst). Release 1.1's figures came out as in R6, and the ECO's
+as in its development run I2 (runs/interval_eco.rst). Later commits change
+documents, records and signoff/pending only.
+doc/layout_interval.png shows the new cells.
 
 ## Releases
 
@@ -75,8 +76,16 @@ block (`signoff/danube_duc.toml`, views in `views/`) and the ECO on it
 the project's own checks, in `build/signoff/danube_duc` and
 `build/signoff/danube_duc_interval`.
 
+The views of release 1.1 (`danube_duc`) are in `views/` and stay as
+released; those of release 1.2 (`danube_duc_interval`) are in
+`views/interval/`. The LEF and the pin order are the same in both folders,
+byte for byte; the four timing models differ (views/README.md). The GDS,
+netlist and SPEF of each are written into `build/views` and
+`build/interval/views`.
+
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
 | 1.0.1 | 2691c60 | R3 | `SIGNOFF PASS`, all own checks pass | Timing models in a fixed order and an early model for hold |
 | 1.0 | bf6940d | R2 | `SIGNOFF PASS` (a later rebuild failed `rebuilt` on the order of a model's timing groups) | First signed-off layout |
@@ -96,7 +105,8 @@ The block is flat, so there is no timing across levels to run.
 ## Targets and results
 
 Figures are from the release run R6 of release 1.1 (runs/release.rst,
-runs/signoff.csv) unless the run column names another source. Release 1.0's
+runs/signoff.csv) unless the run column names another source. Release run
+R7 rebuilt release 1.1 with the same figures. Release 1.0's
 figures are in runs/release.rst.
 
 | Target | Specification | Measured | Run |
@@ -121,6 +131,28 @@ figures are in runs/release.rst.
 | Power, sustained workload | | 99.5 mW at TT, 68.3 mW of it in the SRAMs by the 4 mW setting, 31.2 mW of logic and clock (33.0 in release 1.0) | `power` |
 | DRC, LVS | no error beyond a stock block's | pass | `drc`, `lvs` |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% and 99.6%, 28 of 30 and 19 of 20 | `coverage`, `mutants` |
+
+### Release 1.2: the ECO's targets
+
+Figures are from the release run R7 (runs/release.rst, runs/signoff.csv),
+the clock-pin slew from `make interval-clock-report` on R7's build.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off of `danube_duc_interval` | `SIGNOFF PASS` with the locked limits, equivalence with the resynthesized patched RTL and `[frozen]` included | `SIGNOFF PASS`: equivalence on 12,458 registers, `[frozen]` ports, pins, pin order, outline, placement and clock tree kept | `signoff run signoff/danube_duc_interval.toml` |
+| Sign-off of `danube_duc` (release 1.1) in the same run | `SIGNOFF PASS`, figures as in R6 | `SIGNOFF PASS`, the figures of runs/signoff.csv equal to R6's | `signoff run signoff/danube_duc.toml` |
+| Cells added, hold buffers included | at most 1,000 | 708 (107 flip-flops, 484 logic cells, 45 tap cells, 2 leaves, 9 scan enable buffers, 24 repair buffers, 37 hold buffers) | `goals`, `frozen` |
+| Cells of 1.1 moved or removed | none | none moved, none removed, none resized | `goals`, `frozen` |
+| Real time on the routed ECO netlist | `block_cycles` at most 1,562.5 | 1,156 to 1,158 cycles a block in every workload run on the routed netlist | `gatesim` |
+| `BLOCK_CYCLES` and `STALL_CYCLES` against the testbench's own count | equal on every block of every run | equal: the workload runs compare them on every block, on the patched RTL and on both netlists | `bench`, `gatesim` |
+| Clock-pin slew on the ECO layout, every corner | at most 60 ps | 48.2 ps at SS, 38.8 at TT, 35.1 at FF | `clocks`, `make interval-clock-report` |
+| `views-check` on the ECO's views | all timed ports | 601 of 601 ports | `views-check` |
+
+The ECO's other figures against R6: setup +33.0 ps at SS (+32.9), hold
++3.9 ps at FF (+5.0), 65,714 placed cells, 411,939 um of wire (404,165),
+99.75 mW (99.53), IR drop 1.10%, and `clk` skew at SS 54.9 ps (42.7),
+which moves release 1.1's missed skew goal further away
+(runs/interval_eco.rst, signoff/pending).
 
 ## Known weaknesses
 
@@ -167,10 +199,20 @@ figures are in runs/release.rst.
   lanes on the current 3,072-bin workload were not run again.
 - Scan capture mode has no constraints of its own and was not timed, and no
   test patterns come with the block.
-- Release 1.2 is not finished. Its first full ECO run missed slew,
-  capacitance, setup, hold and clock-pin slew on the new logic, because the
-  repair saw no parasitics on the new nets (runs/interval_eco.rst). The
-  reworked repair has not been routed yet.
+- Release 1.2 takes the `clk` skew at SS from 42.7 to 54.9 ps. The new
+  flip-flops hang on two leaves on the parent of the register file's
+  nearest ungated leaf, which is the output of a delay buffer of the tree
+  balancing, and land 14 to 20 ps after release 1.1's leaf there. Four and
+  eight smaller leaves, tried before routing, did not bring them earlier
+  (runs/interval_eco.rst, signoff/pending).
+- The ECO's repair margins (60 ps of setup, 15 ps of hold, 20% of slew and
+  capacitance) rest on two routed runs, I1 and I2. Against sign-off, the
+  pre-route estimate read setup at SS about 140 ps optimistic on I1's new
+  logic and hold at FF about 50 ps pessimistic.
+- The ECO's parent clock net gains two loads, and the 19 flip-flops of
+  release 1.1's leaf on it are clocked about 18 ps later at SS than in
+  release 1.1 (late arrivals, runs/interval_eco.rst). Sign-off's slack
+  passes with it.
 - The ECO's route step lays every net of the block again from its guides,
   which takes about an hour and 30 GB however small the change, and changes
   the wires of about 29,000 nets of release 1.1 (runs/eco_route.rst). No
@@ -202,7 +244,7 @@ need not match the views kept in `views/` or the figures in
 | `make views-check` | The four timing models against the port budgets and the routed slack, on every timed port |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. It took 128 to 209 minutes on eight threads on the machines it ran on, and up to 29 GB of memory |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on) |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 | `make interval-sources`, `make interval-model-check`, `make interval-splice`, `make interval-synth` | Release 1.2: apply the patches of `eco/interval/` to copies in `build/interval/`, run the patched model's self-test and vector check, compare the patched register file with release 1.1's plus the ECO logic on random cycles, synthesise the patched RTL for the equivalence proof |
 | `make interval-finish`, `make interval-views`, `make interval-clock-report`, `make interval-picture` | Release 1.2: the ECO on release 1.1's routed block (about 75 minutes, an hour of it routing, 30 GB), its views in `build/interval/views`, its clock figures at each corner, and `doc/layout_interval.png` with the new cells marked |
