@@ -30,8 +30,11 @@ release run R6 was `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 a7df04d beside the locked folder, on eight threads, run once. It ended in
 `SIGNOFF PASS` with 29 checks passed, `lock` and `rebuilt` among them,
 and the five own checks (four-state reset check, scan flush, floorplan,
-SLVT share and `views-check`) passed (runs/release.rst). Later commits
-change documents, records and signoff/pending only.
+SLVT share and `views-check`) passed (runs/release.rst). The commits up to
+release 1.2 add that release's files (`eco/interval/`, the ECO and route
+scripts, its sign-off configuration and views) and change the Makefile to
+build both; release run R7 rebuilt release 1.1 from them with R6's views
+and figures.
 
 Release 1.1 reached eight of the nine figures that it set out to reach
 (runs/clock_balance.rst): 1,180 functional hold buffers (4,203 before), one
@@ -62,7 +65,8 @@ release 1.1 and the ECO on it and ended in `SIGNOFF PASS` for both
 with `lock` and `rebuilt`, and the five own checks passed on both layouts
 (runs/release.rst). Release 1.1's figures came out as in R6, and the ECO's
 as in its development run I2 (runs/interval_eco.rst). Later commits change
-documents, records and signoff/pending only.
+documents, records, the layout picture, study scripts under `studies/`
+that no make target runs, and signoff/pending only.
 doc/layout_interval.png shows the new cells.
 
 ## Releases
