@@ -223,6 +223,11 @@ which moves release 1.1's missed skew goal further away
   method that keeps the untouched wires was made to work.
 - The ECO stitches its 107 flip-flops into chain 1, which grows to 1,853
   cells, so a scan load takes 6% longer than with release 1.1's chains.
+- The message numbers FLW 970 to 973 are used by three scripts at once
+  (`flow/clock_slew.tcl`, `scripts/liberty_budgets.tcl` and
+  `scripts/worst_paths.tcl`), so a number alone does not say which script
+  wrote a line. Renumbering them changes inputs of the release run, and
+  was left for a later release.
 
 ## Using the repository
 
