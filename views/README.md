@@ -17,20 +17,6 @@ built it (`NUM_CORES=8`), so a build at another count need not match them.
 Two builds of the views from one routed database give the same files, byte
 for byte (runs/views_repeat.rst).
 
-## Release 1.2 (`views/interval/`)
-
-`views/interval/` holds the views of `danube_duc_interval`, the block
-interval monitor ECO on release 1.1's routed database. `make interval-views`
-writes them into `build/interval/views` by the same recipe, from
-`build/flow/results/asap7/danube_duc/interval/6_final.odb`. The files kept
-there were written from the routed database of run I2 (runs/interval_eco.rst),
-which was built at `NUM_CORES=8` in a build folder made from the commit
-before them. The LEF and the pin order are byte for byte those of release 1.1,
-since the ECO keeps the ports, pins and outline; the four timing models
-differ, as the ECO adds logic inside the block. A top that takes release 1.2
-reads the models of `views/interval/` and the LEF of either folder; a top
-that takes release 1.1 reads those of `views/`, which stay as released.
-
 | File | Content | Kept here |
 |---|---|---|
 | `danube_duc.lef` | Abstract: outline, pins, M1 to M7 obstructions, M7 supply pins | yes |
@@ -43,6 +29,23 @@ that takes release 1.1 reads those of `views/`, which stay as released.
 | `danube_duc.v` | Routed netlist, without taps, fillers and decaps | no, `build/views` |
 | `danube_duc_slow.spef`, `danube_duc_fast.spef` | Extracted parasitics (one extraction, written in each corner's session; the `*DATE` field is left empty so that builds repeat) | no, `build/views` |
 | `func.sdc`, `shift.sdc` | Constraints of the functional and shift modes | no, `constraints/` |
+
+## Release 1.2 (`views/interval/`)
+
+`views/interval/` holds the views of `danube_duc_interval`, the block
+interval monitor ECO on release 1.1's routed database. `make interval-views`
+writes them into `build/interval/views` by the same recipe, from
+`build/flow/results/asap7/danube_duc/interval/6_final.odb`. The files kept
+there were written from the routed database of run I2
+(runs/interval_eco.rst), which was built at `NUM_CORES=8` in a build folder
+made from the commit before them, and release run R7 rebuilt them byte for
+byte (runs/release.rst). The LEF and the pin order are byte for byte those
+of release 1.1, since the ECO keeps the ports, pins and outline; the four
+timing models differ, as the ECO adds logic inside the block. A top that
+takes release 1.2 reads the models of `views/interval/` and the LEF of
+either folder, and the GDS, netlist and SPEF of `build/interval/views`,
+which the table above names under `build/views` for release 1.1; a top that
+takes release 1.1 reads those of `views/`, which stay as released.
 
 ## Which model serves which check
 
