@@ -689,6 +689,16 @@ Liberty files and the pin order are also kept in ``views/``, and sign-off
 checks that they equal a fresh build. Two builds from one routed database
 give the same files, byte for byte (``runs/views_repeat.rst``).
 
+These are the views of release 1.1. Release 1.2 (the block interval
+monitor) has its own: ``make interval-views`` writes them to
+``build/interval/views``, and its four Liberty files, LEF and pin order are
+kept in ``views/interval/``. Its LEF and pin order equal release 1.1's, so
+the floorplan and the pins at the top stay; read the release's own Liberty
+files, in the same way as above with ``views/interval/`` in the paths. The
+figures of this page are release 1.1's; release 1.2's differ as
+``runs/interval_eco.rst`` gives (setup +33.0 ps at SS, hold +3.9 ps at FF,
+99.75 mW, ``clk`` skew 54.9 ps at SS).
+
 What these figures leave out
 ----------------------------
 
