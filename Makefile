@@ -22,6 +22,7 @@ include model/model.mk
 include protocol/protocol.mk
 include flow/flow.mk
 include eco/interval/interval.mk
+include eco/leakage/leakage.mk
 
 # Hand-off views
 # Release 1.2 builds its own views from its database, by the same recipes with these set.
@@ -69,10 +70,12 @@ $(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
 	$(call spef_date,$(VIEWS_DIR)/danube_duc_fast.spef)
 
 # Sign-off from a clean checkout
-# Release 1.1 and the release 1.2 ECO on its database are signed off in one run, each in a folder of its
-# own, and the project's own checks run on both layouts.
+# Release 1.1, the release 1.2 ECO on its database and the release 1.3 swaps on that are signed off in one
+# run, each in a folder of its own, and the project's own checks run on each layout. The project's own
+# standard-cell leakage figure at SS follows for each configuration.
 SIGNOFF_OUT := $(BUILD)/signoff/danube_duc
 INTERVAL_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_interval
+LEAKAGE_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_leakage
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := own-xcheck own-flush own-floorplan own-slvt views-check
@@ -89,10 +92,12 @@ define signoff_configuration
 	echo $$status > $(2)-own/status
 endef
 
-signoff: finish views interval-finish interval-views
+signoff: finish views interval-finish interval-views leakage-finish leakage-views
 	$(call signoff_configuration,signoff/danube_duc.toml,$(SIGNOFF_OUT),)
 	$(call signoff_configuration,signoff/danube_duc_interval.toml,$(INTERVAL_SIGNOFF_OUT),$(INTERVAL_LAYOUT))
-	@test "$$(cat $(SIGNOFF_OUT)-own/status)$$(cat $(INTERVAL_SIGNOFF_OUT)-own/status)" = 00
+	$(call signoff_configuration,signoff/danube_duc_leakage.toml,$(LEAKAGE_SIGNOFF_OUT),$(LEAKAGE_LAYOUT))
+	$(MAKE) --no-print-directory leakage-figures
+	@test "$$(cat $(SIGNOFF_OUT)-own/status)$$(cat $(INTERVAL_SIGNOFF_OUT)-own/status)$$(cat $(LEAKAGE_SIGNOFF_OUT)-own/status)" = 000
 
 # The chain lengths come from the log of the stage that stitched the chains last.
 GATESIM_DIR ?= $(BUILD)/gatesim

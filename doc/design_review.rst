@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began
 (rows R1 to R10) and again from a second reading (rows S1 to S6). Rows M1 to
 M4 are faults that the protocol models found. Rows E1 to E5 come from a
 review of the release 1.2 plan, which adds the block interval monitor as a
-functional ECO. Each row gives a case that failed on the plan as it stood,
+functional ECO. Rows L1 to L3 come from a review of the release 1.3 plan,
+which swaps the threshold flavour of data-path cells on release 1.2's routed
+block to cut leakage. Each row gives a case that failed on the plan as it stood,
 how serious it was, what changed, and the test or run that checks it. Test
 names are runs of the testbench (``+test=NAME``) unless another tool is
 named.
@@ -259,3 +261,53 @@ named.
        flush reads, and the flush on the ECO layout reads that log.
      - Scan flush on the ECO netlist in ``make signoff``, reading the chain
        lengths that the ECO script logs
+   * - L1
+     - The leakage goal counted the SRAM models. Each of the ten gives
+       128.9 uW at TT, 1.289 mW of release 1.2's 1.490 mW. With every
+       standard cell's leakage gone the total would still read 86% of 1.2's,
+       against a goal of 60%. At SS, a 40% cut of the total would need about
+       three quarters of all standard-cell leakage removed.
+     - High
+     - Both goals count the standard cells alone. At TT the goal on
+       ``leakage_power_mw`` is 1.2's SRAM leakage plus 60% of its
+       standard-cell leakage (1.2890 + 0.6 x 0.2012 = 1.4097 mW, from run
+       R7's instance power). At SS the project's own report
+       (``flow/leakage_report.tcl``) gives the standard-cell figure. The start
+       was measured on release 1.2 before any swap (runs/leakage.rst).
+     - Start measurement in runs/leakage.rst, ``goals`` of
+       ``danube_duc_leakage``, and the SS figure that ``make signoff`` prints
+       for each configuration
+   * - L2
+     - The tree builder's dummy loads drive nothing, so no path stops their
+       swap. The frozen clock-tree check compares the master and place of
+       every tree cell, so one dummy load moved from L to R fails ``frozen``,
+       and the plan allows no ``except`` entry. Whether a flip-flop's flavour
+       counts as a change of the tree's sinks was not known.
+     - High
+     - Candidates come from the timing graph. A cell with an input on a
+       clock network that is not a register's clock pin, or with no
+       constrained path, is never swapped. A trial on a copy of release 1.2's
+       block, with one NAND2 moved from SL to L and one scan flip-flop from L
+       to R, passed ``frozen`` with 0 clock-tree changes and 2 resized cells,
+       so ``frozen`` does not count a sink's flavour. Flip-flops still keep
+       their flavour, since the clock pin's capacitance differs between
+       flavours (SDFHx1 at SS: 0.462 fF in LVT, 0.448 fF in RVT). A swapped
+       flip-flop would change its leaf's load and the clock arrivals, which
+       the release keeps as in 1.2.
+     - The trial's ``frozen`` result in runs/leakage.rst, and ``frozen``,
+       ``clocks`` and the skew and slew goals of ``danube_duc_leakage``
+   * - L3
+     - In the kit's FF tables the scan flip-flop's hold requirement at SI is
+       about 2 ps higher for R than for L at low slews, and more at high
+       slews. A scan link at +5 ps whose capture register is swapped falls
+       below the +3 ps floor, and a choice by setup slack alone picks that
+       register again in the next round.
+     - Medium
+     - No register is swapped (row L2), so no hold requirement changes. The
+       swap stage still reads hold in both modes at FF, TT and SS after each
+       round. A data cell is swapped only with 2 ps of hold to spare, in
+       each mode and corner, on every path through it and its drivers,
+       since its new input capacitance changes its drivers' delay. A round
+       whose checks miss the floor is dropped.
+     - The swap stage's own floor check (``flow/leakage_stage.sh``), and
+       ``slack`` of ``danube_duc_leakage`` in both modes

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Placement picture of danube-duc: cells coloured by unit, clock cells by role or an ECO's new cells, macros, die outline. Run with $PYTHON_EXE."""
+"""Placement picture of danube-duc: cells coloured by unit, clock cells by role, an ECO's new cells or swapped
+cells by their new flavour, macros, die outline. Run with $PYTHON_EXE."""
 
 import argparse
 import os
@@ -35,6 +36,22 @@ CLOCK = [
 GATE = "#9467bd"
 NEW = "#e6007e"
 
+# Cells whose threshold flavour changed, by their new flavour
+FLAVOURS = [("L", "#1f77b4"), ("R", "#d62728")]
+
+
+def component_masters(text):
+    """Instance name to master, from the COMPONENTS section of a DEF."""
+    components = re.search(r"COMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S)
+    if not components:
+        sys.exit("placement_picture: no COMPONENTS in the DEF")
+    return dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.M))
+
+
+def flavour(master):
+    match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+    return match.group(1) if match else None
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -44,7 +61,12 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--clock", action="store_true", help="colour the clk tree's cells by role, the rest grey")
     parser.add_argument("--base", help="DEF of the layout before an ECO: colour the cells that it lacks, the rest grey")
+    parser.add_argument("--flavour", help="DEF of the layout before threshold swaps: colour each cell whose flavour "
+                        "changed by its new flavour, the rest grey")
     arguments = parser.parse_args()
+
+    # the masters of the layout before the swaps
+    before = component_masters(open(arguments.flavour).read()) if arguments.flavour else None
 
     # name the cells of the layout before the ECO
     base = None
@@ -76,6 +98,8 @@ def main():
         palette = [("other", OTHER), ("macro", MACRO)] + CLOCK + [("gate", GATE), ("die", "#000000")]
     elif base is not None:
         palette = [("other", OTHER), ("macro", MACRO), ("new", NEW), ("die", "#000000")]
+    elif before is not None:
+        palette = [("other", OTHER), ("macro", MACRO)] + FLAVOURS + [("die", "#000000")]
     else:
         palette = UNITS + [("other", OTHER), ("macro", MACRO), ("die", "#000000")]
     for index, (_, colour) in enumerate(palette):
@@ -84,6 +108,7 @@ def main():
     print("placement_picture: drawing cells")
     drawn = 0
     added = 0
+    swapped = {}
     for entry in components.group(1).split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
         if not match:
@@ -109,10 +134,20 @@ def main():
         elif base is not None:
             colour = OTHER if name in base else NEW
             added += colour == NEW
+        elif before is not None:
+            if name not in before:
+                sys.exit(f"placement_picture: {name} is not in the layout before the swaps")
+            old, new = flavour(before[name]), flavour(master)
+            colour = OTHER
+            if old != new:
+                colour = dict(FLAVOURS).get(new)
+                if colour is None:
+                    sys.exit(f"placement_picture: {name} went from {before[name]} to {master}")
+                swapped[f"{old} to {new}"] = swapped.get(f"{old} to {new}", 0) + 1
         else:
             colour = next((colour for prefix, colour in UNITS if name.lstrip("\\").startswith(prefix)), OTHER)
         box = db.DBox(x0, y0, x0 + width, y0 + height)
-        if (arguments.clock or base is not None) and colour not in (OTHER, MACRO):
+        if (arguments.clock or base is not None or before is not None) and colour not in (OTHER, MACRO):
             # Draw clock cells larger than life, so that the tree shows at this scale
             box = box.enlarged(1.2, 1.2)
         top.shapes(layers[colour]).insert(box)
@@ -145,6 +180,10 @@ def main():
         if added == 0:
             sys.exit("placement_picture: no cell is missing from the base DEF")
         print(f"placement_picture: {added} cells that the base lacks are marked")
+    if before is not None:
+        if not swapped:
+            sys.exit("placement_picture: no cell changed its flavour")
+        print("placement_picture: swapped cells marked: " + ", ".join(f"{key} {value}" for key, value in sorted(swapped.items())))
     print(f"placement_picture: {drawn} instances drawn to {arguments.png}")
 
 
