@@ -155,9 +155,12 @@ ci-function:
 ci-interval: interval-model-check
 	signoff run signoff/danube_duc_interval.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/interval-function
 
-# The view generator on a small model, good and bad inputs
+# The view generator on a small model, good and bad inputs, and the sign-off configurations' keys
 ci-scripts:
 	$(PYTHON) scripts/test_liberty_views.py
+	for config in signoff/danube_duc.toml signoff/danube_duc_interval.toml signoff/danube_duc_leakage.toml; do \
+	  signoff validate $$config || exit 1; \
+	done
 
 ci-early: $(CI_PLACED_ODB)
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early

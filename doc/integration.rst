@@ -699,6 +699,58 @@ figures of this page are release 1.1's; release 1.2's differ as
 ``runs/interval_eco.rst`` gives (setup +33.0 ps at SS, hold +3.9 ps at FF,
 99.75 mW, ``clk`` skew 54.9 ps at SS).
 
+Release 1.3 (lower leakage) has its views in ``views/leakage/``, written by
+``make leakage-views`` to ``build/leakage/views``. It changes only the
+threshold flavour of data-path cells on release 1.2's block, so its LEF,
+pin order, GDS outline, pins and wiring are release 1.2's, and its logic
+equals release 1.2's. Read its own Liberty files: the swapped cells are
+slower, and the worst setup slack at SS inside the block is +21.1 ps
+(+33.0 in release 1.2). Hold, clock insertion, skew and clock-pin slew are
+release 1.2's at every corner.
+
+Release 1.3's power and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the power of the sustained workload at each corner, and the
+leakage of the standard cells and of the ten SRAM models. Power at SS and
+FF comes from sign-off's power check run at that corner
+(``studies/leakage_power/``), on the same workload and parasitics as at TT.
+Release 1.3's figures come from its development run V4
+(``runs/leakage.rst``), release 1.2's from its release run R7.
+
+.. list-table:: Power and leakage, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Corner
+     - Total power, 1.2
+     - Total power, 1.3
+     - Standard-cell leakage, 1.2
+     - Standard-cell leakage, 1.3
+     - SRAM leakage, both
+   * - SS, 0.63 V, 100 C
+     - 95.49 mW
+     - 93.39 mW
+     - 1,421.8 uW
+     - 612.0 uW
+     - 1,289.0 uW
+   * - TT
+     - 99.75 mW
+     - 98.72 mW
+     - 201.2 uW
+     - 70.6 uW
+     - 1,289.0 uW
+   * - FF
+     - 109.84 mW
+     - 108.49 mW
+     - 124.3 uW
+     - 41.9 uW
+     - 1,289.0 uW
+
+The SRAM model is typical-only and gives the same 128.9 uW a macro at every
+corner. The leakage here is weighted by the workload's signal states; the
+project's own report, with default state probabilities, gives 1,295.2 and
+623.9 uW at SS for releases 1.2 and 1.3.
+
 What these figures leave out
 ----------------------------
 
@@ -710,4 +762,5 @@ What these figures leave out
   patterns come with the block.
 * The resets' arcs in the timing models carry no derates (see Reading the
   timing models).
-* Power was measured at the typical corner only.
+* Power was measured at the typical corner only, but for release 1.3's
+  table, which also gives SS and FF.

@@ -348,3 +348,14 @@ clocks.
      - 9,995 (1.1), 10,094 (ECO, 708 cells added)
      - release.rst (SIGNOFF PASS for both, 29 and 30 passed, own checks
        pass on both layouts)
+   * - Threshold-voltage swaps, run V4, on R7's release 1.2 block
+     - ed78fd9 (swap stage)
+     - Swapped block, ``signoff run`` of ``danube_duc_leakage``
+     - +21.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 10,094 (65,714 cells, 17,155 swapped, none added)
+     - leakage.rst (all passed but record before the release run's rows;
+       own checks pass)

@@ -147,7 +147,7 @@ def main():
         else:
             colour = next((colour for prefix, colour in UNITS if name.lstrip("\\").startswith(prefix)), OTHER)
         box = db.DBox(x0, y0, x0 + width, y0 + height)
-        if (arguments.clock or base is not None or before is not None) and colour not in (OTHER, MACRO):
+        if (arguments.clock or base is not None) and colour not in (OTHER, MACRO):
             # Draw clock cells larger than life, so that the tree shows at this scale
             box = box.enlarged(1.2, 1.2)
         top.shapes(layers[colour]).insert(box)

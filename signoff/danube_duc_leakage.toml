@@ -99,10 +99,11 @@ min = 0.010393
 figure = "hold_slack_shift_SS_ns"
 min = 0.015749
 
-# The clock trees are release 1.2's: skew and clock-pin slew no higher than in run R7
+# The clock trees are release 1.2's: skew and clock-pin slew no higher than in run R7. R7's skew of
+# 0.054851 ns is held as 0.05485100000000004, so the bar sits 0.1 fs above it.
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.054851
+max = 0.0548511
 
 [[goal]]
 figure = "clock_slew_ps"

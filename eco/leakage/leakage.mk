@@ -111,3 +111,16 @@ leakage-fault: $(LEAKAGE_FLOW)/6_final.odb
 	grep -q "FLW-1220" $(LEAKAGE_FAULT)/check.log
 
 .PHONY: leakage-fault
+
+# Clock insertion, skew and clock-pin slew of the swapped layout at each corner
+LEAKAGE_REPORTS_DIR := $(FLOW_WORK)/reports/asap7/danube_duc/leakage
+
+leakage-clock-report: $(LEAKAGE)/views/danube_duc_fast.lib
+	for corner in slow typical fast; do \
+	  $(ORFS) FLOW_VARIANT=leakage run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=8_clock_$$corner \
+	    CORNERS=$$corner DUC_FINAL_ODB=$(LEAKAGE_FLOW)/6_final.odb DUC_SPEF=$(LEAKAGE)/views/danube_duc_slow.spef \
+	    DUC_REPORT=$(LEAKAGE_REPORTS_DIR)/8_clock_$$corner.txt || exit 1; \
+	done
+	cat $(addprefix $(LEAKAGE_REPORTS_DIR)/8_clock_,slow.txt typical.txt fast.txt)
+
+.PHONY: leakage-clock-report

@@ -69,26 +69,54 @@ documents, records, the layout picture, study scripts under `studies/`
 that no make target runs, and signoff/pending only.
 doc/layout_interval.png shows the new cells.
 
+**Release 1.3, in development: signed off on its development layout, with
+its release run still to come.** Release 1.3 cuts the standard cells'
+leakage of release 1.2 by moving data-path cells to a higher threshold
+flavour on release 1.2's routed block (runs/leakage.rst). The flavours of an
+ASAP7 cell share size, pins and metal, so no cell moves, no wire changes and
+no route is run; only the GDS is streamed again. `flow/leakage_stage.sh`
+runs `flow/leakage_swap.tcl` round by round, each swap timed at SS and each
+round checked in both modes at SS, TT and FF, and
+`signoff/danube_duc_leakage.toml` (design `danube_duc_leakage`) signs it off
+with a `[frozen]` table that keeps logic, ports, pins, pin order, outline,
+placement, clock tree and every wire layer. On development run V4, built on
+R7's release 1.2 block, 17,155 cells changed flavour, the standard-cell
+leakage fell by 51.8% at SS (project's report) and 64.9% at TT (sign-off),
+and sign-off passed every check but `record`, which waits for the release
+run's rows. `make signoff` now builds and signs off all three
+configurations. The release run of release 1.3 has not been made yet.
+doc/layout_leakage.png shows the swapped cells.
+
+![Release 1.3, swapped cells by their new flavour](doc/layout_leakage.png)
+
 ## Releases
 
 Each release is built by `make signoff SIGNOFF_FLAGS=--record` in a fresh
 clone of its commit, with the locked limits beside it, on eight threads
-(`git clone`, `git checkout COMMIT`, `make signoff ...`). From release 1.2 on,
-that one command builds and signs off both configurations: release 1.1's
-block (`signoff/danube_duc.toml`, views in `views/`) and the ECO on it
-(`signoff/danube_duc_interval.toml`, views in `views/interval/`), each with
-the project's own checks, in `build/signoff/danube_duc` and
-`build/signoff/danube_duc_interval`.
+(`git clone`, `git checkout COMMIT`, `make signoff ...`). That one command
+builds and signs off every configuration: release 1.1's block
+(`signoff/danube_duc.toml`, views in `views/`), the ECO on it
+(`signoff/danube_duc_interval.toml`, views in `views/interval/`) and, from
+release 1.3 on, the threshold swaps on that
+(`signoff/danube_duc_leakage.toml`, views in `views/leakage/`), each with
+the project's own checks, in `build/signoff/danube_duc`,
+`build/signoff/danube_duc_interval` and `build/signoff/danube_duc_leakage`.
+It then prints the project's own standard-cell leakage figure at SS for each
+configuration (`make leakage-figures`), and fails if one cannot be read.
 
 The views of release 1.1 (`danube_duc`) are in `views/` and stay as
 released; those of release 1.2 (`danube_duc_interval`) are in
-`views/interval/`. The LEF and the pin order are the same in both folders,
-byte for byte; the four timing models differ (views/README.md). The GDS,
-netlist and SPEF of each are written into `build/views` and
-`build/interval/views`.
+`views/interval/`, and those of release 1.3 (`danube_duc_leakage`) in
+`views/leakage/`. The LEF and the pin order are the same in all three
+folders, byte for byte; the four timing models differ (views/README.md).
+The GDS, netlist and SPEF of each are written into `build/views`,
+`build/interval/views` and `build/leakage/views`. The files in
+`views/leakage/` come from development run V4; the release run rebuilds
+and compares them.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.3 | not released | V4, development (runs/leakage.rst) | all sign-off checks of `danube_duc_leakage` pass but `record`; all own checks pass; no release run yet | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
 | 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
 | 1.0.1 | 2691c60 | R3 | `SIGNOFF PASS`, all own checks pass | Timing models in a fixed order and an early model for hold |
@@ -157,6 +185,24 @@ The ECO's other figures against R6: setup +33.0 ps at SS (+32.9), hold
 99.75 mW (99.53), IR drop 1.10%, and `clk` skew at SS 54.9 ps (42.7),
 which moves release 1.1's missed skew goal further away
 (runs/interval_eco.rst, signoff/pending).
+
+### Release 1.3: the swaps' targets
+
+Figures are from development run V4 (runs/leakage.rst) against release
+run R7. The release run of release 1.3 is still to come.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off of `danube_duc_leakage` | `SIGNOFF PASS` with the locked limits, equivalence with release 1.2's resynthesized netlist and `[frozen]` | every check passes, `equiv`, `frozen` and `goals` included, but `record`, whose rows come from the release run | `signoff run signoff/danube_duc_leakage.toml` |
+| Sign-off of `danube_duc` and `danube_duc_interval` in the same run | `SIGNOFF PASS`, figures as in R7 | not run yet (release run) | `make signoff` |
+| Cells added, removed, moved; nets rerouted | none | 0, 0, 0; 0 (17,155 cells resized to another flavour) | `goals`, `frozen` |
+| Standard-cell leakage at TT, sign-off | at least 40% below release 1.2's: `leakage_power_mw` at most 1.4097 mW | 1.3596 mW, standard cells 70.6 uW against 201.2 (-64.9%) | `goals` |
+| Standard-cell leakage at SS, project's report | at least 40% below release 1.2's | 623.9 uW against 1,295.2 (-51.8%) | `make leakage-figures` |
+| Total power at TT, sustained workload | no higher than release 1.2's 99.75 mW | 98.72 mW | `goals` |
+| Worst setup at SS, hold at FF | at least +20 ps and +3 ps; hold at TT and SS no worse than 1.2's in each mode | +21.1 ps; +3.9 ps in both modes; hold at TT and SS equal to 1.2's | `goals`, `slack` |
+| Clock skew and clock-pin slew | those of release 1.2 at every corner | equal at SS, TT and FF (54.9 / 40.8 / 32.7 ps skew, 48.2 / 38.8 / 35.1 ps slew) | `goals`, `make leakage-clock-report` |
+| Real time on the final netlist | `block_cycles` at most 1,562.5 | 1,156.7 | `goals`, `gatesim` |
+| `views-check` on the release's views | all timed ports; LEF and pin order equal to 1.2's byte for byte | 601 of 601 ports; LEF and pin order equal | `views-check`, `rebuilt` |
 
 ## Known weaknesses
 
@@ -228,6 +274,21 @@ which moves release 1.1's missed skew goal further away
   `scripts/worst_paths.tcl`), so a number alone does not say which script
   wrote a line. Renumbering them changes inputs of the release run, and
   was left for a later release.
+- The kit's clock gate view disables the arc that carries the rising edge
+  when `scan_en` is held at 1, so a session that reads it leaves the
+  registers behind clock gates untimed in shift mode. The release 1.3 stage
+  reads a mended view. The flow's older sessions that time shift mode (the
+  clock-tree stage's repair, `flow/post_cts.tcl`, and the interval ECO's
+  shift repair) read the kit's view and are probably affected; they were
+  not tested, and were not changed, since they are inputs of the earlier
+  releases. Sign-off times those registers, and passed on every release.
+- Release 1.3 keeps every flip-flop in its flavour, since a flip-flop's
+  clock pin capacitance differs between flavours and would move the clock
+  arrivals. Their 328.6 uW at SS, a quarter of release 1.2's standard-cell
+  leakage, stays, as do the 231.8 uW of the clock cells.
+- Release 1.3 spends the setup slack down to +21.1 ps at SS, against +33.0
+  in release 1.2, so a later functional ECO has less room on the paths
+  that the swaps slowed.
 
 ## Using the repository
 

@@ -47,6 +47,22 @@ either folder, and the GDS, netlist and SPEF of `build/interval/views`,
 which the table above names under `build/views` for release 1.1; a top that
 takes release 1.1 reads those of `views/`, which stay as released.
 
+## Release 1.3 (`views/leakage/`)
+
+`views/leakage/` holds the views of `danube_duc_leakage`, release 1.2's
+routed block with data-path cells moved to a higher threshold flavour
+(runs/leakage.rst). `make leakage-views` writes them into
+`build/leakage/views` by the same recipe, from
+`build/flow/results/asap7/danube_duc/leakage/6_final.odb`. The swaps keep
+every cell, pin and wire, so the LEF and the pin order are byte for byte
+those of releases 1.1 and 1.2; the four timing models differ, since the
+swapped cells are slower. A top that takes release 1.3 reads the models of
+`views/leakage/` and the GDS, netlist and SPEF of `build/leakage/views`.
+The folders of releases 1.1 and 1.2 stay as released. The files kept in
+`views/leakage/` were written from the swapped database of development run
+V4 (runs/leakage.rst), built at `NUM_CORES=8` on release run R7's block;
+the release run of release 1.3 compares its own build with them.
+
 ## Which model serves which check
 
 Each corner has two models of one cell, `danube_duc`. They are the same but
