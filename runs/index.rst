@@ -357,5 +357,5 @@ clocks.
      - 0
      - 0
      - 10,094 (65,714 cells, 17,155 swapped, none added)
-     - leakage.rst (all passed but record before the release run's rows;
+     - leakage.rst (30 passed; failed only record, before the release run's rows;
        own checks pass)

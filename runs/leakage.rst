@@ -449,3 +449,27 @@ The big logic areas of the banks, lanes and scheduler are almost all red:
 their paths had hundreds of ps to spare. The channels next to the SRAMs and
 the register file keep more of their flavours, as their paths are short of
 slack or close to the hold floor.
+
+Checks on bad inputs
+--------------------
+
+``make leakage-fault`` runs one round with the floor and margins set aside,
+which swaps every candidate one flavour up, and then the final check at SS
+in func mode with the real floor. On V4's build it printed:
+
+.. code-block:: text
+
+   [INFO FLW-1223] Round 1: 17222 candidates; swapped SL to L 11829, L to R 5391; kept for setup 0, hold 0, slew 0, no path 2, no master 0.
+   [INFO FLW-1224] Round 1: setup at the slow corner 33.04 ps before, -188.19 ps after; standard-cell leakage at the slow corner 1295.156 uW before, 706.584 uW after.
+   [WARNING FLW-1219] Floor missed: func mode, slow corner: setup -188.2 ps, hold 19.8 ps (floor 14.5), 1 slew, 0 capacitance, 0 fanout misses; setup -188.19 ps below 20.00 ps, 164 endpoints worse than the floor allows, 1 slew misses.
+   [ERROR FLW-1220] The swapped block misses the floor in func mode at the slow corner.
+
+The check failed, as it must, and the target passed. One flavour step for
+every candidate saves less (706.6 uW) than V4's three rounds (623.9 uW),
+and misses setup by 208 ps: the slack, not the number of candidates, sets
+what can be saved.
+
+``make leakage-figures`` with a database that does not exist stops with
+"leakage-figures: no report for broken", so ``make signoff`` fails when a
+configuration's leakage figure cannot be read. V1 and V2 above showed the
+stage dropping a round whose checks missed the floor.
