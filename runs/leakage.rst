@@ -296,7 +296,15 @@ V3
    pin. With the mended view every check equals sign-off's figures at every
    corner and mode (setup, hold and reference pins).
 V4
-   The run recorded below, with commit ed78fd9's stage. 33 minutes.
+   The run recorded below, with commit ed78fd9's stage. 33 minutes. A
+   ``make leakage-views`` that followed went back through the sub-make's
+   prerequisites, which in this kept build folder were older than the
+   fresh checkout's sources, and ran release 1.2's synthesis, edit step and
+   repair steps again before it was stopped, ahead of the route. Release
+   1.2's routed database, DEF and GDS stayed R7's; its resynthesized netlist
+   (``files.synth`` of both configurations) was written again, and
+   ``equiv`` passed on it. The views were then made by ``make views`` with
+   the release 1.3 layout's variables and the database held old.
 
 The stage's log (``build/flow/results/asap7/danube_duc/leakage/8_leakage.log``)
 of V4, without the progress lines:
@@ -313,6 +321,12 @@ of V4, without the progress lines:
    [INFO FLW-1218] Floor met: func mode, slow corner: setup 21.1 ps, hold 14.5 ps (floor 14.5), 0 slew, 0 capacitance, 0 fanout misses.
    [INFO FLW-1218] Floor met: shift mode, fast corner: setup 7638.0 ps, hold 3.9 ps (floor 3.0), 0 slew, 0 capacitance, 0 fanout misses.
    leakage stage: final database from round_3, floor met in both modes at every corner.
+
+The stage was run a second time on the same block, in folders of its own
+(``FLOW_VARIANT=leakage_repeat``), with the same thread count. Its final
+database, DEF and netlist equal V4's byte for byte, and its log has the same
+lines; only the order of the six checks' lines, which run side by side,
+differs.
 
 Every one of the six checks met the floor after each round. 17,155 cells
 changed flavour, all combinational. The 17 combinational cells left in
