@@ -305,7 +305,7 @@ need not match the views kept in `views/` or the figures in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the patched model's self-test and `signoff run --only lock,design,bench` on release 1.2's patched design, runs the flow through global placement with its checks, runs `signoff run --early` on that database, and tests the view generator (`scripts/test_liberty_views.py`) |
+| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the patched model's self-test and `signoff run --only lock,design,bench` on release 1.2's patched design, runs the flow through global placement with its checks, runs `signoff run --early` on that database, tests the view generator (`scripts/test_liberty_views.py`) and validates the three sign-off configurations |
 | `make bench` | All testbench runs on the RTL (`TEST=name` for one) |
 | `make model`, `make model-check`, `make model-banks`, `make model-queue`, `make model-queue-bench`, `make model-queue-rtl` | Protocol models, reference model self-test, bank conflicts, queue depth, queue depth on the testbench workload, queue depth against the RTL |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
@@ -314,9 +314,11 @@ need not match the views kept in `views/` or the figures in
 | `make views-check` | The four timing models against the port budgets and the routed slack, on every timed port |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on) |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; in development these steps took about 75 minutes |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 | `make interval-sources`, `make interval-model-check`, `make interval-splice`, `make interval-synth` | Release 1.2: apply the patches of `eco/interval/` to copies in `build/interval/`, run the patched model's self-test and vector check, compare the patched register file with release 1.1's plus the ECO logic on random cycles, synthesise the patched RTL for the equivalence proof |
+| `make leakage-finish`, `make leakage-views`, `make leakage-clock-report`, `make leakage-picture` | Release 1.3: the swap stage on release 1.2's routed block and the GDS streamed again (about 35 minutes), its views in `build/leakage/views`, its clock figures at each corner, and `doc/layout_leakage.png` with the swapped cells by new flavour |
+| `make leakage-report LEAKAGE_DB=FILE [LEAKAGE_CORNER=typical] [LEAKAGE_SPEF=FILE]`, `make leakage-figures`, `make leakage-fault` | Standard-cell leakage of a database by flavour and kind at one corner (with a SPEF, also the setup slack of the LVT and SLVT data-path cells); the figure at SS of all three configurations; the stage's floor check on a block with every candidate swapped, which must fail |
 | `make interval-finish`, `make interval-views`, `make interval-clock-report`, `make interval-picture` | Release 1.2: the ECO on release 1.1's routed block (about 75 minutes, an hour of it routing, 30 GB), its views in `build/interval/views`, its clock figures at each corner, and `doc/layout_interval.png` with the new cells marked |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`. The
