@@ -487,3 +487,35 @@ what can be saved.
 "leakage-figures: no report for broken", so ``make signoff`` fails when a
 configuration's leakage figure cannot be read. V1 and V2 above showed the
 stage dropping a round whose checks missed the floor.
+
+Shift mode with the kit's clock-gate view
+-----------------------------------------
+
+The flow's older sessions that time shift mode, the interval ECO's shift
+repair among them, read the kit's clock-gate view. How much of the block
+they leave untimed was measured on R7's release 1.2 block
+(``build/flow/results/asap7/danube_duc/interval/6_final.odb``) with
+sign-off's parasitics of that layout, by
+``studies/shift_clock_gate/run_study.sh``, which loads each corner with
+each view and ``constraints/shift.sdc`` and counts the register pins that
+the timer reaches. It printed:
+
+.. code-block:: text
+
+   STUDY view kit corner fast: 6740 of 12468 register clock pins with a rising clock arrival, 13793 of 38114 register data pins with a hold check; worst setup 7651.2 ps, worst hold 4.9 ps
+   STUDY view mended corner fast: 12468 of 12468 register clock pins with a rising clock arrival, 25604 of 38114 register data pins with a hold check; worst setup 7651.2 ps, worst hold 3.9 ps
+   STUDY view kit corner slow: 6740 of 12468 register clock pins with a rising clock arrival, 13793 of 38114 register data pins with a hold check; worst setup 7340.1 ps, worst hold 15.7 ps
+   STUDY view mended corner slow: 12468 of 12468 register clock pins with a rising clock arrival, 25604 of 38114 register data pins with a hold check; worst setup 7340.1 ps, worst hold 15.7 ps
+
+With the kit's view, 5,728 of the 12,468 register clock pins get no rising
+clock in shift mode, and 11,811 register data pins lose their hold check.
+A shift-mode repair that reads it cannot see those registers' hold. The
+worst hold at FF reads +4.9 ps with the kit's view against +3.9 ps with the
+mended view, which is sign-off's figure: the constraints' port budgets then
+count from another reference pin (run V3 above). The released layouts are not
+affected: sign-off times every register in shift mode and passed on
+releases 1.1 and 1.2, and release 1.3's stage reads the mended view. The
+older sessions were not changed, since they are inputs of releases 1.1 and
+1.2; the README lists them as a weakness. The study fails when a session
+fails: with a database that does not exist it stopped at the first session
+(ORD-0007) and returned 2.

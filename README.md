@@ -279,9 +279,12 @@ run R7. The release run of release 1.3 is still to come.
   registers behind clock gates untimed in shift mode. The release 1.3 stage
   reads a mended view. The flow's older sessions that time shift mode (the
   clock-tree stage's repair, `flow/post_cts.tcl`, and the interval ECO's
-  shift repair) read the kit's view and are probably affected; they were
-  not tested, and were not changed, since they are inputs of the earlier
-  releases. Sign-off times those registers, and passed on every release.
+  shift repair) read the kit's view. On release 1.2's block that view
+  leaves 5,728 of 12,468 register clock pins without a rising clock in
+  shift mode, at FF and SS, so those sessions cannot see those registers'
+  hold (`studies/shift_clock_gate/`, runs/leakage.rst). They were not
+  changed, since they are inputs of the earlier releases. Sign-off times
+  those registers, and passed on every release.
 - Release 1.3 keeps every flip-flop in its flavour, since a flip-flop's
   clock pin capacitance differs between flavours and would move the clock
   arrivals. Their 328.6 uW at SS, a quarter of release 1.2's standard-cell
