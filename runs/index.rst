@@ -359,3 +359,15 @@ clocks.
      - 10,094 (65,714 cells, 17,155 swapped, none added)
      - leakage.rst (30 passed; failed only record, before the release run's rows;
        own checks pass)
+   * - Release run R8, clean clone, release 1.3: release 1.1, the interval
+       ECO on it and the threshold-voltage swaps on that
+     - 11b5723
+     - ``make signoff``
+     - +32.9 (1.1), +33.0 (ECO), +21.1 (swaps)
+     - 0
+     - +5.0 (1.1), +3.9 (ECO), +3.9 (swaps)
+     - 0
+     - 0
+     - 9,995 (1.1), 10,094 (ECO), 10,094 (swaps, 17,155 cells swapped)
+     - release.rst (SIGNOFF PASS for all three, 29, 30 and 30 passed, own
+       checks pass on all three layouts)

@@ -471,3 +471,95 @@ and clock-pin slew at most 48.2 ps at SS, 38.8 at TT and 35.1 at FF.
    clock pins: 12468, worst slew 38.8 ps at u_intake/head_data[90]$_DFF_P_/CLK
    clock figures at the fast corner, /work/release7/build/flow/results/asap7/danube_duc/interval/6_final.odb
    clock pins: 12468, worst slew 35.1 ps at u_intake/head_data[90]$_DFF_P_/CLK
+
+Run R8 (commit 11b5723), release 1.3
+------------------------------------
+
+R8 is the release run of release 1.3: ``make signoff SIGNOFF_FLAGS=--record``,
+run once in a fresh clone of 11b5723 with an empty build folder and the
+locked folder beside it, on eight threads (``NUM_CORES=8``). The inputs of
+``make signoff`` in 11b5723 are those of 1f2d0d5; the commits between add
+documents and a study under ``studies/`` only. It took 294 minutes (04:28 to
+09:22 UTC by its status file) with a peak of 29.9 GB, in the interval ECO's
+detailed route. This machine was slower than R7's: release 1.1's detailed
+route took 52 minutes (44 in R7, peak 27.3 GB) and the ECO's 54 (48 in R7).
+CI's ``.ci/run`` ran beside it, on four threads, for its first 20 minutes.
+That one command built release 1.1, the interval ECO on it and the
+threshold-voltage swaps on the ECO's database, wrote the views of all three,
+and signed off all three configurations with the project's own checks on
+each layout.
+
+Release 1.1's part repeats R6 and R7, and the ECO's part repeats I2 and R7:
+the views that they rebuilt equal those kept in ``views/`` and
+``views/interval/`` byte for byte (``rebuilt``, and ``cmp`` on every file
+afterwards), and their 14 figures each in runs/signoff.csv are R7's,
+unchanged. The swap stage's part repeats development run V4
+(runs/leakage.rst): its round lines and its final line are V4's, the floor
+was met in both modes at every corner, and the views that it rebuilt equal
+those kept in ``views/leakage/`` byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS danube_duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   PASS  views-check
+   SIGNOFF PASS danube_duc_interval: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   PASS  views-check
+   [INFO FLW-1223] Round 1: 17222 candidates; swapped SL to L 11812, L to R 5343; kept for setup 28, hold 18, slew 19, no path 2, no master 0.
+   [INFO FLW-1223] Round 2: 11879 candidates; swapped SL to L 0, L to R 11323; kept for setup 502, hold 18, slew 34, no path 2, no master 0.
+   [INFO FLW-1223] Round 3: 556 candidates; swapped SL to L 0, L to R 10; kept for setup 495, hold 18, slew 31, no path 2, no master 0.
+   [INFO FLW-1224] Round 3: setup at the slow corner 21.06 ps before, 21.05 ps after; standard-cell leakage at the slow corner 623.932 uW before, 623.870 uW after.
+   [INFO FLW-1216] Swaps against release 1.2: L to R 5343, SL to R 11333, SL to L 479; no cell moved, added or removed.
+   leakage stage: final database from round_3, floor met in both modes at every corner.
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 131 s
+   PASS  frozen       20 of 20 items passed, 192 s
+   PASS  goals        18 of 18 items passed, 0 s
+   figures: bench_block_cycles=1156.7 synth_cells=65967 die_area_um2=38152 core_area_um2=36462 cell_area_um2=10094 wire_length_um=4.1194e+05 power_mw=98.719 period_ns=1 setup_slack_ns=0.021054 hold_slack_ns=0.003855 ...
+   SIGNOFF PASS danube_duc_leakage: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  own-xcheck
+   PASS  own-flush
+   PASS  own-floorplan
+   PASS  own-slvt
+   PASS  views-check
+   LEAKAGE danube_duc: standard-cell leakage at SS 1287.779 uW
+   LEAKAGE danube_duc_interval: standard-cell leakage at SS 1295.156 uW
+   LEAKAGE danube_duc_leakage: standard-cell leakage at SS 623.870 uW
+
+The goals of ``danube_duc_leakage`` in R8's report: cells added, removed and
+moved 0, nets rerouted 0, ``leakage_power_mw`` 1.3596 (at most 1.4097),
+``power_mw`` 98.719 (at most 99.747), setup at SS in func +21.054 ps (at
+least +20), hold at FF +3.855 ps in both modes, hold at TT and SS equal to
+release 1.2's in both modes, ``clock_skew_ns`` 0.054851 and
+``clock_slew_ps`` 38.834 (release 1.2's), ``bench_block_cycles`` 1156.7.
+``frozen`` found 0 changes in each of its 20 items (logic, ports, pins, pin
+order, outline, placement, clock tree and the layers M1 to M7 and V1 to
+V6). These are V4's figures.
+
+runs/signoff.csv is R8's record: R7's rows of ``danube_duc`` and
+``danube_duc_interval``, written again with the same values, and the new
+rows of ``danube_duc_leakage``.
+``make leakage-clock-report`` ran on R8's build afterwards and printed
+release 1.2's clock figures on the swapped block: ``clk`` skew 54.9 ps at
+SS, 40.8 at TT and 32.7 at FF, and clock-pin slew at most 48.2 ps at SS,
+38.8 at TT and 35.1 at FF.
+
+.. code-block:: text
+
+   clock figures at the slow corner, /work/release8/build/flow/results/asap7/danube_duc/leakage/6_final.odb
+   clk: 12358 registers, mean insertion 314.2 ps, earliest 287.4 ps, latest 342.2 ps, skew 54.9 ps
+   clock pins: 12468, worst slew 48.2 ps at u_intake/head_data[90]$_DFF_P_/CLK
+   clock figures at the typical corner, /work/release8/build/flow/results/asap7/danube_duc/leakage/6_final.odb
+   clk: 12358 registers, mean insertion 244.3 ps, earliest 225.7 ps, latest 266.5 ps, skew 40.8 ps
+   clock pins: 12468, worst slew 38.8 ps at u_intake/head_data[90]$_DFF_P_/CLK
+   clock figures at the fast corner, /work/release8/build/flow/results/asap7/danube_duc/leakage/6_final.odb
+   clk: 12358 registers, mean insertion 204.6 ps, earliest 190.5 ps, latest 223.2 ps, skew 32.7 ps
+   clock pins: 12468, worst slew 35.1 ps at u_intake/head_data[90]$_DFF_P_/CLK

@@ -69,22 +69,27 @@ documents, records, the layout picture, study scripts under `studies/`
 that no make target runs, and signoff/pending only.
 doc/layout_interval.png shows the new cells.
 
-**Release 1.3, in development: signed off on its development layout, with
-its release run still to come.** Release 1.3 cuts the standard cells'
-leakage of release 1.2 by moving data-path cells to a higher threshold
-flavour on release 1.2's routed block (runs/leakage.rst). The flavours of an
-ASAP7 cell share size, pins and metal, so no cell moves, no wire changes and
-no route is run; only the GDS is streamed again. `flow/leakage_stage.sh`
-runs `flow/leakage_swap.tcl` round by round, each swap timed at SS and each
-round checked in both modes at SS, TT and FF, and
+**Release 1.3, commit 11b5723: SIGNOFF PASS for all three configurations,
+and every own check passes on all three layouts.** Release 1.3 cuts the
+standard cells' leakage of release 1.2 by moving data-path cells to a higher
+threshold flavour on release 1.2's routed block (runs/leakage.rst). The
+flavours of an ASAP7 cell share size, pins and metal, so no cell moves, no
+wire changes and no route is run; only the GDS is streamed again.
+`flow/leakage_stage.sh` runs `flow/leakage_swap.tcl` round by round, each
+swap timed at SS and each round checked in both modes at SS, TT and FF, and
 `signoff/danube_duc_leakage.toml` (design `danube_duc_leakage`) signs it off
 with a `[frozen]` table that keeps logic, ports, pins, pin order, outline,
-placement, clock tree and every wire layer. On development run V4, built on
-R7's release 1.2 block, 17,155 cells changed flavour, the standard-cell
-leakage fell by 51.8% at SS (project's report) and 64.9% at TT (sign-off),
-and sign-off passed every check but `record`, which waits for the release
-run's rows. `make signoff` now builds and signs off all three
-configurations. The release run of release 1.3 has not been made yet.
+placement, clock tree and every wire layer. Its release run R8 was
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 11b5723 beside the
+locked folder, on eight threads, run once (runs/release.rst). It built
+release 1.1, the interval ECO on it and the swaps on that, and ended in
+`SIGNOFF PASS` for `danube_duc` (29 checks passed), `danube_duc_interval`
+(30) and `danube_duc_leakage` (30), each with `lock` and `rebuilt`, and the
+five own checks passed on all three layouts. Releases 1.1 and 1.2 came out
+with R7's figures and views, and the swaps with those of development run V4:
+17,155 cells changed flavour, and the standard-cell leakage fell by 51.8% at
+SS (project's report) and 64.9% at TT (sign-off). Later commits change
+documents and records only.
 doc/layout_leakage.png shows the swapped cells.
 
 ![Release 1.3, swapped cells by their new flavour](doc/layout_leakage.png)
@@ -111,12 +116,12 @@ released; those of release 1.2 (`danube_duc_interval`) are in
 folders, byte for byte; the four timing models differ (views/README.md).
 The GDS, netlist and SPEF of each are written into `build/views`,
 `build/interval/views` and `build/leakage/views`. The files in
-`views/leakage/` come from development run V4; the release run rebuilds
-and compares them.
+`views/leakage/` were written by development run V4; release run R8
+rebuilt them byte for byte.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.3 | not released | V4, development (runs/leakage.rst) | all sign-off checks of `danube_duc_leakage` pass but `record`; all own checks pass; no release run yet | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
+| 1.3 | 11b5723 | R8 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc`, `danube_duc_interval` and `danube_duc_leakage`, all own checks pass on all three layouts | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
 | 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
 | 1.0.1 | 2691c60 | R3 | `SIGNOFF PASS`, all own checks pass | Timing models in a fixed order and an early model for hold |
@@ -188,13 +193,13 @@ which moves release 1.1's missed skew goal further away
 
 ### Release 1.3: the swaps' targets
 
-Figures are from development run V4 (runs/leakage.rst) against release
-run R7. The release run of release 1.3 is still to come.
+Figures are from release run R8 (runs/release.rst) against release run R7;
+they equal those of development run V4 (runs/leakage.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off of `danube_duc_leakage` | `SIGNOFF PASS` with the locked limits, equivalence with release 1.2's resynthesized netlist and `[frozen]` | every check passes, `equiv`, `frozen` and `goals` included, but `record`, whose rows come from the release run | `signoff run signoff/danube_duc_leakage.toml` |
-| Sign-off of `danube_duc` and `danube_duc_interval` in the same run | `SIGNOFF PASS`, figures as in R7 | not run yet (release run) | `make signoff` |
+| Sign-off of `danube_duc_leakage` | `SIGNOFF PASS` with the locked limits, equivalence with release 1.2's resynthesized netlist and `[frozen]` | `SIGNOFF PASS`, 30 checks passed, `lock`, `equiv`, `frozen` (0 changes in 20 items) and `goals` (18 of 18) included | `signoff run signoff/danube_duc_leakage.toml` |
+| Sign-off of `danube_duc` and `danube_duc_interval` in the same run | `SIGNOFF PASS`, figures as in R7 | `SIGNOFF PASS` for both (29 and 30 passed), their rows in runs/signoff.csv and their views equal to R7's | `make signoff` |
 | Cells added, removed, moved; nets rerouted | none | 0, 0, 0; 0 (17,155 cells resized to another flavour) | `goals`, `frozen` |
 | Standard-cell leakage at TT, sign-off | at least 40% below release 1.2's: `leakage_power_mw` at most 1.4097 mW | 1.3596 mW, standard cells 70.6 uW against 201.2 (-64.9%) | `goals` |
 | Standard-cell leakage at SS, project's report | at least 40% below release 1.2's | 623.9 uW against 1,295.2 (-51.8%) | `make leakage-figures` |
@@ -317,7 +322,7 @@ need not match the views kept in `views/` or the figures in
 | `make views-check` | The four timing models against the port budgets and the routed slack, on every timed port |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; in development these steps took about 75 minutes |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; all three configurations took 294 minutes on eight threads in R8, with a peak of 29.9 GB in the ECO's detailed route |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 | `make interval-sources`, `make interval-model-check`, `make interval-splice`, `make interval-synth` | Release 1.2: apply the patches of `eco/interval/` to copies in `build/interval/`, run the patched model's self-test and vector check, compare the patched register file with release 1.1's plus the ECO logic on random cycles, synthesise the patched RTL for the equivalence proof |
 | `make leakage-finish`, `make leakage-views`, `make leakage-clock-report`, `make leakage-picture` | Release 1.3: the swap stage on release 1.2's routed block and the GDS streamed again (about 35 minutes), its views in `build/leakage/views`, its clock figures at each corner, and `doc/layout_leakage.png` with the swapped cells by new flavour |

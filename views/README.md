@@ -61,7 +61,8 @@ swapped cells are slower. A top that takes release 1.3 reads the models of
 The folders of releases 1.1 and 1.2 stay as released. The files kept in
 `views/leakage/` were written from the swapped database of development run
 V4 (runs/leakage.rst), built at `NUM_CORES=8` on release run R7's block;
-the release run of release 1.3 compares its own build with them.
+release run R8 of release 1.3 rebuilt them from a clean clone, and they
+equal its build byte for byte (runs/release.rst).
 
 ## Which model serves which check
 
