@@ -715,8 +715,10 @@ The table gives the power of the sustained workload at each corner, and the
 leakage of the standard cells and of the ten SRAM models. Power at SS and
 FF comes from sign-off's power check run at that corner
 (``studies/leakage_power/``), on the same workload and parasitics as at TT.
-Release 1.3's figures come from its development run V4
-(``runs/leakage.rst``), release 1.2's from its release run R7.
+Release 1.3's figures come from its release run R8 (``runs/release.rst``):
+TT from that run's sign-off, SS and FF from the power check run on R8's
+build afterwards. They equal those of development run V4
+(``runs/leakage.rst``). Release 1.2's come from its release run R7.
 
 .. list-table:: Power and leakage, release 1.2 and release 1.3
    :header-rows: 1

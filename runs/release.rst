@@ -563,3 +563,11 @@ SS, 40.8 at TT and 32.7 at FF, and clock-pin slew at most 48.2 ps at SS,
    clock figures at the fast corner, /work/release8/build/flow/results/asap7/danube_duc/leakage/6_final.odb
    clk: 12358 registers, mean insertion 204.6 ps, earliest 190.5 ps, latest 223.2 ps, skew 32.7 ps
    clock pins: 12468, worst slew 35.1 ps at u_intake/head_data[90]$_DFF_P_/CLK
+
+Sign-off's ``power`` check at SS and FF (``signoff run
+studies/leakage_power/ss.toml --only power -j 4`` and the same with
+``ff.toml``, each with its own ``--out``) ran on R8's build afterwards. It
+gave V4's figures: total power 93.39 mW at SS and 108.49 mW at FF, and
+standard-cell leakage (``leakage_power_mw`` less the SRAM models' 1.289 mW)
+612.0 uW at SS and 41.9 uW at FF. These runs check ``power`` alone and end
+``SIGNOFF PARTIAL``, as a run with ``--only`` does.
