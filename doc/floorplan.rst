@@ -182,10 +182,12 @@ before it reaches them.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L``, a port buffer of moderate
 strength such as the neighbouring blocks' output stages, and within the
-drive limit of 8. The clock pins get no driving cell, because the chip's
-clock tree drives them. Outputs see 10 fF, a receiving buffer and about
-50 um of wire at 0.17 fF/um, except the ``ifft_`` outputs, which see 20 fF for
-the longer run to the IFFT engine beyond the converter interface.
+drive limit of 8. Both constraint files put the same buffer on ``clk`` and
+``aclk`` in every sign-off session. Only the timing models are written
+without it, because a model would count it into every arc. Outputs see
+10 fF, a receiving buffer and about 50 um of wire at 0.17 fF/um, except the
+``ifft_`` outputs, which see 20 fF for the longer run to the IFFT engine
+beyond the converter interface.
 
 The scan ports have no budget of the specification. In the functional mode
 they get half of their clock's period, which keeps the scan inputs of the
@@ -242,7 +244,7 @@ with the STA's own arrivals. The main figures are these.
    * - Leaves of registers that capture inputs
      - 10 ps ahead of the target at SS
      - Input hold counts from the mean arrival with a minimum delay of 0,
-       and sign-off allows port registers 30 ps from the mean
+       and sign-off allows port registers 50 ps (5% of the period) from the mean
 
 Before the build the flow takes the ten SRAM clock pins off the clock net,
 because the tree builder would otherwise put the SRAMs on a macro tree of

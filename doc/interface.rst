@@ -141,9 +141,9 @@ Carrier bus
 A beat is transferred at each rising edge of ``clk`` at which ``cb_valid``
 and ``cb_ready`` are both high. ``cb_ready`` comes from a register and never
 depends on ``cb_valid`` in the same cycle. While ``cb_valid`` is high and
-``cb_ready`` low, the source must hold the beat. The block can take one beat
-every cycle for a short burst, and at most one beat every ``ceil(8/LANES)``
-cycles (three with the three lanes built) when sustained. A beat that puts
+``cb_ready`` low, the source must hold the beat. The block can take two beats
+on consecutive cycles, and at most one beat every ``ceil(8/LANES)`` cycles
+(three with the three lanes built) when sustained. A beat that puts
 two bins in one bank, and a full bank queue, slow the sustained rate.
 
 A beat carries eight bins of carrier ``cb_carrier`` in the bit-reversed order
@@ -164,8 +164,9 @@ follows an incomplete one would be judged late.
 
 The intake keeps two tags: that of the open block, if one is open, and that
 of the block that ended last. Both are empty after reset. Each transferred
-beat is judged two cycles after its transfer, by the first rule in this
-table that applies.
+beat is judged in transfer order, two cycles after its transfer if the intake
+is not held back, and otherwise once the beats ahead of it have moved on. The
+first rule in this table that applies decides.
 
 .. list-table:: Tag rules
    :header-rows: 1
@@ -297,12 +298,14 @@ AXI4-Lite
 
 The slave takes one transfer at a time. It takes a write's address and data
 at the same edge. A write address that was already waiting at the previous
-edge, with or without its data, goes ahead of a waiting read address. Each
+edge, with or without its data, goes ahead of a waiting read address. After
+``rst_n``, a read and a write that wait together for the slave to accept
+again are taken in either order. Each
 response, read or write, sets both ``axi_bresp`` and ``axi_rresp`` to its
 code and ``axi_rdata`` to its read data (zero for a write), and they hold
 these values until the next response (zero after ``aresetn``). A write with
 ``axi_wstrb`` other than ``4'b1111`` changes nothing and returns SLVERR. An
-address outside the map returns SLVERR, and a read of it returns zero.
+address outside the map returns SLVERR.
 Responses return in a few ``aclk`` cycles, and a write's effect is visible
 to a read that follows its response.
 
@@ -436,7 +439,9 @@ Register rules:
 * Reserved bits read as zero and ignore writes. A write to a read-only
   register (``ID``, ``STATUS``, ``ACTIVE``, ``SWAPS``, ``BLOCK_CYCLES``,
   ``STALL_CYCLES``) returns OKAY and changes nothing. ``CONTROL`` reads as zero.
-* An address that is not a multiple of four returns SLVERR.
+* An address that is not a multiple of four returns SLVERR, and a write
+  there changes nothing.
+* A read answered with SLVERR returns zero.
 * A write to ``CARRIER[c]`` while ``ENABLE[c]`` or ``ACTIVE[c]`` is set
   returns SLVERR and changes nothing.
 * There is one staging register for both mask memories. A write to a high
