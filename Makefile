@@ -23,6 +23,7 @@ include protocol/protocol.mk
 include flow/flow.mk
 include eco/interval/interval.mk
 include eco/leakage/leakage.mk
+include eco/resets/resets.mk
 
 # Hand-off views
 # Release 1.2 builds its own views from its database, by the same recipes with these set.
@@ -70,34 +71,53 @@ $(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
 	$(call spef_date,$(VIEWS_DIR)/danube_duc_fast.spef)
 
 # Sign-off from a clean checkout
-# Release 1.1, the release 1.2 ECO on its database and the release 1.3 swaps on that are signed off in one
-# run, each in a folder of its own, and the project's own checks run on each layout. The project's own
-# standard-cell leakage figure at SS follows for each configuration.
+# Release 1.1, the release 1.2 ECO on its database, the release 1.3 swaps on that and the release 1.4 ECO on
+# the swapped block are signed off in one run, each in a folder of its own, and the project's own checks run
+# on each layout. The project's own standard-cell leakage figure at SS follows for each configuration.
 SIGNOFF_OUT := $(BUILD)/signoff/danube_duc
 INTERVAL_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_interval
 LEAKAGE_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_leakage
+RESETS_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_resets
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := own-xcheck own-flush own-floorplan own-slvt views-check
 
-# Run sign-off and the own checks of one configuration: config, output folder, make variables of its layout
+# Run sign-off and the own checks of one configuration: config, output folder, make variables of its layout,
+# further own checks
 define signoff_configuration
 	@mkdir -p $(2)-own
 	@status=0; \
 	signoff run $(1) -j $(NUM_CORES) --out $(2) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check $(3) > $(2)-own/$$check.log 2>&1; then echo "PASS  $$check"; \
+	for check in $(OWN_CHECKS) $(4); do \
+	  if $(MAKE) -j1 --no-print-directory $$check $(3) > $(2)-own/$$check.log 2>&1; then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check ($(2)-own/$$check.log)"; tail -n 5 $(2)-own/$$check.log; status=1; fi; \
 	done; \
 	echo $$status > $(2)-own/status
 endef
 
-signoff: finish views interval-finish interval-views leakage-finish leakage-views
-	$(call signoff_configuration,signoff/danube_duc.toml,$(SIGNOFF_OUT),)
-	$(call signoff_configuration,signoff/danube_duc_interval.toml,$(INTERVAL_SIGNOFF_OUT),$(INTERVAL_LAYOUT))
-	$(call signoff_configuration,signoff/danube_duc_leakage.toml,$(LEAKAGE_SIGNOFF_OUT),$(LEAKAGE_LAYOUT))
+# Each configuration is signed off once its views are written, so that with two jobs the sign-off of one
+# release runs beside the build of the next, whose route is the longest step. The sign-off runs themselves
+# follow each other in release order.
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-interval signoff-leakage signoff-resets
 	$(MAKE) --no-print-directory leakage-figures
-	@test "$$(cat $(SIGNOFF_OUT)-own/status)$$(cat $(INTERVAL_SIGNOFF_OUT)-own/status)$$(cat $(LEAKAGE_SIGNOFF_OUT)-own/status)" = 000
+	@test "$$(cat $(SIGNOFF_OUT)-own/status)$$(cat $(INTERVAL_SIGNOFF_OUT)-own/status)$$(cat $(LEAKAGE_SIGNOFF_OUT)-own/status)$$(cat $(RESETS_SIGNOFF_OUT)-own/status)" = 0000
+
+signoff-base: finish
+	$(MAKE) -j1 --no-print-directory views
+	$(call signoff_configuration,signoff/danube_duc.toml,$(SIGNOFF_OUT),)
+
+signoff-interval: interval-finish | signoff-base
+	$(MAKE) -j1 --no-print-directory interval-views
+	$(call signoff_configuration,signoff/danube_duc_interval.toml,$(INTERVAL_SIGNOFF_OUT),$(INTERVAL_LAYOUT))
+
+signoff-leakage: leakage-finish | signoff-interval
+	$(MAKE) -j1 --no-print-directory leakage-views
+	$(call signoff_configuration,signoff/danube_duc_leakage.toml,$(LEAKAGE_SIGNOFF_OUT),$(LEAKAGE_LAYOUT))
+
+signoff-resets: resets-finish | signoff-leakage
+	$(MAKE) -j1 --no-print-directory resets-views
+	$(call signoff_configuration,signoff/danube_duc_resets.toml,$(RESETS_SIGNOFF_OUT),$(RESETS_LAYOUT),resets-split resets-split-fault)
 
 # The chain lengths come from the log of the stage that stitched the chains last.
 GATESIM_DIR ?= $(BUILD)/gatesim
@@ -135,7 +155,7 @@ views-check: $(VIEWS_DIR)/danube_duc_fast.lib
 	  --routed slow=$(BUDGETS_DIR)/port_slack_slow.txt --routed fast=$(BUDGETS_DIR)/port_slack_fast.txt
 
 # Continuous integration
-CI_STEPS := ci-function ci-interval ci-place ci-early ci-scripts
+CI_STEPS := ci-function ci-interval ci-resets ci-place ci-early ci-scripts
 CI_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 ci:
@@ -155,14 +175,20 @@ ci-function:
 ci-interval: interval-model-check
 	signoff run signoff/danube_duc_interval.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/interval-function
 
+# Release 1.4's patched RTL and testbench, and the reset split simulation on release 1.3's RTL and on 1.4's
+ci-resets: resets-split resets-split-fault
+	signoff run signoff/danube_duc_resets.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/resets-function
+
 # The view generator on a small model, good and bad inputs, and the sign-off configurations' keys
 ci-scripts:
 	$(PYTHON) scripts/test_liberty_views.py
-	for config in signoff/danube_duc.toml signoff/danube_duc_interval.toml signoff/danube_duc_leakage.toml; do \
+	for config in signoff/danube_duc.toml signoff/danube_duc_interval.toml signoff/danube_duc_leakage.toml \
+	  signoff/danube_duc_resets.toml; do \
 	  signoff validate $$config || exit 1; \
 	done
 
 ci-early: $(CI_PLACED_ODB)
 	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
-.PHONY: help ci ci-function ci-interval ci-early ci-scripts views views-check signoff $(OWN_CHECKS)
+.PHONY: help ci ci-function ci-interval ci-resets ci-early ci-scripts views views-check signoff $(OWN_CHECKS) \
+	signoff-base signoff-interval signoff-leakage signoff-resets

@@ -7,7 +7,10 @@ M4 are faults that the protocol models found. Rows E1 to E5 come from a
 review of the release 1.2 plan, which adds the block interval monitor as a
 functional ECO. Rows L1 to L3 come from a review of the release 1.3 plan,
 which swaps the threshold flavour of data-path cells on release 1.2's routed
-block to cut leakage. Each row gives a case that failed on the plan as it stood,
+block to cut leakage. Row T1 is a fault of releases 1.1 to 1.3 at the
+boundary between the AXI slave and the register file, mended in release 1.4
+as a functional ECO on release 1.3's routed block. Rows T2 to T5 come from a
+review of that mend. Each row gives a case that failed on the plan as it stood,
 how serious it was, what changed, and the test or run that checks it. Test
 names are runs of the testbench (``+test=NAME``) unless another tool is
 named.
@@ -311,3 +314,66 @@ named.
        whose checks miss the floor is dropped.
      - The swap stage's own floor check (``flow/leakage_stage.sh``), and
        ``slack`` of ``danube_duc_leakage`` in both modes
+   * - T1
+     - ``rst_n`` falls within the setup window of the ``aclk`` edge after
+       the slave took a write. In ``WAIT`` the slave's state and response
+       registers all decide from ``register_ready``, which the register
+       file's reset clears at once, so some take the new value at that edge
+       and some the old. The slave can stop in ``RESPOND`` with no valid,
+       answer twice, or answer OKAY for an access that was dropped. The
+       readies, gated by the slave's view of ``rst_n``, fall between edges
+       too. Likewise ``aresetn``: ``request_toggle`` can reset one edge
+       before ``slave_ready``, and the register file then performs the last
+       request again. A zero-delay simulation never splits an edge.
+     - High
+     - The slave's two synchronizers and the register file's local copy of
+       the ``clk`` reset become ``duc_reset_level_sync``, whose stages sample
+       the reset, so each side takes it at one edge of its own clock for
+       all its registers. The slave's port closes at the second ``aclk``
+       edge at which a reset is low, documented in :doc:`interface`.
+     - ``make resets-split``, a simulation that takes each of the slave's
+       registers from a copy of the block whose reset fell after the edge,
+       at each edge of a write and a read: it fails on release 1.3's RTL and
+       passes on release 1.4's. ``resets`` on the patched testbench
+   * - T2
+     - ``rst_n`` falls 100 ps after ``clk`` edge 286. The datapath clears at
+       287 and the register file at 289, but the slave's readies, closed by
+       a synchronizer on ``aclk``, are still high at edge 290 and take an
+       ``ENABLE`` write. The register file, in reset, drops it.
+     - Medium
+     - No change. An output that changes only at ``aclk`` edges cannot close
+       at once. :doc:`interface` gives the bound (the second ``aclk`` edge at
+       which ``rst_n`` is low) and the outcome: a transfer accepted at or
+       after the first such edge is answered with SLVERR.
+     - ``resets`` on the patched testbench, which expects SLVERR for every
+       transfer accepted from the first edge of the reset
+   * - T3
+     - A write is answered and ``aresetn`` falls after edge 282. With the
+       valids gated by the slave's synchronized view, ``axi_bvalid`` is high
+       from 284 to 286 while ``aresetn`` is low, and AXI wants it low
+       throughout a reset.
+     - Medium
+     - The response valids are gated by the ``aresetn`` pin at the port. The
+       slave judges its handshakes on its own view, so no register takes its
+       next state from the pin.
+     - ``resets`` on the patched testbench, which checks both valids at every
+       edge with ``aresetn`` low
+   * - T4
+     - A mask high half is accepted at 312 and ``rst_n`` falls after 313.
+       The register file commits it at 314, while the lanes are in reset,
+       and the slave answers SLVERR. The word is in the memory afterwards,
+       where release 1.3 left the old word.
+     - Low
+     - No change. The mask memories keep their contents through ``rst_n``,
+       and :doc:`interface` says that such a word may already be written.
+     - None of the project's own; the case was simulated in the review
+   * - T5
+     - A master that drops its valids asynchronously at ``aresetn`` still
+       reaches the slave's accept decision for two ``aclk`` edges. A split
+       there can pass one write to the register file, with mixed address or
+       data bits if the master clears those at the same moment.
+     - Low
+     - No change. The valids are synchronous inputs, and AXI asks the master
+       to hold them low from the start of its reset. :doc:`interface` says
+       that a transfer offered after the assertion can still be accepted.
+     - None; a weakness listed in the README

@@ -462,7 +462,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
 are active low, assert asynchronously and are released inside the block
-through a two-stage synchronizer on their own clock. You can drive them from
+through a two-stage synchronizer on their own clock, and the AXI4-Lite slave
+also sees ``rst_n`` through one on ``aclk``. You can drive them from
 any source without a timing relation to the clocks, and either may be
 asserted alone or with the other.
 
@@ -480,8 +481,13 @@ asserted alone or with the other.
      - 4 ``aclk`` cycles (8 ``clk`` cycles)
      - The AXI4-Lite slave is idle once its synchronizer releases
 
-From the assertion of a reset, the handshake outputs of its domain are held
-low, so no port completes a transfer while the logic behind it is in reset.
+From the assertion of ``rst_n``, the handshake outputs of the ``clk`` domain
+are held low. The AXI4-Lite slave sees both resets through synchronizers on
+``aclk`` that sample the assertion, so its readies close at the second
+rising edge of ``aclk`` at which either reset is low, and its outputs
+change only at ``aclk`` edges while ``aresetn`` is high. Its response
+valids fall at once with ``aresetn``. A transfer that it accepts after
+``rst_n`` asserts and before its readies close is answered with SLVERR.
 What each reset clears and keeps is given in :doc:`interface`. The
 constraints bound each reset's path from its pin to its synchronizer to one
 period of its own clock and check no hold. The testbench's reset tests,
@@ -494,7 +500,7 @@ Block interval monitor
 Release 1.2 adds four registers and an interrupt that let your software
 see in the field whether the block keeps real time. Release 1.1 answers
 their addresses with SLVERR, so read ``ID`` first: 0x4455_4302 is release
-1.2 and 0x4455_4301 is release 1.1. :doc:`interface` defines every edge and
+1.2 or later and 0x4455_4301 is release 1.1. :doc:`interface` defines every edge and
 conflict.
 
 .. list-table::
@@ -594,8 +600,9 @@ cell, and the polarity at ``scan_out`` follows the chain's length.
      - As shifted in
 
 A load takes 1,746 shift cycles, 17.5 us at 100 MHz. The 34 flip-flops of the
-reset synchronizers in the final netlist keep their asynchronous reset and are
-not on the chains. ``make own-flush`` reads the chain lengths from the
+reset synchronizers are not on the chains. In release 1.4 six of them, the
+stages of the three synchronizers that sample the reset, have their reset
+pins tied high, and the other 28 keep their asynchronous reset. ``make own-flush`` reads the chain lengths from the
 placement log and shifts a pseudo-random pattern through every chain of the
 final netlist (``scripts/gate_sim.py``). It passed in R6 with the
 polarities above.

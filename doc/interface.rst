@@ -324,7 +324,8 @@ Registers
      - ``ID``
      - RO
      - 0x4455_4302
-     - Fixed identifier. Release 1.1 reads 0x4455_4301
+     - Fixed identifier, the same in releases 1.2 to 1.4. Release 1.1
+       reads 0x4455_4301
    * - 0x004
      - ``CONTROL``
      - W
@@ -529,7 +530,12 @@ Resets
 
 ``rst_n`` and ``aresetn`` assert asynchronously and are released through a
 two-stage synchronizer in their own domain. Each may be asserted alone or
-with the other.
+with the other. The AXI4-Lite slave and the register file read each other's
+registers, so they take a reset only at an edge of their own clock. The
+slave sees each reset through a two-stage synchronizer on ``aclk`` that also
+samples the assertion, and the register file's reset asserts two ``clk``
+edges after ``rst_n``. While ``aresetn`` is high, every AXI4-Lite output
+therefore changes only at a rising edge of ``aclk``.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +549,9 @@ with the other.
      - 4 ``clk`` cycles
      - Every ``clk`` register (intake, lanes, banks' queues and pipelines,
        buffer control, readout, discard gate and the register file)
-     - ``cb_ready``, ``ifft_rd_data_valid``, ``ifft_block_ready``,
-       ``smp_valid`` and the three ``axi_*ready``
+     - ``cb_ready``, ``ifft_rd_data_valid``, ``ifft_block_ready`` and
+       ``smp_valid`` at once. The three ``axi_*ready`` from the second
+       rising edge of ``aclk`` at which ``rst_n`` is low
      - The block writes zero to every word of the banks in 256 cycles, then
        raises ``STATUS.READY``. No block is open and no tag is held. Both
        buffers are empty and count as read. The mask memories keep their
@@ -552,24 +559,38 @@ with the other.
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - The AXI4-Lite slave, including a transfer in progress
-     - Every ``axi_*ready`` and ``axi_*valid``
+     - ``axi_bvalid`` and ``axi_rvalid`` at once. The three ``axi_*ready``
+       from the second rising edge of ``aclk`` at which ``aresetn`` is low
      - The slave is idle. The register file keeps its contents
+
+A reset that falls within the setup window of a synchronizer's first stage
+can take one more ``aclk`` edge to close the port.
 
 The ``clk`` domain counts as in reset until ``STATUS.READY`` rises, at most
 266 cycles after ``rst_n`` is first sampled high. Until then:
 
 * ``cb_ready`` and ``ifft_block_ready`` stay low, read requests are ignored
   and return nothing, and returned samples are dropped.
-* The AXI4-Lite slave accepts no transfer. A transfer that it had accepted
-  before ``rst_n`` asserted, and not yet answered, is answered with SLVERR
-  (and zero data for a read). A response already on the bus keeps its
-  value. A register write in such a transfer may or may not have taken
-  effect before the reset, and the reset then clears it.
+* The AXI4-Lite slave accepts no transfer once its readies are low. A
+  transfer that it accepted at or after the first ``aclk`` edge at which
+  ``rst_n`` is low is answered with SLVERR (and zero data). One that it
+  accepted before that edge and had not yet answered is answered with
+  SLVERR or normally, and a normal read returns the value before the reset.
+  A response already on the bus keeps its value. A register write in such
+  a transfer may or may not have taken effect before the reset, and the
+  reset then clears it. A mask word in such a transfer may already be in
+  its memory, where it stays.
 
 After ``aresetn`` alone the register file and the datapath run on. A transfer
-that the slave had passed to the register file before the reset completes
-there, but its response is lost. The first transfer after the reset is served
-normally.
+that the slave had passed to the register file before its readies closed
+completes there, but its response is lost. A master that holds a valid
+high after the assertion can still have that transfer accepted. The
+register file performs each transfer at most once. The first transfer
+after the reset is served normally.
+
+Releases 1.1 to 1.3 close the slave's port at once with either reset, and
+their slave can then take one edge of an assertion partly before and partly
+after it (:doc:`design_review`, row T1).
 
 Scan
 ----

@@ -76,8 +76,10 @@ engine's time samples on to the north port.
      - Register file, carrier table, counters, mask write staging, on ``clk``
      -
    * - Wrappers
-     - ``duc_sram_256x64``, ``duc_clock_gate``, ``duc_reset_sync``
-     - SRAM, integrated clock gate, reset synchronizer
+     - ``duc_sram_256x64``, ``duc_clock_gate``, ``duc_reset_sync``,
+       ``duc_reset_level_sync``
+     - SRAM, integrated clock gate, reset synchronizers that assert at once
+       or at an edge
      -
 
 ``LANES`` sets the size. It may be 2, 3 or 4. A beat is issued in
@@ -287,8 +289,13 @@ register file sees the change one or two ``clk`` cycles later, does the
 access and inverts ``response_toggle`` with the response fields held.
 
 Each side tells the other that it is out of reset: ``slave_ready`` from the
-slave and ``register_ready`` from the register file (the latter falls at
-once when ``rst_n`` asserts, and rises with ``bank_ready``). While
+slave and ``register_ready`` from the register file (the latter falls when
+the register file's reset asserts, two ``clk`` edges after ``rst_n``, and
+rises with ``bank_ready``). Each side reads
+the other's registers in the same cycle as its own next state, so each side
+takes its reset at an edge of its own clock, the same edge for all its
+registers. A reset that fell between edges would reach some of them before
+an edge and others after it. While
 ``slave_ready`` is low the register file copies the request toggle, so that
 a stale toggle is never taken for a request, and holds the response toggle
 equal to it. While ``register_ready`` is low the slave accepts nothing, and
@@ -356,19 +363,32 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
-asserts asynchronously and is released through its own ``duc_reset_sync``.
+asserts asynchronously and is released through a two-stage synchronizer.
 All other flip-flops have a synchronous reset from the synchronizer's output,
 because no ASAP7 scan flip-flop has an asynchronous reset. Each unit of the
 ``clk`` domain takes its reset from a local ``duc_reset_sync`` that is fed by
 the central one. The local copy asserts with it at once and releases two
 edges after it, the same edge for every unit, so the synchronous reset and
 the handshake gates are driven from a register near the unit instead of one
-register across the die. The handshake outputs are gated by the
+register across the die. The datapath's handshake outputs are gated by the
 synchronizer output, which falls as soon as the reset asserts, so no port
 completes a transfer in the first cycle of a reset.
 
+The register file and the AXI slave are the exception. Their synchronizers
+are ``duc_reset_level_sync``, whose two stages sample the reset, so it
+asserts and releases at an edge: the register file's copy on ``clk``, and
+the slave's views of ``aresetn`` and of ``rst_n`` on ``aclk``. The slave's
+readies close at the second ``aclk`` edge at which either reset is low, and
+a transfer that it accepted before then and that the register file dropped
+is answered with SLVERR. Its response valids fall at once with the
+``aresetn`` pin, because AXI wants them low throughout the reset. The
+register file runs two ``clk`` cycles longer than the datapath after
+``rst_n`` asserts. A register write that it completes in them is cleared by
+the reset, and a mask word that it commits in them stays in the memory.
+
 Minimum lengths. ``rst_n`` must be low for four ``clk`` cycles. That covers
-the synchronizer's two stages and the synchronous clear of every register,
+the synchronizer's two stages, two ``aclk`` edges for the slave's view of
+it, and the synchronous clear of every register,
 and it is more than the one ``clk`` cycle that the register file needs to
 see ``slave_ready`` fall. The block then stays in reset for the 256-cycle
 sweep, so a reset of the ``clk`` domain lasts at least 264 cycles from the
@@ -405,7 +425,7 @@ The flip-flops are mapped to plain cells in synthesis and swapped for
 ``SDFH`` scan cells after the floorplan. The chains are stitched by location
 after global placement: chains 0 to 6 take the ``clk`` registers and chain 7
 the ``aclk`` registers, so no chain mixes clocks. The synchronizer stages
-keep their asynchronous reset and are left off the chains.
+are left off the chains.
 
 Real-time budget
 ----------------

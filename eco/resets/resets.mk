@@ -1,0 +1,107 @@
+# Release 1.4: the slave's resets and the register file's assert at a clock edge, a functional ECO on the
+# routed block of release 1.3
+
+RESETS := $(abspath $(BUILD)/resets)
+RESETS_PATCHES := $(wildcard eco/resets/*.patch)
+RESETS_FLOW := $(FLOW_WORK)/results/asap7/danube_duc/resets
+RESETS_LOGS := $(FLOW_WORK)/logs/asap7/danube_duc/resets
+
+# Apply the patches to copies of release 1.2's patched sources
+$(RESETS)/sources.stamp: $(RESETS_PATCHES) $(INTERVAL)/sources.stamp
+	@echo "== applying $(notdir $(RESETS_PATCHES)) in $(RESETS)"
+	@rm -rf $(RESETS)/rtl $(RESETS)/tb $(RESETS)/model
+	@mkdir -p $(RESETS)
+	cp -r $(INTERVAL)/rtl $(INTERVAL)/tb $(INTERVAL)/model $(RESETS)/
+	for patch in $(RESETS_PATCHES); do patch -s -d $(RESETS) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+resets-sources: $(RESETS)/sources.stamp
+
+.PHONY: resets-sources
+
+# Synthesise the patched RTL for the equivalence proof, with release 1.1's settings
+RESETS_RTL := $(abspath $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/resets/design.json"))["files"]))'))
+
+$(RESETS_FLOW)/1_2_yosys.v: $(RESETS)/sources.stamp $(call stamp,synth)
+	$(ORFS) FLOW_VARIANT=resets VERILOG_FILES='$(RESETS_RTL)' do-yosys-canonicalize do-yosys
+
+resets-synth: $(RESETS_FLOW)/1_2_yosys.v
+
+.PHONY: resets-synth
+
+# ECO steps on the swapped block of release 1.3, one session each
+RESETS_ECO = $(ORFS) FLOW_VARIANT=resets run RUN_SCRIPT=$(abspath flow/eco_resets.tcl)
+STAMP_resets_eco := flow/eco_resets.tcl
+
+# Rewire the three synchronizers
+$(RESETS_FLOW)/7_1_edit.odb: $(LEAKAGE_FLOW)/6_final.odb $(call stamp,resets_eco)
+	@mkdir -p $(RESETS_FLOW)
+	$(RESETS_ECO) RUN_LOG_NAME_STEM=7_1_resets_edit CORNERS=slow DUC_RESETS_STEP=edit \
+		DUC_RESETS_ODB=$(LEAKAGE_FLOW)/6_final.odb DUC_RESETS_OUTPUT=$@
+
+# Route by the interval ECO's method and write the result
+STAMP_resets_route := flow/eco_route.tcl
+$(RESETS_FLOW)/6_final.odb: $(RESETS_FLOW)/7_1_edit.odb $(call stamp,resets_route)
+	$(RESETS_ECO) RUN_LOG_NAME_STEM=7_2_resets_route CORNERS=slow DUC_RESETS_STEP=route DUC_RESETS_ODB=$<
+
+$(RESETS_FLOW)/6_final.gds: $(RESETS_FLOW)/6_final.odb
+	$(ORFS) FLOW_VARIANT=resets do-gds
+
+# Collect the ECO's log
+$(RESETS_FLOW)/7_resets_eco.log: $(RESETS_FLOW)/6_final.gds
+	cat $(addprefix $(RESETS_LOGS)/,7_1_resets_edit.log 7_2_resets_route.log) > $@
+	grep -q "FLW-1305" $@
+
+resets-finish: $(RESETS_FLOW)/7_resets_eco.log
+
+.PHONY: resets-finish
+
+# Views and own checks of the ECO's layout, by release 1.1's recipes
+# The scan chains are release 1.2's, so the flush reads their lengths from that ECO's edit step.
+RESETS_LAYOUT = VIEWS_DIR=$(RESETS)/views VIEWS_RAW=$(RESETS)/views_raw VIEWS_VARIANT=resets \
+	VIEWS_ODB=$(RESETS_FLOW)/6_final.odb VIEWS_GDS=$(RESETS_FLOW)/6_final.gds \
+	GATESIM_DIR=$(RESETS)/gatesim BUDGETS_DIR=$(RESETS)/liberty_budgets BUDGETS_VARIANT=resets_views \
+	CHAINS_LOG=$(INTERVAL_CHAINS_LOG) CHAINS_MESSAGE=$(INTERVAL_CHAINS_MESSAGE)
+
+resets-views: resets-finish
+	$(MAKE) --no-print-directory views $(RESETS_LAYOUT)
+
+.PHONY: resets-views
+
+# Clock insertion, skew and clock-pin slew of the ECO's layout at each corner
+RESETS_REPORTS_DIR := $(FLOW_WORK)/reports/asap7/danube_duc/resets
+
+resets-clock-report: $(RESETS)/views/danube_duc_fast.lib
+	for corner in slow typical fast; do \
+	  $(ORFS) FLOW_VARIANT=resets run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=8_clock_$$corner \
+	    CORNERS=$$corner DUC_FINAL_ODB=$(RESETS_FLOW)/6_final.odb DUC_SPEF=$(RESETS)/views/danube_duc_slow.spef \
+	    DUC_REPORT=$(RESETS_REPORTS_DIR)/8_clock_$$corner.txt || exit 1; \
+	done
+	cat $(addprefix $(RESETS_REPORTS_DIR)/8_clock_,slow.txt typical.txt fast.txt)
+
+.PHONY: resets-clock-report
+
+# Layout picture of release 1.4, the rewired synchronizers marked
+doc/layout_resets.png: $(RESETS_FLOW)/6_final.gds scripts/placement_picture.py
+	$(PYTHON_EXE) scripts/placement_picture.py $(RESETS_FLOW)/6_final.def $@ --base $(LEAKAGE_FLOW)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS))
+
+resets-picture: doc/layout_resets.png
+
+.PHONY: resets-picture
+
+# Reset assertion split between the slave's registers at one aclk edge
+# Release 1.4's RTL must pass. Release 1.3's RTL, whose synchronizers assert at once, must fail, and the
+# fault target passes only if it does.
+RESETS_SPLIT := $(RESETS)/split
+
+resets-split: $(RESETS)/sources.stamp
+	$(PYTHON) tests/resets/split.py --rtl $(RESETS)/rtl --work $(RESETS_SPLIT)/release_1_4
+
+resets-split-fault: $(INTERVAL)/sources.stamp
+	@if $(PYTHON) tests/resets/split.py --rtl $(INTERVAL)/rtl --work $(RESETS_SPLIT)/release_1_3 \
+	  > $(RESETS_SPLIT)/release_1_3.log 2>&1; then \
+	  echo "resets-split-fault: the split simulation passed release 1.3's RTL"; exit 1; fi
+	grep -h "SPLIT FAIL" $(RESETS_SPLIT)/release_1_3.log
+
+.PHONY: resets-split resets-split-fault
