@@ -96,12 +96,14 @@ resets-picture: doc/layout_resets.png
 RESETS_SPLIT := $(RESETS)/split
 
 resets-split: $(RESETS)/sources.stamp
-	$(PYTHON) tests/resets/split.py --rtl $(RESETS)/rtl --work $(RESETS_SPLIT)/release_1_4
+	$(PYTHON) tests/resets/split.py --design eco/resets/design.json $(RESETS)/rtl $(RESETS_SPLIT)/release_1_4
 
 resets-split-fault: $(INTERVAL)/sources.stamp
-	@if $(PYTHON) tests/resets/split.py --rtl $(INTERVAL)/rtl --work $(RESETS_SPLIT)/release_1_3 \
+	@mkdir -p $(RESETS_SPLIT)
+	@if $(PYTHON) tests/resets/split.py --design eco/interval/design.json $(INTERVAL)/rtl $(RESETS_SPLIT)/release_1_3 \
 	  > $(RESETS_SPLIT)/release_1_3.log 2>&1; then \
 	  echo "resets-split-fault: the split simulation passed release 1.3's RTL"; exit 1; fi
-	grep -h "SPLIT FAIL" $(RESETS_SPLIT)/release_1_3.log
+	tail -n 20 $(RESETS_SPLIT)/release_1_3.log
+	test "$$(tail -n 1 $(RESETS_SPLIT)/release_1_3.log)" = "SPLIT FAIL"
 
 .PHONY: resets-split resets-split-fault
