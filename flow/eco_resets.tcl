@@ -138,6 +138,11 @@ if { $step eq "edit" } {
     utl::info FLW 1304 "$port: [$gate getName] pin $pin moved from [$old getName] to [$raw_reset getName]."
   }
 
+  # List the rewired cells for the layout picture
+  set names [open $::env(RESULTS_DIR)/7_1_rewired.txt w]
+  puts $names [join $eco_cells "\n"]
+  close $names
+
   orfs_write_db $::env(DUC_RESETS_OUTPUT)
 }
 

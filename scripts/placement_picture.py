@@ -63,10 +63,20 @@ def main():
     parser.add_argument("--base", help="DEF of the layout before an ECO: colour the cells that it lacks, the rest grey")
     parser.add_argument("--flavour", help="DEF of the layout before threshold swaps: colour each cell whose flavour "
                         "changed by its new flavour, the rest grey")
+    parser.add_argument("--mark", help="file of instance names, one a line: colour those cells, drawn 4 um wide, "
+                        "the rest grey")
     arguments = parser.parse_args()
 
     # the masters of the layout before the swaps
     before = component_masters(open(arguments.flavour).read()) if arguments.flavour else None
+
+    # cells named for marking
+    marks = None
+    if arguments.mark:
+        marks = {line.strip() for line in open(arguments.mark) if line.strip()}
+        if not marks:
+            sys.exit("placement_picture: the mark file names no cell")
+    marked = set()
 
     # name the cells of the layout before the ECO
     base = None
@@ -96,7 +106,7 @@ def main():
     layers = {}
     if arguments.clock:
         palette = [("other", OTHER), ("macro", MACRO)] + CLOCK + [("gate", GATE), ("die", "#000000")]
-    elif base is not None:
+    elif base is not None or marks is not None:
         palette = [("other", OTHER), ("macro", MACRO), ("new", NEW), ("die", "#000000")]
     elif before is not None:
         palette = [("other", OTHER), ("macro", MACRO)] + FLAVOURS + [("die", "#000000")]
@@ -131,6 +141,10 @@ def main():
                 colour = GATE
             else:
                 colour = next((colour for pattern, colour in CLOCK if re.match(pattern, tail)), OTHER)
+        elif marks is not None:
+            colour = NEW if name in marks else OTHER
+            if colour == NEW:
+                marked.add(name)
         elif base is not None:
             colour = OTHER if name in base else NEW
             added += colour == NEW
@@ -150,6 +164,8 @@ def main():
         if (arguments.clock or base is not None) and colour not in (OTHER, MACRO):
             # Draw clock cells larger than life, so that the tree shows at this scale
             box = box.enlarged(1.2, 1.2)
+        elif marks is not None and colour == NEW:
+            box = db.DBox(box.center().x - 2, box.center().y - 2, box.center().x + 2, box.center().y + 2)
         top.shapes(layers[colour]).insert(box)
         drawn += 1
     outline = db.DBox(die[0], die[1], die[2], die[3])
@@ -176,6 +192,10 @@ def main():
     height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(arguments.png, arguments.width, height)
     os.remove(scratch)
+    if marks is not None:
+        if marked != marks:
+            sys.exit("placement_picture: not in the DEF: " + ", ".join(sorted(marks - marked)))
+        print(f"placement_picture: {len(marked)} named cells marked")
     if base is not None:
         if added == 0:
             sys.exit("placement_picture: no cell is missing from the base DEF")

@@ -81,9 +81,9 @@ resets-clock-report: $(RESETS)/views/danube_duc_fast.lib
 
 .PHONY: resets-clock-report
 
-# Layout picture of release 1.4, the rewired synchronizers marked
+# Layout picture of release 1.4, the rewired cells marked
 doc/layout_resets.png: $(RESETS_FLOW)/6_final.gds scripts/placement_picture.py
-	$(PYTHON_EXE) scripts/placement_picture.py $(RESETS_FLOW)/6_final.def $@ --base $(LEAKAGE_FLOW)/6_final.def \
+	$(PYTHON_EXE) scripts/placement_picture.py $(RESETS_FLOW)/6_final.def $@ --mark $(RESETS_FLOW)/7_1_rewired.txt \
 	  $(addprefix --lef ,$(PICTURE_LEFS))
 
 resets-picture: doc/layout_resets.png
