@@ -91,15 +91,16 @@ proc duc_reset_pin { gate } {
 }
 
 # Every cell whose pins the ECO moves to another net
-set eco_cells {}
+set rewired {}
 foreach sync $synchronizers {
-  lappend eco_cells [[duc_stage $sync 0] getName] [[duc_stage $sync 1] getName]
+  lappend rewired [[duc_stage $sync 0] getName] [[duc_stage $sync 1] getName]
 }
 foreach port {axi_bvalid axi_rvalid} {
-  lappend eco_cells [[duc_valid_gate $port] getName]
+  lappend rewired [[duc_valid_gate $port] getName]
 }
 
 if { $step eq "edit" } {
+  set touched {}
   foreach sync $synchronizers {
     set first [duc_stage $sync 0]
     set second [duc_stage $sync 1]
@@ -119,6 +120,7 @@ if { $step eq "edit" } {
     }
 
     # Sample the reset on D and tie the reset pins high
+    lappend touched $reset_net $first_tie $second_tie
     [$first findITerm D] disconnect
     [$first findITerm RESETN] disconnect
     [$second findITerm RESETN] disconnect
@@ -133,14 +135,18 @@ if { $step eq "edit" } {
     set gate [duc_valid_gate $port]
     set pin [duc_reset_pin $gate]
     set old [[$gate findITerm $pin] getNet]
+    lappend touched $old $raw_reset
     [$gate findITerm $pin] disconnect
     [$gate findITerm $pin] connect $raw_reset
     utl::info FLW 1304 "$port: [$gate getName] pin $pin moved from [$old getName] to [$raw_reset getName]."
   }
 
-  # List the rewired cells for the layout picture
+  # List the rewired cells for the layout picture, and the nets whose pins changed for the route step
   set names [open $::env(RESULTS_DIR)/7_1_rewired.txt w]
-  puts $names [join $eco_cells "\n"]
+  puts $names [join $rewired "\n"]
+  close $names
+  set names [open $::env(RESULTS_DIR)/7_1_touched.txt w]
+  puts $names [join [lsort -unique [lmap net $touched { $net getName }]] "\n"]
   close $names
 
   orfs_write_db $::env(DUC_RESETS_OUTPUT)
@@ -155,6 +161,22 @@ if { $step eq "route" } {
     }
   }
 
+  # Route the changed nets through their drivers
+  # The route step routes the nets on every pin of the cells that it is given. Passing the drivers of the
+  # changed nets, not the rewired flip-flops, keeps the clock nets on those flip-flops as they are.
+  set eco_cells {}
+  set names [open $::env(RESULTS_DIR)/7_1_touched.txt]
+  foreach name [split [string trim [read $names]] "\n"] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [set driver [duc_driver $net]] eq "" } {
+      utl::error FLW 1309 "The changed net $name is missing or has no driver."
+    }
+    lappend eco_cells [$driver getName]
+  }
+  close $names
+  set eco_cells [lsort -unique $eco_cells]
+  utl::info FLW 1305 "Drivers of the changed nets: [join $eco_cells {, }]."
+
   # Route by the interval ECO's method
   source $::env(DUC_FLOW)/eco_route.tcl
 
@@ -167,7 +189,7 @@ if { $step eq "route" } {
       incr rerouted
     }
   }
-  utl::info FLW 1305 "Cells rewired: [llength $eco_cells]. Nets rerouted: $rerouted."
+  utl::info FLW 1305 "Cells rewired: [llength $rewired]. Nets rerouted: $rerouted."
 
   # Write the database and its views
   orfs_write_db $::env(RESULTS_DIR)/6_final.odb

@@ -101,13 +101,18 @@ clone of its commit, with the locked limits beside it, on eight threads
 (`git clone`, `git checkout COMMIT`, `make signoff ...`). That one command
 builds and signs off every configuration: release 1.1's block
 (`signoff/danube_duc.toml`, views in `views/`), the ECO on it
-(`signoff/danube_duc_interval.toml`, views in `views/interval/`) and, from
-release 1.3 on, the threshold swaps on that
-(`signoff/danube_duc_leakage.toml`, views in `views/leakage/`), each with
+(`signoff/danube_duc_interval.toml`, views in `views/interval/`), from
+release 1.3 on the threshold swaps on that
+(`signoff/danube_duc_leakage.toml`, views in `views/leakage/`) and, from
+release 1.4 on, the reset ECO on the swapped block
+(`signoff/danube_duc_resets.toml`, views in `views/resets/`), each with
 the project's own checks, in `build/signoff/danube_duc`,
-`build/signoff/danube_duc_interval` and `build/signoff/danube_duc_leakage`.
-It then prints the project's own standard-cell leakage figure at SS for each
-configuration (`make leakage-figures`), and fails if one cannot be read.
+`build/signoff/danube_duc_interval`, `build/signoff/danube_duc_leakage` and
+`build/signoff/danube_duc_resets`. From release 1.4 on it runs two jobs, so
+that each configuration is signed off while the next one is built, and the
+sign-off runs follow each other in release order. It then prints the
+project's own standard-cell leakage figure at SS for each configuration
+(`make leakage-figures`), and fails if one cannot be read.
 
 The views of release 1.1 (`danube_duc`) are in `views/` and stay as
 released; those of release 1.2 (`danube_duc_interval`) are in
@@ -297,6 +302,21 @@ they equal those of development run V4 (runs/leakage.rst).
 - Release 1.3 spends the setup slack down to +21.1 ps at SS, against +33.0
   in release 1.2, so a later functional ECO has less room on the paths
   that the swaps slowed.
+- Release 1.4's AXI4-Lite slave takes resets through synchronizers on
+  `aclk`, so under `rst_n` its readies stay high up to the second `aclk`
+  edge of the reset, after the register file has entered reset, and a
+  transfer accepted then is answered with SLVERR (doc/design_review.rst,
+  row T2). A mask word committed in the register file's last two cycles
+  before its reset stays in the memory although the transfer is answered
+  with SLVERR (row T4). A master that drops its valids asynchronously at
+  `aresetn` still reaches the slave's accept decision for two edges, and a
+  write offered then can reach the register file (row T5).
+- Release 1.4 keeps release 1.2's `ID` value, so software cannot tell it
+  from releases 1.2 and 1.3.
+- The reset split simulation (`make resets-split`, runs/resets.rst) splits
+  the slave's registers only, at one offset of 1 ps either side of the
+  edge, with one reset at a time and two fixed transfers, and runs without
+  the RTL's concurrent assertions.
 
 ## Using the repository
 
@@ -313,7 +333,7 @@ need not match the views kept in `views/` or the figures in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the patched model's self-test and `signoff run --only lock,design,bench` on release 1.2's patched design, runs the flow through global placement with its checks, runs `signoff run --early` on that database, tests the view generator (`scripts/test_liberty_views.py`) and validates the three sign-off configurations |
+| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the patched model's self-test and `signoff run --only lock,design,bench` on release 1.2's patched design, runs the reset split simulation on release 1.3's RTL (which must fail) and on release 1.4's, and `signoff run --only lock,design,bench` on release 1.4's patched design, runs the flow through global placement with its checks, runs `signoff run --early` on that database, tests the view generator (`scripts/test_liberty_views.py`) and validates the four sign-off configurations |
 | `make bench` | All testbench runs on the RTL (`TEST=name` for one) |
 | `make model`, `make model-check`, `make model-banks`, `make model-queue`, `make model-queue-bench`, `make model-queue-rtl` | Protocol models, reference model self-test, bank conflicts, queue depth, queue depth on the testbench workload, queue depth against the RTL |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
@@ -327,6 +347,8 @@ need not match the views kept in `views/` or the figures in
 | `make interval-sources`, `make interval-model-check`, `make interval-splice`, `make interval-synth` | Release 1.2: apply the patches of `eco/interval/` to copies in `build/interval/`, run the patched model's self-test and vector check, compare the patched register file with release 1.1's plus the ECO logic on random cycles, synthesise the patched RTL for the equivalence proof |
 | `make leakage-finish`, `make leakage-views`, `make leakage-clock-report`, `make leakage-picture` | Release 1.3: the swap stage on release 1.2's routed block and the GDS streamed again (about 35 minutes), its views in `build/leakage/views`, its clock figures at each corner, and `doc/layout_leakage.png` with the swapped cells by new flavour |
 | `make leakage-report LEAKAGE_DB=FILE [LEAKAGE_CORNER=typical] [LEAKAGE_SPEF=FILE]`, `make leakage-figures`, `make leakage-fault` | Standard-cell leakage of a database by flavour and kind at one corner (with a SPEF, also the setup slack of the LVT and SLVT data-path cells); the figure at SS of all three configurations; the stage's floor check on a block with every candidate swapped, which must fail |
+| `make resets-sources`, `make resets-synth`, `make resets-split`, `make resets-split-fault` | Release 1.4: apply the patches of `eco/resets/` to copies of release 1.2's patched sources in `build/resets/`, synthesise them for the equivalence proof, and run the reset split simulation on release 1.4's RTL (must pass) and on release 1.3's (must fail) |
+| `make resets-finish`, `make resets-views`, `make resets-clock-report`, `make resets-picture` | Release 1.4: the ECO on release 1.3's routed block (six synchronizer stages and two valid gates rewired in place, every net routed again), its views in `build/resets/views`, its clock figures at each corner, and `doc/layout_resets.png` |
 | `make interval-finish`, `make interval-views`, `make interval-clock-report`, `make interval-picture` | Release 1.2: the ECO on release 1.1's routed block (about 75 minutes, an hour of it routing, 30 GB), its views in `build/interval/views`, its clock figures at each corner, and `doc/layout_interval.png` with the new cells marked |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`. The
