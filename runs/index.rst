@@ -371,3 +371,25 @@ clocks.
      - 9,995 (1.1), 10,094 (ECO), 10,094 (swaps, 17,155 cells swapped)
      - release.rst (SIGNOFF PASS for all three, 29, 30 and 30 passed, own
        checks pass on all three layouts)
+   * - Reset split simulation, release 1.3 and release 1.4 RTL
+     - ed809f3
+     - RTL simulation (Icarus)
+     -
+     -
+     -
+     -
+     -
+     -
+     - resets.rst (1.3: SPLIT FAIL, 90 of 1,584 cases; 1.4: SPLIT PASS)
+   * - Development run D1, release 1.4: the reset ECO on a rebuilt
+       release 1.3 block
+     - f52ff59 (ECO), c3065c1 (releases 1.1 to 1.3)
+     - Routed ECO, ``signoff run`` of ``danube_duc_resets``
+     - +5.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 10,094 (65,714 cells, 8 rewired, none added)
+     - resets.rst (29 passed; failed goals, setup under the +20 ps floor,
+       and record; own checks pass)

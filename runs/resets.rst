@@ -96,9 +96,13 @@ before it with SLVERR or normally (a normal read with the value before the
 reset). Under ``aresetn`` both valids must be low at every edge and the
 readies from the second edge. ``signoff run signoff/danube_duc_resets.toml
 --only lock,design,bench`` passed 16 of 16 bench runs at 970924c. The same
-run with coverage and mutants, on the release 1.4 RTL before the valids took
-the ``aresetn`` pin, passed coverage and mutants with survivors 22, 23, 103
-and 107, which are in units that the patch does not touch.
+run with coverage and mutants passed both. The mutants that survive are 21,
+22 and 103, release 1.2's survivors, and 106, which holds ``test_mode`` at 1
+in one of the datapath's ``duc_reset_sync`` copies. By reasoning, not by a
+run, that copy then releases two cycles before the others, inside the
+256-cycle bank clear, where no port shows the difference. No better test was
+written, and it is listed as a weakness. No mutant drawn in the patched
+modules survives (one in ``duc_reset_level_sync``, caught by ``axi``).
 
 The testbench of release 1.2 without the patch fails on release 1.4's RTL,
 as the new bounds require. Its ``resets`` runs with seeds 1 and 2 (Verilator,
@@ -159,3 +163,98 @@ checks passed and every own check, in 29.5 minutes. The lowest free memory
 over both was 7.3 GB of 47 GB, in the first pass of the ECO's detailed route
 (27.6 GB) while sign-off ran its checks; sign-off's largest process took
 8.9 GB.
+
+Development run D1
+------------------
+
+D1 ran the ECO on release 1.3's routed block in a development build. That
+build was made by ``make leakage-finish NUM_CORES=8`` from an empty build
+folder in a clone of c3065c1, whose inputs of releases 1.1 to 1.3 are those
+of release run R8. Its swap stage ended with R8's lines. The ECO, its views,
+sign-off and the own checks then ran at f52ff59 (``make resets-finish``,
+``make resets-views``, ``signoff run signoff/danube_duc_resets.toml`` and
+the own checks with the layout's variables), with the views copied into the
+clone's ``views/resets/`` before sign-off.
+
+The edit step rewired the eight cells and listed 10 changed nets. The route
+step routed the 15 nets on their drivers' pins globally and laid the other
+66,319 again from their guides, in 56.8 minutes with a peak of 30.6 GB:
+
+.. code-block:: text
+
+   [INFO FLW-1304] u_aclk_reset: u_aclk_reset/stages\[0\]$_DFF_PN0_ samples net67 on D; reset pins on net40 and net42.
+   [INFO FLW-1304] axi_bvalid: u_axi_slave/_669_ pin B moved from u_axi_slave/net4725 to net67.
+   [INFO FLW-1122] 15 nets to route, 15 of them nets of the block whose wires were destroyed.
+   [INFO FLW-1123] Wires of 66319 more nets destroyed, to be routed again from their guides.
+   [INFO FLW-1124] ECO route: 0 router violations, 0 antenna nets, every net routed: 1.
+
+Sign-off passed 29 checks, ``equiv`` (12,458 registers), ``rtl``,
+``gatesim``, ``crossings``, ``frozen`` (0 changes in ports, pins, pin order,
+outline, placement and clock tree), ``rebuilt``, ``routing``, ``drc`` and
+``lvs`` among them, and failed two:
+
+.. code-block:: text
+
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail setup_slack_func_SS_ns: 0.004989 (at least 0.02)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL danube_duc_resets (not signed off): 29 passed; failed: goals, record; not applicable: antenna, levels, faults
+
+The own checks passed on D1's layout: the four-state reset check, the scan
+flush through every chain with release 1.2's chain lengths, the floorplan,
+the SLVT share, ``views-check`` (601 of 601 timed ports) and both reset split
+simulations.
+
+``record`` fails until a release run writes the configuration's rows. The
+goal that failed is the floor of +20 ps of setup at SS that release 1.3's
+swaps kept and that release 1.4 took over. The worst path is bank 4's merge,
+``gen_bank[4].u_bank/forward_entry[0]`` to ``write_data[1][8]``, at +5.0 ps,
+and the next four endpoints, at +5.6 to +7.5 ps, are in the same bank. No
+cell on them changed. Their wires were laid again: the swaps had taken
+those paths to just above the floor on release 1.2's wires, and the new
+wires cost them 16 ps. A timing session on D1's block at SS with its views' SPEF found 84
+endpoints under +20 ps, with 339 cells on their worst paths, in banks 4 and
+2, the intake and elsewhere. The floor stands in signoff/pending until a
+scripted step brings those paths back over it (for example by moving cells on them
+back to their release 1.2 flavour with the hold floor checked), or a reason
+sets the release 1.4 floor elsewhere.
+
+.. list-table:: D1 against release 1.3 (R8)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - D1
+   * - Setup at SS, func
+     - +21.05 ps
+     - +4.99 ps
+   * - Hold at FF, func and shift
+     - +3.86 ps
+     - +4.74 ps
+   * - Hold at TT and SS, func
+     - +9.47 and +14.51 ps
+     - +10.50 and +16.04 ps
+   * - Total power at TT, sustained workload
+     - 98.719 mW
+     - 98.721 mW
+   * - ``leakage_power_mw`` at TT
+     - 1.3596
+     - 1.3596
+   * - ``clk`` skew, SS
+     - 54.9 ps
+     - 56.8 ps
+   * - Clock-pin slew, TT
+     - 38.8 ps
+     - 42.5 ps
+   * - Worst data slew, SS
+     -
+     - 317.6 ps at ``u_registers/place4545/A`` (limit 320)
+   * - Cells added, removed, moved
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Nets rerouted (``frozen``)
+     - 0
+     - 29,112
+   * - ``block_cycles``
+     - 1,156.7
+     - 1,156.7

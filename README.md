@@ -94,6 +94,32 @@ doc/layout_leakage.png shows the swapped cells.
 
 ![Release 1.3, swapped cells by their new flavour](doc/layout_leakage.png)
 
+**Release 1.4: made, not yet signed off.** Release 1.4 mends a fault of releases 1.1 to 1.3 at the
+boundary between the AXI4-Lite slave and the register file: a reset that
+fell within the setup window of an edge could reach some of the slave's
+registers before the edge and others after it, so the slave could hang, answer
+twice or answer a dropped access with OKAY, and the register file could
+perform a request again (doc/design_review.rst, row T1). The slave's two
+synchronizers and the register file's local reset now sample the
+assertion, so each side takes a reset at one edge of its own clock, and the
+response valids are gated by the `aresetn` pin. The slave's readies now
+close at the second `aclk` edge of a reset (doc/interface.rst, Resets). The
+RTL and testbench changes are patches in `eco/resets/`, and
+`flow/eco_resets.tcl` rewires six synchronizer stages and two gates in place
+on release 1.3's routed block, with no cell added, removed or moved, and
+routes the block again. `signoff/danube_duc_resets.toml` (design
+`danube_duc_resets`) signs it off. The reset split simulation
+(`make resets-split`, runs/resets.rst) fails on release 1.3's RTL in 90 of
+1,584 cases and passes on release 1.4's. Development run D1 made the ECO
+on a rebuilt release 1.3 block (runs/resets.rst): the route ended with no
+violation, and sign-off passed 29 checks, `equiv`, `rtl`, `gatesim`,
+`frozen`, `drc` and `lvs` among them, but failed the release's setup goal.
+Setup at SS is +5.0 ps, which meets the specification, against the +20 ps
+floor kept from release 1.3, because the new wires slowed 84 endpoints that
+the swaps had left just above it (signoff/pending). `record` fails too, as it
+must before a release run. No release run of release 1.4 has been made.
+doc/layout_resets.png marks the rewired cells.
+
 ## Releases
 
 Each release is built by `make signoff SIGNOFF_FLAGS=--record` in a fresh
@@ -126,6 +152,7 @@ rebuilt them byte for byte.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.4 | not released | D1 (runs/resets.rst), development | `SIGNOFF FAIL` for `danube_duc_resets`: 29 passed, `goals` failed (setup at SS +5.0 ps against +20) and `record` (no release rows) | Reset synchronizers of the slave and the register file sample the assertion, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, views in `views/resets/` |
 | 1.3 | 11b5723 | R8 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc`, `danube_duc_interval` and `danube_duc_leakage`, all own checks pass on all three layouts | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
 | 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
@@ -213,6 +240,22 @@ they equal those of development run V4 (runs/leakage.rst).
 | Clock skew and clock-pin slew | those of release 1.2 at every corner | equal at SS, TT and FF (54.9 / 40.8 / 32.7 ps skew, 48.2 / 38.8 / 35.1 ps slew) | `goals`, `make leakage-clock-report` |
 | Real time on the final netlist | `block_cycles` at most 1,562.5 | 1,156.7 | `goals`, `gatesim` |
 | `views-check` on the release's views | all timed ports; LEF and pin order equal to 1.2's byte for byte | 601 of 601 ports; LEF and pin order equal | `views-check`, `rebuilt` |
+
+### Release 1.4: the ECO's targets
+
+Figures are from development run D1 (runs/resets.rst) against release run
+R8. Release 1.4 has no release run yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Reset split at the slave's registers | every case passes on release 1.4's RTL and the simulation fails on release 1.3's | 0 of 1,584 cases fail on 1.4; 90 of 1,584 fail on 1.3 | `make resets-split`, `make resets-split-fault` |
+| Testbench with the new reset bounds | every run passes | 16 of 16 | `bench` |
+| Sign-off of `danube_duc_resets` | `SIGNOFF PASS` with equivalence and `[frozen]` | `SIGNOFF FAIL`: 29 passed, `equiv` on 12,458 registers and `frozen` (0 changes) included; `goals` and `record` failed | `signoff run signoff/danube_duc_resets.toml` |
+| Cells added, removed, moved | none | 0, 0, 0 (8 cells rewired, 29,112 nets rerouted) | `goals`, `frozen` |
+| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +5.0 ps: **missed** (signoff/pending); +4.7 ps in both modes | `goals`, `slack` |
+| Leakage and total power at TT | within release 1.3's bars, 1.4097 and 99.747 mW | 1.3596 and 98.721 mW | `goals` |
+| Clock skew and clock-pin slew | no goal; limits of the specification | 56.8 ps skew at SS (54.9 in 1.3), 42.5 ps slew at TT (38.8) | `clocks` |
+| Real time on the final netlist | `block_cycles` at most 1,562.5 | 1,156.7 | `goals`, `gatesim` |
 
 ## Known weaknesses
 
@@ -311,6 +354,10 @@ they equal those of development run V4 (runs/leakage.rst).
   with SLVERR (row T4). A master that drops its valids asynchronously at
   `aresetn` still reaches the slave's accept decision for two edges, and a
   write offered then can reach the register file (row T5).
+- Release 1.4's draw of mutants has a fourth survivor, 106, which holds
+  `test_mode` at 1 in one datapath reset copy. By reasoning, that copy then
+  releases two cycles early inside the bank clear, where no port shows it.
+  No better test was written (runs/resets.rst).
 - Release 1.4 keeps release 1.2's `ID` value, so software cannot tell it
   from releases 1.2 and 1.3.
 - The reset split simulation (`make resets-split`, runs/resets.rst) splits
@@ -342,7 +389,7 @@ need not match the views kept in `views/` or the figures in
 | `make views-check` | The four timing models against the port budgets and the routed slack, on every timed port |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; all three configurations took 294 minutes on eight threads in R8, with a peak of 29.9 GB in the ECO's detailed route |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; all three configurations took 294 minutes on eight threads in R8, with a peak of 29.9 GB in the ECO's detailed route. From release 1.4 on it also runs the reset ECO, writes its views and signs off `danube_duc_resets` with the own checks and the reset split simulations, and it runs two jobs, so that each configuration is signed off while the next is built. No release run has measured it yet; the ECO's route took 57 minutes and 30.6 GB in D1, and release 1.1's sign-off beside the interval ECO's route left at least 7.3 GB free (runs/resets.rst) |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 | `make interval-sources`, `make interval-model-check`, `make interval-splice`, `make interval-synth` | Release 1.2: apply the patches of `eco/interval/` to copies in `build/interval/`, run the patched model's self-test and vector check, compare the patched register file with release 1.1's plus the ECO logic on random cycles, synthesise the patched RTL for the equivalence proof |
 | `make leakage-finish`, `make leakage-views`, `make leakage-clock-report`, `make leakage-picture` | Release 1.3: the swap stage on release 1.2's routed block and the GDS streamed again (about 35 minutes), its views in `build/leakage/views`, its clock figures at each corner, and `doc/layout_leakage.png` with the swapped cells by new flavour |

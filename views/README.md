@@ -64,6 +64,20 @@ V4 (runs/leakage.rst), built at `NUM_CORES=8` on release run R7's block;
 release run R8 of release 1.3 rebuilt them from a clean clone, and they
 equal its build byte for byte (runs/release.rst).
 
+## Release 1.4 (`views/resets/`)
+
+`views/resets/` holds the views of `danube_duc_resets`, release 1.3's
+routed block with three reset synchronizers and two valid gates rewired and
+every net routed again (runs/resets.rst). `make resets-views` writes them
+into `build/resets/views` by the same recipe, from
+`build/flow/results/asap7/danube_duc/resets/6_final.odb`. No cell, port or
+pin changes, so the LEF and the pin order are byte for byte those of the
+earlier releases; the four timing models differ, since the wires were laid
+again. The files kept here were written by development run D1 at
+`NUM_CORES=8` and have not yet been rebuilt by a release run. Release 1.4
+is not signed off (runs/resets.rst), so a top should take release 1.3's
+views until it is.
+
 ## Which model serves which check
 
 Each corner has two models of one cell, `danube_duc`. They are the same but
