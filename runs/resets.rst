@@ -215,9 +215,25 @@ those paths to just above the floor on release 1.2's wires, and the new
 wires cost them 16 ps. A timing session on D1's block at SS with its views' SPEF found 84
 endpoints under +20 ps, with 339 cells on their worst paths, in banks 4 and
 2, the intake and elsewhere. The floor stands in signoff/pending until a
-scripted step brings those paths back over it (for example by moving cells on them
-back to their release 1.2 flavour with the hold floor checked), or a reason
-sets the release 1.4 floor elsewhere.
+scripted step brings those paths back over it, or a reason sets the release
+1.4 floor elsewhere.
+
+A study, ``studies/resets_setup/run_study.sh`` (no make target runs it), timed
+D1's block in one session at SS with its views' SPEF and moved every RVT
+logic cell on the worst paths of the endpoints under +21 ps to LVT. The
+flavours share footprint, pins and wires, so the parasitics stand:
+
+.. code-block:: text
+
+   STUDY worst setup before: 4.99 ps
+   STUDY endpoints under 21 ps: 94; RVT cells moved to LVT: 277
+   STUDY worst setup after: 21.37 ps
+
+Hold after those swaps was not timed, nor was their leakage, and they are
+not in the layout. A step of that kind, run on the routed block with the
+hold floor checked at every corner in both modes as the release 1.3 stage
+does, is the next change of release 1.4. The study was seen to fail (exit 2,
+no figure line) on a database that does not exist.
 
 .. list-table:: D1 against release 1.3 (R8)
    :header-rows: 1
