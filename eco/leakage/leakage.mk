@@ -63,7 +63,7 @@ leakage-report:
 
 # The project's own standard-cell leakage figure at the slow corner, for each configuration's final database
 # Each line comes from the report's closing message; a database whose figure cannot be read fails.
-LEAKAGE_FIGURE_DBS := danube_duc=$(FLOW_ECO)/6_final.odb danube_duc_interval=$(INTERVAL_FLOW)/6_final.odb \
+LEAKAGE_FIGURE_DBS = danube_duc=$(FLOW_ECO)/6_final.odb danube_duc_interval=$(INTERVAL_FLOW)/6_final.odb \
 	danube_duc_leakage=$(LEAKAGE_FLOW)/6_final.odb danube_duc_resets=$(RESETS_FLOW)/6_final.odb
 
 leakage-figures:
