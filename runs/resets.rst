@@ -212,7 +212,12 @@ swaps kept and that release 1.4 took over. The worst path is bank 4's merge,
 and the next four endpoints, at +5.6 to +7.5 ps, are in the same bank. No
 cell on them changed. Their wires were laid again: the swaps had taken
 those paths to just above the floor on release 1.2's wires, and the new
-wires cost them 16 ps. A timing session on D1's block at SS with its views' SPEF found 84
+wires cost them 16 ps. ``make leakage-figures`` at b31a6f9 on the development build printed all
+four figures, release 1.4's among them. At f52ff59 it had failed on release
+1.4's database with an empty path, because the list was expanded before the
+makefile that names that folder was read.
+
+A timing session on D1's block at SS with its views' SPEF found 84
 endpoints under +20 ps, with 339 cells on their worst paths, in banks 4 and
 2, the intake and elsewhere. The floor stands in signoff/pending until a
 scripted step brings those paths back over it, or a reason sets the release
@@ -256,6 +261,9 @@ no figure line) on a database that does not exist.
    * - ``leakage_power_mw`` at TT
      - 1.3596
      - 1.3596
+   * - Standard-cell leakage at SS (``make leakage-figures``)
+     - 623.870 uW
+     - 623.773 uW
    * - ``clk`` skew, SS
      - 54.9 ps
      - 56.8 ps
