@@ -17,11 +17,12 @@ odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
 # Six flip-flops of three synchronizers and the two gates of the response valids change connections.
-# The router lays every net again from its guides.
+# The router lays every net again from its guides, and the setup recovery then moves data-path cells on
+# the worst paths from RVT to LVT.
 [frozen]
 start = "build/flow/results/asap7/danube_duc/leakage/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.4 rewires the stages of three reset synchronizers and the gates of two outputs in place, so no cell is added, removed or moved"
+reason = "release 1.4 rewires the stages of three reset synchronizers and the gates of two outputs in place and changes the threshold flavour of data-path cells, so no cell is added, removed or moved"
 
 # hand-off views of release 1.4, beside those of the earlier releases
 [[rebuilt]]
@@ -37,7 +38,7 @@ committed = "views/resets/danube_duc_pin_order.txt"
 built = "build/resets/views/danube_duc_pin_order.txt"
 
 # Targets of the release
-# Connections only: no cell added, removed or moved.
+# Connections and flavours only: no cell added, removed or moved.
 [[goal]]
 figure = "cells_added"
 max = 0

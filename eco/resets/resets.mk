@@ -39,18 +39,39 @@ $(RESETS_FLOW)/7_1_edit.odb: $(LEAKAGE_FLOW)/6_final.odb $(call stamp,resets_eco
 	$(RESETS_ECO) RUN_LOG_NAME_STEM=7_1_resets_edit CORNERS=slow DUC_RESETS_STEP=edit \
 		DUC_RESETS_ODB=$(LEAKAGE_FLOW)/6_final.odb DUC_RESETS_OUTPUT=$@
 
-# Route by the interval ECO's method and write the result
+# Route by the interval ECO's method
+# The route step writes the variant's final files, which are renamed here, since the setup recovery
+# below writes the final database.
 STAMP_resets_route := flow/eco_route.tcl
-$(RESETS_FLOW)/6_final.odb: $(RESETS_FLOW)/7_1_edit.odb $(call stamp,resets_route)
+$(RESETS_FLOW)/7_2_route.odb: $(RESETS_FLOW)/7_1_edit.odb $(call stamp,resets_route)
 	$(RESETS_ECO) RUN_LOG_NAME_STEM=7_2_resets_route CORNERS=slow DUC_RESETS_STEP=route DUC_RESETS_ODB=$<
+	for suffix in odb def v; do mv $(RESETS_FLOW)/6_final.$$suffix $(RESETS_FLOW)/7_2_route.$$suffix || exit 1; done
+
+# Bring setup at SS back to release 1.3's floor by RVT to LVT swaps on the worst paths
+# The floors are those of release 1.3's swaps: setup +20 ps at the slow corner in func mode, hold +3 ps at
+# the fast corner and the routed block's own worst at the others, in both modes. A swap keeps 1 ps above
+# the setup floor, and a candidate needs 5 ps of hold spare in each mode and corner, since an LVT cell is
+# faster on the hold paths through it too.
+RESETS_RECOVERY := $(RESETS)/recovery
+RESETS_CHECK_RUN = $(ORFS) FLOW_VARIANT=resets run RUN_SCRIPT=$(abspath flow/leakage_swap.tcl) \
+	DUC_LEAKAGE_SETUP_FLOOR=20 DUC_LEAKAGE_HOLD_FLOOR=3
+RESETS_RECOVERY_RUN = $(ORFS) FLOW_VARIANT=resets run RUN_SCRIPT=$(abspath flow/setup_recovery.tcl) \
+	DUC_RECOVERY_SETUP_FLOOR=20 DUC_RECOVERY_SETUP_MARGIN=1 DUC_RECOVERY_HOLD_MARGIN=5 DUC_RECOVERY_PATHS=3
+STAMP_resets_recovery := flow/setup_recovery.tcl flow/recovery_stage.sh flow/leakage_swap.tcl flow/leakage_common.tcl \
+	constraints/func.sdc constraints/shift.sdc
+
+$(RESETS_FLOW)/6_final.odb: $(RESETS_FLOW)/7_2_route.odb $(call stamp,resets_recovery)
+	CHECK_RUN="$(RESETS_CHECK_RUN)" RECOVERY_RUN="$(RESETS_RECOVERY_RUN)" START_ODB=$< WORK=$(RESETS_RECOVERY) \
+	ROUNDS=3 FINAL_DIR=$(RESETS_FLOW) bash flow/recovery_stage.sh
 
 $(RESETS_FLOW)/6_final.gds: $(RESETS_FLOW)/6_final.odb
 	$(ORFS) FLOW_VARIANT=resets do-gds
 
-# Collect the ECO's log
+# Collect the ECO's log and the recovery's
 $(RESETS_FLOW)/7_resets_eco.log: $(RESETS_FLOW)/6_final.gds
-	cat $(addprefix $(RESETS_LOGS)/,7_1_resets_edit.log 7_2_resets_route.log) > $@
+	cat $(addprefix $(RESETS_LOGS)/,7_1_resets_edit.log 7_2_resets_route.log) $(RESETS_RECOVERY)/stage.log > $@
 	grep -q "FLW-1305" $@
+	grep -q "recovery stage: final database" $@
 
 resets-finish: $(RESETS_FLOW)/7_resets_eco.log
 
