@@ -393,3 +393,15 @@ clocks.
      - 10,094 (65,714 cells, 8 rewired, none added)
      - resets.rst (29 passed; failed goals, setup under the +20 ps floor,
        and record; own checks pass)
+   * - Development run D2, release 1.4: setup recovery on D1's routed
+       block
+     - 2eb39c7
+     - Recovered ECO, ``signoff run`` of ``danube_duc_resets``
+     - +21.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 10,094 (65,714 cells, 275 resized to LVT, none added)
+     - resets.rst (29 passed; failed goals on the stale pending row, and
+       record; own checks pass)

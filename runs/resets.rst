@@ -219,9 +219,8 @@ makefile that names that folder was read.
 
 A timing session on D1's block at SS with its views' SPEF found 84
 endpoints under +20 ps, with 339 cells on their worst paths, in banks 4 and
-2, the intake and elsewhere. The floor stands in signoff/pending until a
-scripted step brings those paths back over it, or a reason sets the release
-1.4 floor elsewhere.
+2, the intake and elsewhere. The floor stood in signoff/pending until the
+recovery stage of D2 brought those paths back over it.
 
 A study, ``studies/resets_setup/run_study.sh`` (no make target runs it), timed
 D1's block in one session at SS with its views' SPEF and moved every RVT
@@ -235,10 +234,8 @@ flavours share footprint, pins and wires, so the parasitics stand:
    STUDY worst setup after: 21.37 ps
 
 Hold after those swaps was not timed, nor was their leakage, and they are
-not in the layout. A step of that kind, run on the routed block with the
-hold floor checked at every corner in both modes as the release 1.3 stage
-does, is the next change of release 1.4. The study was seen to fail (exit 2,
-no figure line) on a database that does not exist.
+not in the layout. The study was seen to fail (exit 2, no figure line) on a
+database that does not exist.
 
 .. list-table:: D1 against release 1.3 (R8)
    :header-rows: 1
@@ -282,3 +279,102 @@ no figure line) on a database that does not exist.
    * - ``block_cycles``
      - 1,156.7
      - 1,156.7
+
+Development run D2: setup recovery
+----------------------------------
+
+D2 adds a stage after the ECO's route (``flow/recovery_stage.sh`` with
+``flow/setup_recovery.tcl``, run by ``make resets-finish``). The route step's
+files are now kept as ``7_2_route.odb``, ``.def`` and ``.v``, and the stage
+writes the final database from them. It extracts the routed wires once, in a
+session of its own, and checks the start in both modes at every corner with
+release 1.3's floor check (``flow/leakage_swap.tcl``, step ``check``). Each
+round then lists the RVT data-path cells on the three worst paths to every
+endpoint under +21 ps at SS, writes each one's hold spare in both modes at
+every corner, and moves to LVT every listed cell with at least 5 ps of
+spare in all six. The round is kept only if hold, slew, capacitance and
+fanout stay within the floor and no endpoint gets worse than the floor
+allows. A final database is checked once more, and the stage fails on any
+miss. Registers, clock cells and cells without an LVT master keep their
+flavour.
+
+D2 ran the stage at 2eb39c7 on D1's routed database in the development
+build, renamed to ``7_2_route.odb`` by hand, in 6 minutes. One round was
+enough:
+
+.. code-block:: text
+
+   [WARNING FLW-1219] Floor missed: func mode, slow corner: setup 5.0 ps, hold 16.0 ps (floor 16.0), 0 slew, 0 capacitance, 0 fanout misses; setup 4.99 ps below 20.00 ps.
+   [INFO FLW-1314] Setup at the slow corner 4.99 ps; 276 paths below 21.0 ps pass 277 RVT data-path cells.
+   [INFO FLW-1318] Swapped 275 candidates RVT to LVT, kept 2 for hold; setup at the slow corner 4.99 ps before, 21.37 ps after; standard-cell leakage at the slow corner 623.773 uW before, 626.061 uW after.
+   [INFO FLW-1218] Floor met: func mode, slow corner: setup 21.4 ps, hold 16.0 ps (floor 16.0), 0 slew, 0 capacitance, 0 fanout misses.
+   [INFO FLW-1218] Floor met: func mode, fast corner: setup 170.7 ps, hold 4.7 ps (floor 3.0), 0 slew, 0 capacitance, 0 fanout misses.
+   recovery stage: final database from round_1, floor met in both modes at every corner.
+
+The views of D2's layout (``make resets-views`` at ``NUM_CORES=8``) equal
+D1's, kept in ``views/resets/``, byte for byte: no swapped cell is on a path
+to or from a port that the timing models describe. ``signoff run
+signoff/danube_duc_resets.toml`` then ran with the layout's own checks
+(``make signoff-resets`` with release 1.3's sign-off left out, four
+threads). It passed 29 checks, ``equiv``, ``frozen``, ``rebuilt``, ``drc``
+and ``lvs`` among them, and every own check. ``goals`` failed on one item
+only, the pending row for the setup floor that the checkout still held and
+under which nothing failed any more; 87608c1 removes it. ``record`` failed
+because no release run had written the configuration's rows.
+
+.. code-block:: text
+
+   FAIL  goals        11 of 12 items passed, 0 s
+           fail pending/setup_slack_func_SS_ns: nothing fails under the pending row danube_duc_resets:goals:setup_slack_func_SS_ns: remove the row
+   figures: ... power_mw=98.725 period_ns=1 setup_slack_ns=0.021366 hold_slack_ns=0.004736 ...
+
+The stage was also run with no round (``ROUNDS=0``, the make recipe's
+variables, ``FLOW_VARIANT=resets_fault`` and a scratch folder) on the same
+routed block, to see it fail on a block under the floor. Its final check
+stopped it with exit status 1:
+
+.. code-block:: text
+
+   [WARNING FLW-1219] Floor missed: func mode, slow corner: setup 5.0 ps, hold 16.0 ps (floor 16.0), 0 slew, 0 capacitance, 0 fanout misses; setup 4.99 ps below 20.00 ps.
+   [ERROR FLW-1220] The swapped block misses the floor in func mode at the slow corner.
+   recovery stage: the final database misses the floor
+
+.. list-table:: D2 against D1
+   :header-rows: 1
+
+   * - Figure
+     - D1
+     - D2
+   * - Setup at SS, func
+     - +4.99 ps
+     - +21.37 ps
+   * - Hold at FF, func and shift
+     - +4.74 ps
+     - +4.74 ps
+   * - Hold at TT and SS, func
+     - +10.50 and +16.04 ps
+     - +10.50 and +16.04 ps
+   * - Total power at TT, sustained workload
+     - 98.721 mW
+     - 98.725 mW
+   * - ``leakage_power_mw`` at TT
+     - 1.3596
+     - 1.3600
+   * - Standard-cell leakage at SS (stage's figure)
+     - 623.773 uW
+     - 626.061 uW
+   * - ``clk`` skew, SS; clock-pin slew, TT
+     - 56.8 ps; 42.5 ps
+     - 56.8 ps; 42.5 ps
+   * - Cells resized (``frozen``)
+     - 0
+     - 275
+   * - ``block_cycles``
+     - 1,156.7
+     - 1,156.7
+
+The round's floor check writes its own ``spare_MODE_CORNER.txt`` files into
+the round's folder, under the same names as the stage's hold spares, after
+the swap step has read them. The swaps are not changed by it, but the
+stage's spare files of a round are lost. This was found after D2 and is
+listed in the README.

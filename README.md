@@ -94,7 +94,8 @@ doc/layout_leakage.png shows the swapped cells.
 
 ![Release 1.3, swapped cells by their new flavour](doc/layout_leakage.png)
 
-**Release 1.4: made, not yet signed off.** Release 1.4 mends a fault of releases 1.1 to 1.3 at the
+**Release 1.4: made, not yet signed off by a release run.** Release 1.4
+mends a fault of releases 1.1 to 1.3 at the
 boundary between the AXI4-Lite slave and the register file: a reset that
 fell within the setup window of an edge could reach some of the slave's
 registers before the edge and others after it, so the slave could hang, answer
@@ -107,17 +108,16 @@ close at the second `aclk` edge of a reset (doc/interface.rst, Resets). The
 RTL and testbench changes are patches in `eco/resets/`, and
 `flow/eco_resets.tcl` rewires six synchronizer stages and two gates in place
 on release 1.3's routed block, with no cell added, removed or moved, and
-routes the block again. `signoff/danube_duc_resets.toml` (design
-`danube_duc_resets`) signs it off. The reset split simulation
-(`make resets-split`, runs/resets.rst) fails on release 1.3's RTL in 90 of
-1,584 cases and passes on release 1.4's. Development run D1 made the ECO
-on a rebuilt release 1.3 block (runs/resets.rst): the route ended with no
-violation, and sign-off passed 29 checks, `equiv`, `rtl`, `gatesim`,
-`frozen`, `drc` and `lvs` among them, but failed the release's setup goal.
-Setup at SS is +5.0 ps, which meets the specification, against the +20 ps
-floor kept from release 1.3, because the new wires slowed 84 endpoints that
-the swaps had left just above it (signoff/pending). `record` fails too, as it
-must before a release run. No release run of release 1.4 has been made.
+routes the block again. The new wires cost the paths that release 1.3's
+swaps had left just above its +20 ps floor up to 16 ps, so a recovery stage
+(`flow/recovery_stage.sh`) then moves the RVT data-path cells on the worst
+paths to LVT, with the hold floor checked in both modes at every corner.
+`signoff/danube_duc_resets.toml` (design `danube_duc_resets`) signs it off.
+The reset split simulation (`make resets-split`, runs/resets.rst) fails on
+release 1.3's RTL in 90 of 1,584 cases and passes on release 1.4's.
+Development run D2 (runs/resets.rst) took D1's routed block from +5.0 to
++21.4 ps of setup at SS with 275 swaps, and sign-off passed every check but
+`record`, which needs a release run, and a pending row that 87608c1 removes.
 doc/layout_resets.png marks the rewired cells.
 
 ## Releases
@@ -152,7 +152,7 @@ rebuilt them byte for byte.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.4 | not released | D1 (runs/resets.rst), development | `SIGNOFF FAIL` for `danube_duc_resets`: 29 passed, `goals` failed (setup at SS +5.0 ps against +20) and `record` (no release rows) | Reset synchronizers of the slave and the register file sample the assertion, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, views in `views/resets/` |
+| 1.4 | not released | D2 (runs/resets.rst), development | `SIGNOFF FAIL` for `danube_duc_resets`: 29 passed, `record` failed (no release rows) and `goals` only on a stale pending row, removed in 87608c1 | Reset synchronizers of the slave and the register file sample the assertion, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, then RVT to LVT swaps on the worst paths, views in `views/resets/` |
 | 1.3 | 11b5723 | R8 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc`, `danube_duc_interval` and `danube_duc_leakage`, all own checks pass on all three layouts | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
 | 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
@@ -243,17 +243,17 @@ they equal those of development run V4 (runs/leakage.rst).
 
 ### Release 1.4: the ECO's targets
 
-Figures are from development run D1 (runs/resets.rst) against release run
+Figures are from development run D2 (runs/resets.rst) against release run
 R8. Release 1.4 has no release run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Reset split at the slave's registers | every case passes on release 1.4's RTL and the simulation fails on release 1.3's | 0 of 1,584 cases fail on 1.4; 90 of 1,584 fail on 1.3 | `make resets-split`, `make resets-split-fault` |
 | Testbench with the new reset bounds | every run passes | 16 of 16 | `bench` |
-| Sign-off of `danube_duc_resets` | `SIGNOFF PASS` with equivalence and `[frozen]` | `SIGNOFF FAIL`: 29 passed, `equiv` on 12,458 registers and `frozen` (0 changes) included; `goals` and `record` failed | `signoff run signoff/danube_duc_resets.toml` |
-| Cells added, removed, moved | none | 0, 0, 0 (8 cells rewired, 29,112 nets rerouted) | `goals`, `frozen` |
-| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +5.0 ps: **missed** (signoff/pending); +4.7 ps in both modes | `goals`, `slack` |
-| Leakage and total power at TT | within release 1.3's bars, 1.4097 and 99.747 mW | 1.3596 and 98.721 mW | `goals` |
+| Sign-off of `danube_duc_resets` | `SIGNOFF PASS` with equivalence and `[frozen]` | `SIGNOFF FAIL`: 29 passed, `equiv` on 12,458 registers and `frozen` included; `record` failed (no release rows) and `goals` only on the pending row that 87608c1 removes | `signoff run signoff/danube_duc_resets.toml` |
+| Cells added, removed, moved | none | 0, 0, 0 (8 cells rewired, 275 resized to LVT, 29,112 nets rerouted) | `goals`, `frozen` |
+| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +21.4 ps; +4.7 ps in both modes | `goals`, `slack` |
+| Leakage and total power at TT | within release 1.3's bars, 1.4097 and 99.747 mW | 1.3600 and 98.725 mW | `goals` |
 | Clock skew and clock-pin slew | no goal; limits of the specification | 56.8 ps skew at SS (54.9 in 1.3), 42.5 ps slew at TT (38.8) | `clocks` |
 | Real time on the final netlist | `block_cycles` at most 1,562.5 | 1,156.7 | `goals`, `gatesim` |
 
@@ -360,6 +360,19 @@ R8. Release 1.4 has no release run yet.
   No better test was written (runs/resets.rst).
 - Release 1.4 keeps release 1.2's `ID` value, so software cannot tell it
   from releases 1.2 and 1.3.
+- Release 1.4's recovery stage spends 275 of release 1.3's swaps again: it
+  moves the RVT cells on the worst paths after the ECO's route to LVT,
+  which adds 2.3 uW of standard-cell leakage at SS (D2). Its per-candidate
+  hold spare is a screen only, and the checks of the result decide.
+- In the recovery stage, a round's floor check writes its own
+  `spare_MODE_CORNER.txt` files under the names of the stage's hold spares,
+  after the swap step has read them, so a round's spare files are lost.
+  The swaps do not change, but the reason for each kept cell is then not
+  on file.
+- `flow/recovery_stage.sh` and `flow/setup_recovery.tcl` repeat the session
+  and check helpers of release 1.3's `flow/leakage_stage.sh` and
+  `flow/leakage_swap.tcl`, which stay as released so that release 1.3's
+  stage does not run again.
 - The reset split simulation (`make resets-split`, runs/resets.rst) splits
   the slave's registers only, at one offset of 1 ps either side of the
   edge, with one reset at a time and two fixed transfers, and runs without
@@ -395,7 +408,7 @@ need not match the views kept in `views/` or the figures in
 | `make leakage-finish`, `make leakage-views`, `make leakage-clock-report`, `make leakage-picture` | Release 1.3: the swap stage on release 1.2's routed block and the GDS streamed again (about 35 minutes), its views in `build/leakage/views`, its clock figures at each corner, and `doc/layout_leakage.png` with the swapped cells by new flavour |
 | `make leakage-report LEAKAGE_DB=FILE [LEAKAGE_CORNER=typical] [LEAKAGE_SPEF=FILE]`, `make leakage-figures`, `make leakage-fault` | Standard-cell leakage of a database by flavour and kind at one corner (with a SPEF, also the setup slack of the LVT and SLVT data-path cells); the figure at SS of all three configurations; the stage's floor check on a block with every candidate swapped, which must fail |
 | `make resets-sources`, `make resets-synth`, `make resets-split`, `make resets-split-fault` | Release 1.4: apply the patches of `eco/resets/` to copies of release 1.2's patched sources in `build/resets/`, synthesise them for the equivalence proof, and run the reset split simulation on release 1.4's RTL (must pass) and on release 1.3's (must fail) |
-| `make resets-finish`, `make resets-views`, `make resets-clock-report`, `make resets-picture` | Release 1.4: the ECO on release 1.3's routed block (six synchronizer stages and two valid gates rewired in place, every net routed again), its views in `build/resets/views`, its clock figures at each corner, and `doc/layout_resets.png` |
+| `make resets-finish`, `make resets-views`, `make resets-clock-report`, `make resets-picture` | Release 1.4: the ECO on release 1.3's routed block (six synchronizer stages and two valid gates rewired in place, every net routed again, then the setup recovery stage), its views in `build/resets/views`, its clock figures at each corner, and `doc/layout_resets.png` |
 | `make interval-finish`, `make interval-views`, `make interval-clock-report`, `make interval-picture` | Release 1.2: the ECO on release 1.1's routed block (about 75 minutes, an hour of it routing, 30 GB), its views in `build/interval/views`, its clock figures at each corner, and `doc/layout_interval.png` with the new cells marked |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`. The
