@@ -115,7 +115,8 @@ signoff-leakage: leakage-finish | signoff-interval
 	$(MAKE) -j1 --no-print-directory leakage-views
 	$(call signoff_configuration,signoff/danube_duc_leakage.toml,$(LEAKAGE_SIGNOFF_OUT),$(LEAKAGE_LAYOUT))
 
-signoff-resets: resets-finish | signoff-leakage
+# The ECO's steps need neither the patched sources nor their synthesis, but sign-off reads both.
+signoff-resets: resets-finish resets-synth | signoff-leakage
 	$(MAKE) -j1 --no-print-directory resets-views
 	$(call signoff_configuration,signoff/danube_duc_resets.toml,$(RESETS_SIGNOFF_OUT),$(RESETS_LAYOUT),resets-split resets-split-fault)
 

@@ -34,7 +34,8 @@ RESETS_ECO = $(ORFS) FLOW_VARIANT=resets run RUN_SCRIPT=$(abspath flow/eco_reset
 STAMP_resets_eco := flow/eco_resets.tcl
 
 # Rewire the three synchronizers
-$(RESETS_FLOW)/7_1_edit.odb: $(LEAKAGE_FLOW)/6_final.odb $(call stamp,resets_eco)
+# The synthesis for the equivalence proof comes first, since it runs the flow in the same variant.
+$(RESETS_FLOW)/7_1_edit.odb: $(LEAKAGE_FLOW)/6_final.odb $(call stamp,resets_eco) | $(RESETS_FLOW)/1_2_yosys.v
 	@mkdir -p $(RESETS_FLOW)
 	$(RESETS_ECO) RUN_LOG_NAME_STEM=7_1_resets_edit CORNERS=slow DUC_RESETS_STEP=edit \
 		DUC_RESETS_ODB=$(LEAKAGE_FLOW)/6_final.odb DUC_RESETS_OUTPUT=$@
