@@ -405,3 +405,15 @@ clocks.
      - 10,094 (65,714 cells, 275 resized to LVT, none added)
      - resets.rst (29 passed; failed goals on the stale pending row, and
        record; own checks pass)
+   * - Release run R9, clean clone, release 1.4: releases 1.1 to 1.3 and
+       the reset ECO with its setup recovery
+     - 87608c1
+     - ``make signoff``
+     - +32.9 (1.1), +33.0 (ECO), +21.1 (swaps), +21.4 (resets)
+     - 0
+     - +5.0 (1.1), +3.9 (ECO), +3.9 (swaps), +4.7 (resets)
+     - 0
+     - 0
+     - 9,995, 10,094, 10,094, 10,094 (275 cells to LVT)
+     - release.rst (SIGNOFF PASS for the first three; FAIL for
+       ``danube_duc_resets``, the patched sources not built, 18 passed)

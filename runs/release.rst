@@ -571,3 +571,62 @@ gave V4's figures: total power 93.39 mW at SS and 108.49 mW at FF, and
 standard-cell leakage (``leakage_power_mw`` less the SRAM models' 1.289 mW)
 612.0 uW at SS and 41.9 uW at FF. These runs check ``power`` alone and end
 ``SIGNOFF PARTIAL``, as a run with ``--only`` does.
+
+Run R9 (commit 87608c1), release 1.4, failed
+--------------------------------------------
+
+R9 was to be the release run of release 1.4: ``make signoff
+SIGNOFF_FLAGS=--record``, run once in a fresh clone of 87608c1 with an
+empty build folder and the locked folder beside it, on eight threads, from
+22:41 UTC. It built release 1.1, the interval ECO, the threshold swaps and
+the reset ECO with its recovery stage, and signed off the first three
+configurations with every own check passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS danube_duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS danube_duc_interval: 30 passed; not applicable: antenna, levels, faults, record
+   leakage stage: final database from round_3, floor met in both modes at every corner.
+   SIGNOFF PASS danube_duc_leakage: 30 passed; not applicable: antenna, levels, faults, record
+
+The reset ECO repeated D1 and D2 line for line: the route ended with no
+violation and the same count of relaid nets, and the recovery stage made
+the same swaps with the same figures:
+
+.. code-block:: text
+
+   [INFO FLW-1124] ECO route: 0 router violations, 0 antenna nets, every net routed: 1.
+   [INFO FLW-1305] Cells rewired: 8. Nets rerouted: 22065.
+   [INFO FLW-1314] Setup at the slow corner 4.99 ps; 276 paths below 21.0 ps pass 277 RVT data-path cells.
+   [INFO FLW-1318] Swapped 275 candidates RVT to LVT, kept 2 for hold; setup at the slow corner 4.99 ps before, 21.37 ps after; standard-cell leakage at the slow corner 623.773 uW before, 626.061 uW after.
+   recovery stage: final database from round_1, floor met in both modes at every corner.
+
+The sign-off of ``danube_duc_resets`` then could not run its checks of the
+design's files, because ``make signoff`` never built release 1.4's patched
+sources or their synthesis. No step of the ECO reads them, and D1 and D2
+had built them by hand (``make resets-sources``, ``make resets-synth``):
+
+.. code-block:: text
+
+   ERROR bench        0 of 1 items passed, 0 s
+           error run: the design's bench: there is no file build/resets/tb/duc_tb_pkg.sv
+   ERROR equiv        0 of 1 items passed, 67 s
+           error run: files.synth: there is no file build/flow/results/asap7/danube_duc/resets/1_2_yosys.v
+
+The other 18 checks passed on R9's layout of release 1.4, ``frozen``,
+``rebuilt``, ``slack`` (setup at SS +21.366 ps, hold +4.736 ps), ``drc``
+and ``lvs`` among them, and its figures equal D2's:
+
+.. code-block:: text
+
+   SIGNOFF FAIL danube_duc_resets (not signed off): 18 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, goals; not applicable: antenna, levels, faults, record
+
+The views that R9 rebuilt equal those kept in ``views/resets/`` byte for
+byte (``rebuilt``). R9's rows of the first three configurations in
+runs/signoff.csv equal R8's, and its 11 rows of ``danube_duc_resets``,
+written by a failed run, were not kept. The run was stopped in the own
+checks of release 1.4, before ``make leakage-figures``, to end the session.
+
+0f54002 makes the ECO's edit step wait for the synthesis of the patched
+sources, which applies the patches first, and makes ``signoff-resets``
+depend on it. Release 1.4 needs a new release run at that commit or later.

@@ -118,6 +118,10 @@ release 1.3's RTL in 90 of 1,584 cases and passes on release 1.4's.
 Development run D2 (runs/resets.rst) took D1's routed block from +5.0 to
 +21.4 ps of setup at SS with 275 swaps, and sign-off passed every check but
 `record`, which needs a release run, and a pending row that 87608c1 removes.
+Release run R9 at 87608c1 (runs/release.rst) repeated D2's layout and
+figures but failed, because `make signoff` did not build the patched
+sources that sign-off reads. 0f54002 fixes that, and release 1.4 needs a
+new release run.
 doc/layout_resets.png marks the rewired cells.
 
 ## Releases
@@ -152,7 +156,7 @@ rebuilt them byte for byte.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.4 | not released | D2 (runs/resets.rst), development | `SIGNOFF FAIL` for `danube_duc_resets`: 29 passed, `record` failed (no release rows) and `goals` only on a stale pending row, removed in 87608c1 | Reset synchronizers of the slave and the register file sample the assertion, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, then RVT to LVT swaps on the worst paths, views in `views/resets/` |
+| 1.4 | not released | R9 (runs/release.rst), at 87608c1 | `SIGNOFF FAIL` for `danube_duc_resets`: the patched sources and their synthesis were not built by `make signoff` (fixed in 0f54002), so 11 checks of the design's files could not run; the other 18 passed with D2's figures, and the first three configurations passed again | Reset synchronizers of the slave and the register file sample the assertion, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, then RVT to LVT swaps on the worst paths, views in `views/resets/` |
 | 1.3 | 11b5723 | R8 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc`, `danube_duc_interval` and `danube_duc_leakage`, all own checks pass on all three layouts | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
 | 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
