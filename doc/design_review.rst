@@ -339,14 +339,23 @@ named.
      - ``rst_n`` falls 100 ps after ``clk`` edge 286. The datapath clears at
        287 and the register file at 289, but the slave's readies, closed by
        a synchronizer on ``aclk``, are still high at edge 290 and take an
-       ``ENABLE`` write. The register file, in reset, drops it.
-     - Medium
-     - No change. An output that changes only at ``aclk`` edges cannot close
-       at once. :doc:`interface` gives the bound (the second ``aclk`` edge at
-       which ``rst_n`` is low) and the outcome: a transfer accepted at or
-       after the first such edge is answered with SLVERR.
-     - ``resets`` on the patched testbench, which expects SLVERR for every
-       transfer accepted from the first edge of the reset
+       ``ENABLE`` write. The register file, in reset, drops it. A write swept
+       over 32 offsets around the assertion is taken at an edge at which the
+       register file is in reset at 8 of them.
+     - High
+     - The register file's local reset samples the slave's view of
+       ``rst_n`` instead of the ``clk`` reset, so it asserts two ``clk``
+       edges after the slave's readies close and the register file clears at
+       the third. A transfer accepted at the closing edge reaches the
+       register file first. :doc:`interface` gives the bounds, and every
+       transfer accepted from the first ``aclk`` edge of the reset is still
+       answered with SLVERR.
+     - ``make resets-split``, whose cases sweep a write and a read over
+       every ``clk`` offset of the assertion of ``rst_n`` and fail on a
+       handshake at an edge at which the register file is in reset: 4
+       offsets fail on the RTL before the fix, and none after it.
+       ``resets`` on the patched testbench, which sweeps three transfers
+       over 32 offsets and checks their outcomes at the ports
    * - T3
      - A write is answered and ``aresetn`` falls after edge 282. With the
        valids gated by the slave's synchronized view, ``axi_bvalid`` is high
@@ -368,12 +377,24 @@ named.
        and :doc:`interface` says that such a word may already be written.
      - None of the project's own; the case was simulated in the review
    * - T5
-     - A master that drops its valids asynchronously at ``aresetn`` still
-       reaches the slave's accept decision for two ``aclk`` edges. A split
-       there can pass one write to the register file, with mixed address or
-       data bits if the master clears those at the same moment.
-     - Low
-     - No change. The valids are synchronous inputs, and AXI asks the master
-       to hold them low from the start of its reset. :doc:`interface` says
-       that a transfer offered after the assertion can still be accepted.
-     - None; a weakness listed in the README
+     - At the ``aclk`` edge after the slave raised its readies for a write
+       of ``CARRIER[3]`` (0x10C) with 0x00A5_1230, ``aresetn`` falls within
+       the setup window, and the master, reset by it, drops its valids and
+       clears its address, data and strobe. The slave's reset asserts two
+       edges later, so at that edge ``request_toggle``, the state and the
+       request fields, which loaded in every cycle that a ready was held,
+       all sample inputs that change then. With ``request_address[12:8]``
+       from the early view and the rest from the late one, the register file
+       writes 0x00A5_1230 to ``ENABLE`` (0x00C), which then reads
+       0x0000_1230.
+     - High
+     - The slave loads the request fields in every ``IDLE`` cycle and holds
+       them from the edge at which it raises its readies, so the handshake
+       edge samples only the valids. A split there passes the whole offered
+       transfer to the register file or no request.
+     - ``make resets-split``, whose cases with the master reset by
+       ``aresetn`` split the slave's registers between the values that the
+       master's outputs give before and after the edge, the failing case's
+       address split included, and check that every access of the register
+       file was offered whole: 9 of 1,224 fail on the RTL before the fix, and
+       none after it

@@ -487,7 +487,12 @@ are held low. The AXI4-Lite slave sees both resets through synchronizers on
 rising edge of ``aclk`` at which either reset is low, and its outputs
 change only at ``aclk`` edges while ``aresetn`` is high. Its response
 valids fall at once with ``aresetn``. A transfer that it accepts after
-``rst_n`` asserts and before its readies close is answered with SLVERR.
+``rst_n`` asserts and before its readies close is answered with SLVERR. The
+register file enters reset three ``clk`` edges after the readies close, so
+no transfer is accepted while it is in reset. Your master may drop its
+valids and clear its address, data and strobe at the assertion of
+``aresetn``, at any phase: the register file then performs the whole
+transfer that was offered or nothing.
 What each reset clears and keeps is given in :doc:`interface`. The
 constraints bound each reset's path from its pin to its synchronizer to one
 period of its own clock and check no hold. The testbench's reset tests,

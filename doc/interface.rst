@@ -533,9 +533,10 @@ two-stage synchronizer in their own domain. Each may be asserted alone or
 with the other. The AXI4-Lite slave and the register file read each other's
 registers, so they take a reset only at an edge of their own clock. The
 slave sees each reset through a two-stage synchronizer on ``aclk`` that also
-samples the assertion, and the register file's reset asserts two ``clk``
-edges after ``rst_n``. While ``aresetn`` is high, every AXI4-Lite output
-therefore changes only at a rising edge of ``aclk``.
+samples the assertion. The register file takes its reset from the slave's
+view of ``rst_n`` through two more stages on ``clk``, so it enters reset
+only after the slave's port has closed. While ``aresetn`` is high, every
+AXI4-Lite output therefore changes only at a rising edge of ``aclk``.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +552,9 @@ therefore changes only at a rising edge of ``aclk``.
        buffer control, readout, discard gate and the register file)
      - ``cb_ready``, ``ifft_rd_data_valid``, ``ifft_block_ready`` and
        ``smp_valid`` at once. The three ``axi_*ready`` from the second
-       rising edge of ``aclk`` at which ``rst_n`` is low
+       rising edge of ``aclk`` at which ``rst_n`` is low. The register file
+       clears at the third ``clk`` edge after that ``aclk`` edge, so no
+       transfer is accepted at an edge at which it is in reset
      - The block writes zero to every word of the banks in 256 cycles, then
        raises ``STATUS.READY``. No block is open and no tag is held. Both
        buffers are empty and count as read. The mask memories keep their
@@ -576,17 +579,25 @@ The ``clk`` domain counts as in reset until ``STATUS.READY`` rises, at most
   ``rst_n`` is low is answered with SLVERR (and zero data). One that it
   accepted before that edge and had not yet answered is answered with
   SLVERR or normally, and a normal read returns the value before the reset.
-  A response already on the bus keeps its value. A register write in such
-  a transfer may or may not have taken effect before the reset, and the
-  reset then clears it. A mask word in such a transfer may already be in
-  its memory, where it stays.
+  A response already on the bus keeps its value.
+* Between the assertion of ``rst_n`` and its own reset, the register file
+  runs on while the datapath is in reset, and performs a transfer that the
+  slave passed to it. A register write in a transfer answered with SLVERR
+  may therefore have taken effect, and the reset then clears it. A mask word in such a transfer may already be in its
+  memory, where it stays.
+* The register file leaves reset one or two ``clk`` cycles after the
+  datapath, well before ``STATUS.READY`` rises.
 
 After ``aresetn`` alone the register file and the datapath run on. A transfer
 that the slave had passed to the register file before its readies closed
 completes there, but its response is lost. A master that holds a valid
-high after the assertion can still have that transfer accepted. The
-register file performs each transfer at most once. The first transfer
-after the reset is served normally.
+high after the assertion can still have that transfer accepted. The slave
+takes a transfer's address, data and strobe at the edge at which it raises
+its readies, not at the handshake, so a master that drops its valids and
+clears its channel at the assertion of ``aresetn``, at any phase, leaves
+either the whole transfer that it offered or none. The register file
+performs each transfer at most once, and nothing that was not offered
+whole. The first transfer after the reset is served normally.
 
 Releases 1.1 to 1.3 close the slave's port at once with either reset, and
 their slave can then take one edge of an assertion partly before and partly

@@ -288,10 +288,18 @@ The slave sets the request fields and inverts ``request_toggle``. The
 register file sees the change one or two ``clk`` cycles later, does the
 access and inverts ``response_toggle`` with the response fields held.
 
+The slave loads the request fields in every ``IDLE`` cycle and holds them
+from the edge at which it raises its readies, where AXI has the channel
+stable. The handshake edge then samples only the valids. A master may drop
+its valids and clear its address, data and strobe at the assertion of
+``aresetn``, at any phase, and the registers that sample the valids at that
+edge can split. The fields are already whole, so the register file gets
+either the transfer that was offered or no request.
+
 Each side tells the other that it is out of reset: ``slave_ready`` from the
-slave and ``register_ready`` from the register file (the latter falls when
-the register file's reset asserts, two ``clk`` edges after ``rst_n``, and
-rises with ``bank_ready``). Each side reads
+slave and ``register_ready`` from the register file (the latter follows
+``bank_ready`` one ``clk`` cycle later and is held low while the register
+file is in reset). Each side reads
 the other's registers in the same cycle as its own next state, so each side
 takes its reset at an edge of its own clock, the same edge for all its
 registers. A reset that fell between edges would reach some of them before
@@ -376,15 +384,20 @@ completes a transfer in the first cycle of a reset.
 
 The register file and the AXI slave are the exception. Their synchronizers
 are ``duc_reset_level_sync``, whose two stages sample the reset, so it
-asserts and releases at an edge: the register file's copy on ``clk``, and
-the slave's views of ``aresetn`` and of ``rst_n`` on ``aclk``. The slave's
-readies close at the second ``aclk`` edge at which either reset is low, and
-a transfer that it accepted before then and that the register file dropped
-is answered with SLVERR. Its response valids fall at once with the
-``aresetn`` pin, because AXI wants them low throughout the reset. The
-register file runs two ``clk`` cycles longer than the datapath after
-``rst_n`` asserts. A register write that it completes in them is cleared by
-the reset, and a mask word that it commits in them stays in the memory.
+asserts and releases at an edge: the slave's views of ``aresetn`` and of
+``rst_n`` on ``aclk``, and the register file's copy on ``clk``, which
+samples the slave's view of ``rst_n``. The slave's readies close at the
+second ``aclk`` edge at which either reset is low. The register file enters
+reset at the third ``clk`` edge after that, so no transfer is accepted while
+it is in reset, and a transfer accepted at the closing edge reaches it
+first. The slave answers SLVERR to every transfer accepted from the first
+``aclk`` edge at which ``rst_n`` is low, because ``register_ready`` follows
+the datapath's reset. Its response valids fall at once with the ``aresetn``
+pin, because AXI wants them low throughout the reset. The register file runs
+five or six ``clk`` cycles longer than the datapath after ``rst_n`` asserts,
+and leaves reset one or two cycles after it. A register write that it
+completes in those cycles is cleared by the reset, and a mask word that it
+commits in them stays in the memory.
 
 Minimum lengths. ``rst_n`` must be low for four ``clk`` cycles. That covers
 the synchronizer's two stages, two ``aclk`` edges for the slave's view of

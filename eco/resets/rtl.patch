@@ -1,6 +1,6 @@
 diff -ruN a/rtl/danube_duc.sv b/rtl/danube_duc.sv
---- a/rtl/danube_duc.sv	2026-12-26 17:06:44.030585758 +0000
-+++ b/rtl/danube_duc.sv	2026-12-26 17:37:49.333633542 +0000
+--- a/rtl/danube_duc.sv	2026-12-27 05:00:41.176322240 +0000
++++ b/rtl/danube_duc.sv	2026-12-27 05:00:47.077391588 +0000
 @@ -167,24 +167,27 @@
      .sync_reset_n (clk_reset_n)
    );
@@ -29,23 +29,28 @@ diff -ruN a/rtl/danube_duc.sv b/rtl/danube_duc.sv
 -  // the same edge, and the synchronous reset fans out from a register near the
 -  // unit instead of one register for the whole die.
 +  // Give each unit a local copy of the clk reset. Each copy releases two cycles
-+  // after u_clk_reset, so all units leave reset at the same edge, and the
-+  // synchronous reset fans out from a register near the unit instead of one
++  // after u_clk_reset, so all datapath units leave reset at the same edge, and
++  // the synchronous reset fans out from a register near the unit instead of one
 +  // register for the whole die. The datapath's copies assert at once with rst_n.
    duc_reset_sync u_intake_reset (
      .clk          (clk),
      .reset_n      (clk_reset_n),
-@@ -229,7 +232,8 @@
+@@ -229,9 +232,12 @@
      .sync_reset_n (discard_reset_n)
    );
  
 -  duc_reset_sync u_registers_reset (
-+  // The register file's copy asserts at a clk edge two cycles after rst_n.
++  // Take the register file's reset from the slave's view of rst_n, two clk
++  // edges later, so that the slave has closed its port before the register
++  // file enters reset. It also releases up to two cycles after the datapath.
 +  duc_reset_level_sync u_registers_reset (
      .clk          (clk),
-     .reset_n      (clk_reset_n),
+-    .reset_n      (clk_reset_n),
++    .reset_n      (core_reset_aclk_n),
      .test_mode    (test_mode),
-@@ -480,6 +484,7 @@
+     .sync_reset_n (registers_reset_n)
+   );
+@@ -480,6 +486,7 @@
    duc_axi_slave u_axi_slave (
      .aclk            (aclk),
      .reset_n         (aclk_reset_n),
@@ -54,8 +59,8 @@ diff -ruN a/rtl/danube_duc.sv b/rtl/danube_duc.sv
      .axi_awvalid     (axi_awvalid),
      .axi_awready     (axi_awready),
 diff -ruN a/rtl/duc_axi_slave.sv b/rtl/duc_axi_slave.sv
---- a/rtl/duc_axi_slave.sv	2026-12-26 17:06:44.030097372 +0000
-+++ b/rtl/duc_axi_slave.sv	2026-12-26 17:38:43.371680565 +0000
+--- a/rtl/duc_axi_slave.sv	2026-12-27 05:00:41.174521933 +0000
++++ b/rtl/duc_axi_slave.sv	2026-12-27 05:00:47.077665822 +0000
 @@ -3,6 +3,7 @@
  module duc_axi_slave (
    input  logic        aclk,
@@ -108,9 +113,40 @@ diff -ruN a/rtl/duc_axi_slave.sv b/rtl/duc_axi_slave.sv
              state <= IDLE;
              write_response_valid <= 1'b0;
              read_response_valid <= 1'b0;
+@@ -170,20 +179,17 @@
+   end
+ 
+   // capture the request fields
+-  // These load in every cycle that a ready is held, so that no clk-domain signal
+-  // reaches their enables. AXI keeps the channel stable until the handshake, and
+-  // the fields are data qualified by request_toggle, so they have no reset.
++  // Load them in every IDLE cycle and hold them from the edge that leaves IDLE,
++  // because the channel is stable then. The handshake edge never samples them,
++  // so a master that clears its channel at the assertion of aresetn leaves a
++  // whole request or none. The fields are data qualified by request_toggle, so
++  // they have no reset.
+   always_ff @(posedge aclk) begin
+-    if (write_ready) begin
+-      request_write <= 1'b1;
+-      request_address <= axi_awaddr;
+-      request_data <= axi_wdata;
+-      request_strobe <= axi_wstrb;
+-    end else if (read_ready) begin
+-      request_write <= 1'b0;
+-      request_address <= axi_araddr;
+-      request_data <= '0;
+-      request_strobe <= '0;
++    if (state == IDLE) begin
++      request_write <= axi_awvalid;
++      request_address <= axi_awvalid ? axi_awaddr : axi_araddr;
++      request_data <= axi_awvalid ? axi_wdata : '0;
++      request_strobe <= axi_awvalid ? axi_wstrb : '0;
+     end
+   end
+ 
 diff -ruN a/rtl/duc_reset_level_sync.sv b/rtl/duc_reset_level_sync.sv
 --- a/rtl/duc_reset_level_sync.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/duc_reset_level_sync.sv	2026-12-26 17:06:44.038147643 +0000
++++ b/rtl/duc_reset_level_sync.sv	2026-12-27 05:00:41.183529069 +0000
 @@ -0,0 +1,21 @@
 +// Reset synchronizer with synchronous assertion
 +

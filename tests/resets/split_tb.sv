@@ -30,14 +30,24 @@ module split_tb;
   localparam logic [12:0] ADDRESS_ID = 13'h000;
   localparam logic [12:0] ADDRESS_STATUS = 13'h008;
   localparam logic [12:0] ADDRESS_ENABLE = 13'h00C;
+  localparam logic [12:0] ADDRESS_CARRIER = 13'h10C;
   localparam logic [31:0] ID_VALUE = 32'h4455_4302;
   localparam logic [31:0] TEST_VALUE = 32'h0000_1234;
   localparam logic [31:0] CHECK_VALUE = 32'h0000_C3A5;
+  localparam logic [31:0] ENABLE_VALUE = 32'h0000_0001;
+  localparam logic [31:0] CARRIER_VALUE = 32'h00A5_1230;
   localparam logic [1:0]  OKAY = 2'b00;
 
-  // reset kinds, aresetn being 2
+  // reset kinds, aresetn being 2 and aresetn with the master 3
   localparam int RESET_NONE = 0;
   localparam int RESET_RST_N = 1;
+  localparam int RESET_MASTER = 3;
+  localparam int RESET_RST_N_MID = 4;
+
+  // transfers under test
+  localparam int TRANSFER_WRITE = 0;
+  localparam int TRANSFER_READ = 1;
+  localparam int TRANSFER_CARRIER = 2;
 
   // failure kinds
   localparam int KIND_HANG = 0;
@@ -47,8 +57,11 @@ module split_tb;
   localparam int KIND_TWICE = 4;
   localparam int KIND_STALE = 5;
   localparam int KIND_BETWEEN = 6;
-  localparam int KIND_BENCH = 7;
-  localparam int KINDS = 8;
+  localparam int KIND_FOREIGN = 7;
+  localparam int KIND_CONTENTS = 8;
+  localparam int KIND_IN_RESET = 9;
+  localparam int KIND_BENCH = 10;
+  localparam int KINDS = 11;
 
   // clocks
   logic clk = 1'b0;
@@ -97,6 +110,30 @@ module split_tb;
   logic [31:0] axi_rdata;
   logic [1:0]  axi_rresp;
   logic        irq;
+
+  // master outputs as LATE sees them
+  typedef struct packed {
+    logic        awvalid;
+    logic [12:0] awaddr;
+    logic        wvalid;
+    logic [31:0] wdata;
+    logic [3:0]  wstrb;
+    logic        bready;
+    logic        arvalid;
+    logic [12:0] araddr;
+    logic        rready;
+  } master_outputs_t;
+
+  master_outputs_t master_live;
+  master_outputs_t master_held;
+  master_outputs_t master_late;
+  logic            late_hold = 1'b0;
+
+  // Hold LATE's copy of the master outputs while the master is reset with EARLY's aresetn, because
+  // LATE must see the outputs of before the reset at edge A.
+  assign master_live = {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready, axi_arvalid,
+                        axi_araddr, axi_rready};
+  assign master_late = late_hold ? master_held : master_live;
 
   danube_duc u_early (
     .clk                (clk),
@@ -174,21 +211,21 @@ module split_tb;
     .smp_path           (),
     .smp_first          (),
     .smp_data           (),
-    .axi_awvalid        (axi_awvalid),
+    .axi_awvalid        (master_late.awvalid),
     .axi_awready        (),
-    .axi_awaddr         (axi_awaddr),
-    .axi_wvalid         (axi_wvalid),
+    .axi_awaddr         (master_late.awaddr),
+    .axi_wvalid         (master_late.wvalid),
     .axi_wready         (),
-    .axi_wdata          (axi_wdata),
-    .axi_wstrb          (axi_wstrb),
+    .axi_wdata          (master_late.wdata),
+    .axi_wstrb          (master_late.wstrb),
     .axi_bvalid         (),
-    .axi_bready         (axi_bready),
+    .axi_bready         (master_late.bready),
     .axi_bresp          (),
-    .axi_arvalid        (axi_arvalid),
+    .axi_arvalid        (master_late.arvalid),
     .axi_arready        (),
-    .axi_araddr         (axi_araddr),
+    .axi_araddr         (master_late.araddr),
     .axi_rvalid         (),
-    .axi_rready         (axi_rready),
+    .axi_rready         (master_late.rready),
     .axi_rdata          (),
     .axi_rresp          (),
     .irq                ()
@@ -200,9 +237,11 @@ module split_tb;
   // case under way
   int          case_id;
   int          reset_kind;
-  int          transfer_read;
+  int          transfer_kind;
   int          split_edge;
   logic [63:0] late_mask;
+  int          keep_index;
+  logic [63:0] keep_bits;
   int          zero_edge;
   int          edge_a;
   bit          aborted;
@@ -219,6 +258,9 @@ module split_tb;
       KIND_TWICE: return "performed-twice";
       KIND_STALE: return "stale-okay";
       KIND_BETWEEN: return "output-between-edges";
+      KIND_FOREIGN: return "not-offered";
+      KIND_CONTENTS: return "contents";
+      KIND_IN_RESET: return "accept-in-reset";
       default: return "bench";
     endcase
   endfunction
@@ -263,6 +305,25 @@ module split_tb;
     return $sformatf("edge %0d", edge_number - zero_edge);
   endfunction
 
+  function automatic bit clk_reset_case();
+    return reset_kind == RESET_RST_N || reset_kind == RESET_RST_N_MID;
+  endfunction
+
+  // Place the mid-phase assertion at the clk edge after edge A, which no aclk register samples.
+  function automatic real assert_edge_time();
+    if (reset_kind == RESET_RST_N_MID) begin
+      return edge_time(edge_a) + CLK_PERIOD;
+    end
+    return edge_time(edge_a);
+  endfunction
+
+  function automatic string assertion_text();
+    if (reset_kind == RESET_RST_N_MID) begin
+      return $sformatf("the clk edge after %s", edge_text(edge_a));
+    end
+    return edge_text(edge_a);
+  endfunction
+
   // master command
   bit          command_valid;
   bit          command_started;
@@ -296,6 +357,7 @@ module split_tb;
   // samples just before an aclk edge
   bit          aresetn_seen;
   bit          rst_n_seen;
+  logic        registers_reset_seen;
   logic        toggle_before;
   logic        early_slave_reset_n;
   logic        late_slave_reset_n;
@@ -306,6 +368,14 @@ module split_tb;
   bit          r_fire;
   bit          b_seen;
   bit          r_seen;
+
+  // transfers that the master offered
+  int          offer_count;
+  logic        offer_write [LOG_SIZE];
+  logic [12:0] offer_address [LOG_SIZE];
+  logic [31:0] offer_data [LOG_SIZE];
+  logic [3:0]  offer_strobe [LOG_SIZE];
+  bit          offer_performed [LOG_SIZE];
 
   // requests of the slave and accesses of the register file
   int          request_count;
@@ -359,6 +429,7 @@ module split_tb;
     write_outstanding = 1'b0;
     read_outstanding = 1'b0;
     outputs_after_valid = 1'b0;
+    offer_count = 0;
     request_count = 0;
     request_pending = 1'b0;
     access_request = -1;
@@ -389,12 +460,73 @@ module split_tb;
     end
   endfunction
 
+  // describe an access
+  function automatic string access_text(input logic write, input logic [12:0] address, input logic [31:0] data,
+                                        input logic [3:0] strobe);
+    if (write === 1'b0) begin
+      return $sformatf("read of %h", address);
+    end
+    return $sformatf("write of %h with strobe %h to %h", data, strobe, address);
+  endfunction
+
+  // Match an access that the register file starts to the newest offer with the same fields that it
+  // has not yet performed. A read carries no data, so only its address must match.
+  function automatic void match_offer(input int aclk_edge);
+    logic        write;
+    logic [12:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    bit          repeated;
+    int          slot;
+
+    write = u_early.u_registers.request_write;
+    address = u_early.u_registers.request_address;
+    data = u_early.u_registers.request_data;
+    strobe = u_early.u_registers.request_strobe;
+    repeated = 1'b0;
+    for (int offer = offer_count - 1; offer >= 0 && offer >= offer_count - LOG_SIZE; offer--) begin
+      slot = offer % LOG_SIZE;
+      if (offer_write[slot] === write && offer_address[slot] === address &&
+          (write === 1'b0 || (offer_data[slot] === data && offer_strobe[slot] === strobe))) begin
+        if (!offer_performed[slot]) begin
+          offer_performed[slot] = 1'b1;
+          return;
+        end
+        repeated = 1'b1;
+      end
+    end
+    if (repeated) begin
+      fail(KIND_TWICE, $sformatf("register file started the %s again after %s", access_text(write, address, data,
+                                 strobe), edge_text(aclk_edge)));
+    end else begin
+      fail(KIND_FOREIGN, $sformatf("register file started a %s after %s that the master never offered",
+                                   access_text(write, address, data, strobe), edge_text(aclk_edge)));
+    end
+  endfunction
+
+  function automatic string handshake_text();
+    string text;
+
+    text = "";
+    if (aw_fire) begin
+      text = join_words(text, " ", "AW");
+    end
+    if (w_fire) begin
+      text = join_words(text, " ", "W");
+    end
+    if (ar_fire) begin
+      text = join_words(text, " ", "AR");
+    end
+    return text;
+  endfunction
+
   // watch the port just before an aclk edge
   task automatic bus_before(input int edge_number);
     logic [41:0] outputs_before;
 
     aresetn_seen = aresetn_early;
     rst_n_seen = rst_n_early;
+    registers_reset_seen = u_early.u_registers.reset_n;
     toggle_before = u_early.request_toggle;
     early_slave_reset_n = u_early.u_axi_slave.reset_n;
     late_slave_reset_n = u_late.u_axi_slave.reset_n;
@@ -406,6 +538,12 @@ module split_tb;
     r_fire = axi_rvalid & axi_rready;
     b_seen = axi_bvalid;
     r_seen = axi_rvalid;
+
+    // check for a handshake while the register file is in reset
+    if ((aw_fire || w_fire || ar_fire) && registers_reset_seen !== 1'b1) begin
+      fail(KIND_IN_RESET, $sformatf("%s handshake at %s while the register file was in reset, rst_n low since just before %s",
+                                    handshake_text(), edge_text(edge_number), assertion_text()));
+    end
 
     // check that outputs held since the last edge
     if (outputs_after_valid && aresetn_after && aresetn_seen && outputs_before !== outputs_after) begin
@@ -479,7 +617,7 @@ module split_tb;
     end
     if ((aw_fire || w_fire || ar_fire) && !rst_n_seen && edge_number > edge_a) begin
       note("accept-in-rst_n", $sformatf("port accepted a transfer at %s with rst_n low since just before %s",
-                                        edge_text(edge_number), edge_text(edge_a)));
+                                        edge_text(edge_number), assertion_text()));
     end
   endtask
 
@@ -563,6 +701,12 @@ module split_tb;
     if (command_valid && !command_started && !command_done) begin
       command_started = 1'b1;
       command_offer_edge = edge_number + 1;
+      offer_write[offer_count % LOG_SIZE] = command_write;
+      offer_address[offer_count % LOG_SIZE] = command_address;
+      offer_data[offer_count % LOG_SIZE] = command_write ? command_data : '0;
+      offer_strobe[offer_count % LOG_SIZE] = command_write ? 4'hF : 4'h0;
+      offer_performed[offer_count % LOG_SIZE] = 1'b0;
+      offer_count++;
       if (command_write) begin
         axi_awvalid = 1'b1;
         axi_awaddr = command_address;
@@ -603,6 +747,7 @@ module split_tb;
       if (!registers_reset_n || !registers_slave_ready) begin
         request_pending = 1'b0;
       end else if (access_starting) begin
+        match_offer(aclk_edge);
         if (request_pending) begin
           access_request = request_pending_id;
           request_pending = 1'b0;
@@ -668,6 +813,7 @@ module split_tb;
   task automatic start_case(output bit ready);
     wait_until(edge_time(edge_now + 1) + 1600);
     late_running = 1'b1;
+    late_hold = 1'b0;
     rst_n_early = 1'b0;
     rst_n_late = 1'b0;
     aresetn_early = 1'b0;
@@ -681,37 +827,60 @@ module split_tb;
     wait_ready("setup", ready);
   endtask
 
+  // Reset the master with EARLY's aresetn. Its valids drop and its channels clear at the assertion,
+  // while LATE keeps the outputs of before it until its own aresetn falls.
+  task automatic reset_master();
+    master_held = master_live;
+    late_hold = 1'b1;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_awaddr = '0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_araddr = '0;
+  endtask
+
   // assert the reset across edge A and copy the late registers
   task automatic split_reset();
     logic [63:0] differ;
+    logic [63:0] keep;
 
-    wait_until(edge_time(edge_a) - SKEW);
-    if (reset_kind == RESET_RST_N) begin
+    wait_until(assert_edge_time() - SKEW);
+    if (clk_reset_case()) begin
       rst_n_early = 1'b0;
     end else begin
       aresetn_early = 1'b0;
     end
+    if (reset_kind == RESET_MASTER) begin
+      reset_master();
+    end
 
-    wait_until(edge_time(edge_a) + SKEW);
-    if (reset_kind == RESET_RST_N) begin
+    wait_until(assert_edge_time() + SKEW);
+    if (clk_reset_case()) begin
       rst_n_late = 1'b0;
     end else begin
       aresetn_late = 1'b0;
     end
+    late_hold = 1'b0;
 
     // take the chosen registers from LATE
-    wait_until(edge_time(edge_a) + COPY_AFTER);
+    wait_until(assert_edge_time() + COPY_AFTER);
     differ = '0;
     for (int i = 0; i < REGISTERS; i++) begin
-      differ[i] = register_differs(i);
+      differ[i] = register_differs(i, '0);
     end
     for (int i = 0; i < REGISTERS; i++) begin
+      keep = i == keep_index ? keep_bits : '0;
       if (late_mask[i]) begin
-        copy_register(i);
+        copy_register(i, keep);
       end
     end
     for (int i = 0; i < REGISTERS; i++) begin
-      if (late_mask[i] && register_differs(i)) begin
+      keep = i == keep_index ? keep_bits : '0;
+      if (late_mask[i] && register_differs(i, keep)) begin
         fail(KIND_BENCH, {"copy of ", register_name(i), " failed"});
       end
     end
@@ -719,7 +888,7 @@ module split_tb;
     $display("differ %0d %h", case_id, differ);
 
     // release after the minimum low time
-    wait_until(edge_time(edge_a) - SKEW + (reset_kind == RESET_RST_N ? RST_N_LOW : ARESETN_LOW));
+    wait_until(assert_edge_time() - SKEW + (clk_reset_case() ? RST_N_LOW : ARESETN_LOW));
     rst_n_early = 1'b1;
     rst_n_late = 1'b1;
     aresetn_early = 1'b1;
@@ -733,11 +902,13 @@ module split_tb;
     logic [31:0] value;
 
     wait_until(edge_time(zero_edge - 1) + 100);
-    if (transfer_read) begin
+    if (transfer_kind == TRANSFER_READ) begin
       transfer("read under test", 1'b0, ADDRESS_ID, '0, answered, response, value);
       if (answered && response == OKAY && value !== ID_VALUE) begin
         fail(KIND_STALE, $sformatf("read of ID answered OKAY with %h", value));
       end
+    end else if (transfer_kind == TRANSFER_CARRIER) begin
+      transfer("write under test", 1'b1, ADDRESS_CARRIER, CARRIER_VALUE, answered, response, value);
     end else begin
       transfer("write under test", 1'b1, ADDRESS_ENABLE, TEST_VALUE, answered, response, value);
     end
@@ -747,19 +918,63 @@ module split_tb;
     aborted = kinds_seen[KIND_HANG];
   endtask
 
-  // write and read back ENABLE after the reset
+  // read a register that must hold one of two values
+  task automatic check_contents(input string name, input logic [12:0] address, input logic [31:0] kept,
+                                input logic [31:0] written, output bit answered);
+    logic [1:0]  response;
+    logic [31:0] value;
+    string       expected;
+
+    transfer({name, " read"}, 1'b0, address, '0, answered, response, value);
+    if (!answered) begin
+      return;
+    end
+    expected = $sformatf("%h", kept);
+    if (written !== kept) begin
+      expected = $sformatf("%h or %h", kept, written);
+    end
+    if (response != OKAY || (value !== kept && value !== written)) begin
+      fail(KIND_CONTENTS, $sformatf("%s read %h with %b after the reset, %s expected", name, value, response,
+                                    expected));
+    end
+  endtask
+
+  // check the registers, then write and read back ENABLE after the reset
   task automatic check_service();
     bit          answered;
     logic [1:0]  response;
     logic [31:0] value;
     bit          ready;
+    logic [31:0] enable_kept;
+    logic [31:0] enable_written;
+    logic [31:0] carrier_kept;
+    logic [31:0] carrier_written;
 
-    if (reset_kind == RESET_RST_N) begin
+    if (clk_reset_case()) begin
       wait_ready("check", ready);
       if (!ready) begin
         fail(KIND_SERVICE, "STATUS.READY did not read 1 after rst_n");
         return;
       end
+    end
+
+    // Allow the old or the offered value of the register under test. rst_n clears the old values, but
+    // the transfer can still be served after it, and without a reset it must have been performed.
+    enable_kept = transfer_kind == TRANSFER_CARRIER && !clk_reset_case() ? ENABLE_VALUE : '0;
+    enable_written = transfer_kind == TRANSFER_WRITE ? TEST_VALUE : enable_kept;
+    carrier_kept = '0;
+    carrier_written = transfer_kind == TRANSFER_CARRIER ? CARRIER_VALUE : carrier_kept;
+    if (reset_kind == RESET_NONE) begin
+      enable_kept = enable_written;
+      carrier_kept = carrier_written;
+    end
+    check_contents("ENABLE", ADDRESS_ENABLE, enable_kept, enable_written, answered);
+    if (!answered) begin
+      return;
+    end
+    check_contents("CARRIER[3]", ADDRESS_CARRIER, carrier_kept, carrier_written, answered);
+    if (!answered) begin
+      return;
     end
 
     transfer("check write", 1'b1, ADDRESS_ENABLE, CHECK_VALUE, answered, response, value);
@@ -782,13 +997,22 @@ module split_tb;
 
   // run one case
   task automatic run_case();
-    bit    ready;
-    string kinds;
+    bit          ready;
+    string       kinds;
+    bit          answered;
+    logic [1:0]  response;
+    logic [31:0] value;
 
     start_case(ready);
     if (!ready) begin
       fail(KIND_BENCH, "setup: STATUS.READY did not read 1");
     end else begin
+      if (transfer_kind == TRANSFER_CARRIER) begin
+        transfer("setup ENABLE write", 1'b1, ADDRESS_ENABLE, ENABLE_VALUE, answered, response, value);
+        if (!answered || response != OKAY) begin
+          fail(KIND_BENCH, "setup: write of ENABLE not answered OKAY");
+        end
+      end
       zero_edge = edge_now + LEAD_EDGES;
       if (reset_kind != RESET_NONE) begin
         edge_a = zero_edge + split_edge;
@@ -852,8 +1076,9 @@ module split_tb;
     wait_until(edge_time(1));
     count = 0;
     forever begin
-      fields = $fscanf(cases_file, "%d %d %d %d %h\n", case_id, reset_kind, transfer_read, split_edge, late_mask);
-      if (fields != 5) begin
+      fields = $fscanf(cases_file, "%d %d %d %d %h %d %h\n", case_id, reset_kind, transfer_kind, split_edge,
+                       late_mask, keep_index, keep_bits);
+      if (fields != 7) begin
         break;
       end
       run_case();
