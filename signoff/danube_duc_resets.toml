@@ -16,13 +16,14 @@ synth = "build/flow/results/asap7/danube_duc/resets/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
-# Six flip-flops of three synchronizers and the two gates of the response valids change connections.
-# The router lays every net again from its guides, and the setup recovery then moves data-path cells on
-# the worst paths from RVT to LVT.
+# Six flip-flops of three synchronizers, one test-mode select, the gates of the response valids and six
+# cells of the slave's request fields change connections, and two NAND2 cells are added for the fields'
+# selects. The router lays every signal net again from its guides, with the clock nets' wires kept, and
+# the setup recovery then moves data-path cells on the worst paths from RVT to LVT.
 [frozen]
 start = "build/flow/results/asap7/danube_duc/leakage/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.4 rewires the stages of three reset synchronizers and the gates of two outputs in place and changes the threshold flavour of data-path cells, so no cell is added, removed or moved"
+reason = "release 1.4 rewires cells in place, adds two NAND2 cells in the fill beside the slave for the selects of its request fields, and changes the threshold flavour of data-path cells, so no other cell is added, removed or moved"
 
 # hand-off views of release 1.4, beside those of the earlier releases
 [[rebuilt]]
@@ -38,10 +39,10 @@ committed = "views/resets/danube_duc_pin_order.txt"
 built = "build/resets/views/danube_duc_pin_order.txt"
 
 # Targets of the release
-# Connections and flavours only: no cell added, removed or moved.
+# Connections and flavours, and the two NAND2 cells of the field selects
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_removed"
@@ -72,6 +73,15 @@ min = 0.003
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.003
+
+# The clock trees keep release 1.3's figures, which are release 1.2's (run R7)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0548511
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 38.834
 
 # Real time on the final netlist
 [[goal]]

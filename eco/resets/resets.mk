@@ -40,10 +40,10 @@ $(RESETS_FLOW)/7_1_edit.odb: $(LEAKAGE_FLOW)/6_final.odb $(call stamp,resets_eco
 	$(RESETS_ECO) RUN_LOG_NAME_STEM=7_1_resets_edit CORNERS=slow DUC_RESETS_STEP=edit \
 		DUC_RESETS_ODB=$(LEAKAGE_FLOW)/6_final.odb DUC_RESETS_OUTPUT=$@
 
-# Route by the interval ECO's method
+# Route the changed nets, then every signal net again from its guides, with the clock nets' wires kept
 # The route step writes the variant's final files, which are renamed here, since the setup recovery
 # below writes the final database.
-STAMP_resets_route := flow/eco_route.tcl
+STAMP_resets_route := flow/eco_resets.tcl
 $(RESETS_FLOW)/7_2_route.odb: $(RESETS_FLOW)/7_1_edit.odb $(call stamp,resets_route)
 	$(RESETS_ECO) RUN_LOG_NAME_STEM=7_2_resets_route CORNERS=slow DUC_RESETS_STEP=route DUC_RESETS_ODB=$<
 	for suffix in odb def v; do mv $(RESETS_FLOW)/6_final.$$suffix $(RESETS_FLOW)/7_2_route.$$suffix || exit 1; done

@@ -67,17 +67,19 @@ equal its build byte for byte (runs/release.rst).
 ## Release 1.4 (`views/resets/`)
 
 `views/resets/` holds the views of `danube_duc_resets`, release 1.3's
-routed block with three reset synchronizers and two valid gates rewired,
-every net routed again and 275 data-path cells moved to LVT (runs/resets.rst). `make resets-views` writes them
-into `build/resets/views` by the same recipe, from
-`build/flow/results/asap7/danube_duc/resets/6_final.odb`. No cell, port or
-pin changes, so the LEF and the pin order are byte for byte those of the
-earlier releases; the four timing models differ, since the wires were laid
-again. The files kept here were written by development run D1 at
-`NUM_CORES=8`. Those of development run D2, after the swaps, equal them byte
-for byte, and no release run has rebuilt them yet. Release 1.4
-is not signed off (runs/resets.rst), so a top should take release 1.3's
-views until it is.
+routed block with cells of three reset synchronizers, a test-mode select,
+two valid gates and the slave's request fields rewired, two NAND2 cells
+added in the fill, every signal net routed again and 88 data-path cells
+moved to LVT (runs/resets.rst). `make resets-views` writes them into
+`build/resets/views` by the same recipe, from
+`build/flow/results/asap7/danube_duc/resets/6_final.odb`. No port or pin
+changes and the new cells sit inside the block, so the LEF and the pin
+order are byte for byte those of the earlier releases. The four timing
+models differ, since the wires were laid again and the slave's input logic
+changed. The files kept here were written by
+development run D3 at `NUM_CORES=8`, and no release run has rebuilt them
+yet. Release 1.4 is not signed off (runs/resets.rst), so a top should take
+release 1.3's views until it is.
 
 ## Which model serves which check
 
