@@ -417,3 +417,16 @@ clocks.
      - 9,995, 10,094, 10,094, 10,094 (275 cells to LVT)
      - release.rst (SIGNOFF PASS for the first three; FAIL for
        ``danube_duc_resets``, the patched sources not built, 18 passed)
+   * - Development run D3, release 1.4: the mend's ECO (register file's
+       reset, request fields) on release 1.3's block, clock wires kept
+     - 521c369 (RTL), 75e8e1a (ECO)
+     - Recovered ECO, ``signoff run`` of ``danube_duc_resets``
+     - +21.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 10,095 (65,716 cells, 17 rewired or added, 88 resized to LVT)
+     - resets.rst (28 passed; failed goals on the clock-pin slew, 38.863
+       against 38.834 ps, rebuilt before the new views and record; own
+       checks pass)

@@ -378,3 +378,206 @@ the round's folder, under the same names as the stage's hold spares, after
 the swap step has read them. The swaps are not changed by it, but the
 stage's spare files of a round are lost. This was found after D2 and is
 listed in the README.
+
+The port's closing and the request fields
+-----------------------------------------
+
+Two faults were left after D2. Under ``rst_n`` the register file's local
+reset asserted two ``clk`` edges after the pin, while the slave's readies
+closed only at the second ``aclk`` edge of the reset, so a write offered just
+before the assertion could be taken at an edge at which the register file
+was already in reset (design review row T2). Under ``aresetn`` the slave's
+request fields loaded in every cycle that a ready was held, so at the
+handshake edge they sampled a master's outputs while that master, reset by
+the same pin, dropped its valids and cleared its channel (row T5). The mend,
+committed in 521c369, takes the register file's reset from the slave's view
+of ``rst_n`` through two ``clk`` stages and loads the request fields only in
+``IDLE``.
+
+The split simulation gained three things to see both faults. A failure kind
+``accept-in-reset`` fails any AW, W or AR handshake at an edge at which the
+observed copy's register file is in reset, and a case set with ``rst_n``
+falling just before the ``clk`` edge between two ``aclk`` edges sweeps the
+transfers over both phases. A case set with the master reset by
+``aresetn`` gives the early copy valids low and a cleared address, data and
+strobe before edge A and the late copy the old outputs, and adds the split
+of the failing case (``request_address[12:8]`` early, the toggle and the
+other fields late) to the per-register splits. Every access of the register
+file must carry the direction, address, data and strobe of a transfer that
+the master offered, at most once, and ``ENABLE`` and ``CARRIER[3]`` are read
+back after the reset. The runs below were made at 521c369 (the RTL before
+the mend is release 1.4's patch at f779f0c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verdict
+     - Failing cases
+     - Time
+   * - Release 1.3
+     - SPLIT FAIL
+     - 129 (``rst_n`` 74, ``aresetn`` 16, master reset 37, ``rst_n`` between
+       edges 2)
+     - 41 s
+   * - Release 1.4 before the mend
+     - SPLIT FAIL
+     - 77 (``rst_n`` 66 and ``rst_n`` between edges 2, all
+       ``accept-in-reset``; master reset 9, ``not-offered``)
+     - 13 s
+   * - Release 1.4
+     - SPLIT PASS
+     - 0
+     - 15 s
+
+.. code-block:: text
+
+   accept-in-reset: 68 cases, first rst_n write edge +0, every register early: AW W handshake at edge 1 while the register file was in reset, rst_n low since just before edge 0
+   master-reset carrier-write edge +1, request_toggle, request_write, request_strobe, request_data and request_address[7:0] late, request_address[12:8] and the others early: not-offered: register file started a write of 00a51230 with strobe f to 000c after edge 1 that the master never offered; contents: ENABLE read 00001230 with 00 after the reset, 00000001 expected
+
+The ``accept-in-reset`` failures before the mend come from four offsets of
+the assertion, a write and a read at each phase. The 68 cases at the
+``aclk`` phase are every split of those two offsets, since all of them fail
+alike. On release 1.3 the example's split does not fail, because its slave
+takes ``aresetn`` at once, but the other kinds still do.
+
+The patched testbench's ``resets`` runs now also sweep a write of
+``BLOCK_LIMIT``, a write of ``ENABLE`` and a read of ``BLOCK_LIMIT`` over 32
+``clk`` offsets each around ``rst_n`` at its minimum length, and check at
+the ports the outcome that doc/interface.rst gives for each accept
+edge, the closing bound and the register's value afterwards. Sign-off's
+bench may not look inside the block, and both RTLs answer the late transfer
+with SLVERR, so this sweep passes on the RTL before the mend too. Only the
+split simulation sees that fault. ``signoff run
+signoff/danube_duc_resets.toml --only lock,design,bench`` passed 16 of 16 at
+521c369.
+
+Development run D3: the mend's ECO
+----------------------------------
+
+``flow/eco_resets.tcl`` makes the mended netlist on release 1.3's routed
+block. Its edit step does D1's rewiring, moves the first stage of
+``u_registers_reset`` and its test-mode select from the ``clk`` reset to
+``core_reset_aclk_n``, and gives the six cells that feed only the request
+fields (every path from their outputs ends at the D pin of
+``request_write``, ``request_address``, ``request_data`` or
+``request_strobe``) two new NAND2 cells, ``idle & awvalid`` and
+``idle & !awvalid`` inverted, in place of the QN of ``write_ready`` and
+``read_ready``. The ``IDLE`` bit is found as the state bit that starts a
+write together with ``awvalid`` and ``wvalid``. A buffer of
+``write_ready``'s QN that also fed the state logic hands that load back to
+QN first. The two cells are legalised in the fill beside the slave with every
+other cell locked. The route step now routes the 19 changed nets themselves,
+since the drivers' pins would have brought two ``aclk`` leaf nets and the
+scan enable along, and then lays every signal net again from its guides
+with the clock nets' wires kept.
+
+D3 ran ``make resets-finish`` at 521c369 with that script (committed in
+75e8e1a) in the development build, on eight threads:
+
+.. code-block:: text
+
+   [INFO FLW-1304] u_registers_reset: u_registers_reset/stages\[0\]$_DFF_PN0_ D and u_registers_reset/_6_ A1 moved from clk_reset_n to core_reset_aclk_n.
+   [INFO FLW-1304] write_ready: 1 loads of u_axi_slave/_009_ moved to u_axi_slave/field_write_select_n (u_axi_slave/field_write_select).
+   [INFO FLW-1304] read_ready: 4 loads of u_axi_slave/_008_ moved to u_axi_slave/field_read_select_n (u_axi_slave/field_read_select).
+   [INFO FLW-1305] Wires of 64890 more signal nets destroyed, to be routed again from their guides; 1427 clock nets keep theirs.
+   [INFO DRT-0267] cpu time = 12:51:38, elapsed time = 01:43:18, memory = 26639.93 (MB), peak = 29674.32 (MB)
+   [INFO FLW-1305] ECO route: 0 router violations, 0 antenna nets, every net routed: 1.
+   [INFO FLW-1305] Clock nets whose wire changed: 236 of 1427.
+   [INFO FLW-1314] Setup at the slow corner 13.52 ps; 49 paths below 21.0 ps pass 88 RVT data-path cells.
+   [INFO FLW-1318] Swapped 88 candidates RVT to LVT, kept 0 for hold; setup at the slow corner 13.52 ps before, 21.22 ps after; standard-cell leakage at the slow corner 623.772 uW before, 624.518 uW after.
+   recovery stage: final database from round_1, floor met in both modes at every corner.
+
+The router kept 1,191 of the clock nets' wires and re-laid 236 where new
+signal wires met them. Its passes took about 1.5 times the CPU time of the
+same passes of D1's route in release run R9 (8 h 30 min of CPU time and 73
+minutes there), with about the same number of markers after the first pass
+(23,177 against 22,473). The new wires cost less setup than D1's (+13.5
+against +5.0 ps at SS), so the recovery stage needed 88 swaps where D2 took
+275.
+
+Sign-off then ran with the layout's own checks (``make resets-views`` and
+release 1.4's sign-off and own checks from a make file outside the tree, at
+75e8e1a's configuration, eight threads). It passed 28 checks, ``equiv``,
+``frozen``, ``drc``, ``lvs``, ``mutants`` and ``gatesim`` among them, and
+every own check including both split simulations. It failed three:
+``rebuilt``, because the timing models differ from D2's (the LEF and pin
+order are equal), ``record``, which needs a release run, and ``goals`` on
+the clock-pin slew:
+
+.. code-block:: text
+
+   FAIL  goals        12 of 13 items passed, 0 s
+           fail clock_slew_ps: 38.863 (at most 38.834)
+   figures: ... power_mw=98.712 period_ns=1 setup_slack_ns=0.021218 hold_slack_ns=0.004176 ...
+
+The worst slew is at the same pin as in release 1.3, the clock pin of
+``u_intake/head_data[90]``, 38.834 ps there and 38.863 ps in D3 at TT, on a
+leaf net whose wire the route kept. The difference comes from the wires
+around and upstream of it. The views of D3 are now in ``views/resets/``,
+and the slew stands in ``signoff/pending`` with this cause, as does release
+1.4's ``clk`` skew against the project's 30 ps goal. Sign-off run again at
+75e8e1a on the same layout, with its own ``--out``, passed ``rebuilt`` and
+29 checks in all, with ``goals`` open on the pending row and only
+``record`` failed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL danube_duc_resets (not signed off): 29 passed; failed: record; open: goals; not applicable: antenna, levels, faults
+
+``.ci/run`` at 75e8e1a, in a fresh clone with an empty build and an empty
+``HOME`` at ``NUM_CORES=4``, printed ``6 passed, 0 failed`` and exited 0.
+
+.. list-table:: D3 against D2 and release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (R8)
+     - D2
+     - D3
+   * - Setup at SS, func
+     - +21.05 ps
+     - +21.37 ps
+     - +21.22 ps
+   * - Hold at FF, func and shift
+     - +3.86 and +3.86 ps
+     - +4.74 and +4.74 ps
+     - +4.18 and +4.88 ps
+   * - Total power at TT, sustained workload
+     - 98.719 mW
+     - 98.725 mW
+     - 98.712 mW
+   * - ``leakage_power_mw`` at TT
+     - 1.3596
+     - 1.3600
+     - 1.3597
+   * - ``clk`` skew at SS
+     - 54.85 ps
+     - 56.8 ps
+     - 54.74 ps
+   * - Clock-pin slew at TT
+     - 38.834 ps
+     - 42.5 ps
+     - 38.863 ps
+   * - Cells added, moved, resized (``frozen``)
+     - not applicable
+     - 0, 0, 275
+     - 2, 0, 88
+   * - Nets rerouted (``frozen``)
+     - not applicable
+     - 29,112
+     - 44,353
+   * - ``block_cycles``
+     - 1,156.7
+     - 1,156.7
+     - 1,156.7
+
+The mutants that survive in D3's draw are 22, 23, 103 and 106, the same
+four as in D2's, where the first two were numbered 21 and 22. One more
+mutant was proved equivalent. The lines that coverage misses are the
+slave's unreachable ``default`` branch.
+
+What was not run: a release run of this layout, and the ECO's new checks
+on a block that lacks the structure they expect, but for the search for the
+``IDLE`` bit (FLW-1323), which stopped the first trial edit of this step
+when a name was escaped wrongly.

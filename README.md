@@ -95,33 +95,38 @@ doc/layout_leakage.png shows the swapped cells.
 ![Release 1.3, swapped cells by their new flavour](doc/layout_leakage.png)
 
 **Release 1.4: made, not yet signed off by a release run.** Release 1.4
-mends a fault of releases 1.1 to 1.3 at the
-boundary between the AXI4-Lite slave and the register file: a reset that
-fell within the setup window of an edge could reach some of the slave's
-registers before the edge and others after it, so the slave could hang, answer
-twice or answer a dropped access with OKAY, and the register file could
-perform a request again (doc/design_review.rst, row T1). The slave's two
-synchronizers and the register file's local reset now sample the
-assertion, so each side takes a reset at one edge of its own clock, and the
-response valids are gated by the `aresetn` pin. The slave's readies now
-close at the second `aclk` edge of a reset (doc/interface.rst, Resets). The
-RTL and testbench changes are patches in `eco/resets/`, and
-`flow/eco_resets.tcl` rewires six synchronizer stages and two gates in place
-on release 1.3's routed block, with no cell added, removed or moved, and
-routes the block again. The new wires cost the paths that release 1.3's
-swaps had left just above its +20 ps floor up to 16 ps, so a recovery stage
-(`flow/recovery_stage.sh`) then moves the RVT data-path cells on the worst
-paths to LVT, with the hold floor checked in both modes at every corner.
-`signoff/danube_duc_resets.toml` (design `danube_duc_resets`) signs it off.
-The reset split simulation (`make resets-split`, runs/resets.rst) fails on
-release 1.3's RTL in 90 of 1,584 cases and passes on release 1.4's.
-Development run D2 (runs/resets.rst) took D1's routed block from +5.0 to
-+21.4 ps of setup at SS with 275 swaps, and sign-off passed every check but
-`record`, which needs a release run, and a pending row that 87608c1 removes.
-Release run R9 at 87608c1 (runs/release.rst) repeated D2's layout and
-figures but failed, because `make signoff` did not build the patched
-sources that sign-off reads. 0f54002 fixes that, and release 1.4 needs a
-new release run.
+mends faults of releases 1.1 to 1.3 at the boundary between the AXI4-Lite
+slave and the register file: a reset that fell within the setup window of an
+edge could reach some of the slave's registers before the edge and others
+after it, so the slave could hang, answer twice or answer a dropped access
+with OKAY, and the register file could perform a request again
+(doc/design_review.rst, row T1). The slave's two synchronizers and the
+register file's local reset now sample the assertion, so each side takes a
+reset at one edge of its own clock, and the response valids are gated by
+the `aresetn` pin. The slave's readies close at the second `aclk` edge of a
+reset, and the register file, which takes its reset from the slave's view of
+`rst_n`, enters reset three `clk` edges later, so no transfer is accepted
+while it is in reset (row T2). The slave loads the request fields only in
+`IDLE`, so a master that drops its valids and clears its channel at the
+assertion of `aresetn` leaves the whole transfer or none (row T5). The RTL
+and testbench changes are patches in `eco/resets/`. `flow/eco_resets.tcl`
+rewires cells in place on release 1.3's routed block (six synchronizer
+stages, a test-mode select, two valid gates and six cells of the request
+fields), adds two NAND2 cells in the fill for the fields' selects, and
+routes every signal net again with the clock nets' wires kept. A recovery
+stage (`flow/recovery_stage.sh`) then moves the RVT data-path cells on the
+worst paths to LVT, with the hold floor checked in both modes at every
+corner. `signoff/danube_duc_resets.toml` (design `danube_duc_resets`) signs
+it off. The reset split simulation (`make resets-split`, runs/resets.rst)
+fails on release 1.3's RTL and on release 1.4's RTL before the mend, and
+passes on release 1.4's. Development run D3 (runs/resets.rst) made the
+layout at 75e8e1a: setup at SS +21.2 ps after 88 swaps, hold at FF +4.2 ps,
+and sign-off passed every check but `record`, which needs a release run,
+and `goals`, open on the clock-pin slew at TT, 38.863 ps against release
+1.3's 38.834 ps, which stands in `signoff/pending`. With that row release
+1.4 can reach `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release run R9 at 87608c1 (runs/release.rst)
+signed off releases 1.1 to 1.3 again, and release 1.4 needs a new release
+run.
 doc/layout_resets.png marks the rewired cells.
 
 ## Releases
@@ -156,7 +161,7 @@ rebuilt them byte for byte.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.4 | not released | R9 (runs/release.rst), at 87608c1 | `SIGNOFF FAIL` for `danube_duc_resets`: the patched sources and their synthesis were not built by `make signoff` (fixed in 0f54002), so 11 checks of the design's files could not run; the other 18 passed with D2's figures, and the first three configurations passed again | Reset synchronizers of the slave and the register file sample the assertion, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, then RVT to LVT swaps on the worst paths, views in `views/resets/` |
+| 1.4 | not released | R9 (runs/release.rst), at 87608c1, before the mend of 521c369 and 75e8e1a | `SIGNOFF FAIL` for `danube_duc_resets`: the patched sources and their synthesis were not built by `make signoff` (fixed in 0f54002), so 11 checks of the design's files could not run; the other 18 passed with D2's figures, and the first three configurations passed again. No release run has been made of the mended release | Reset synchronizers of the slave and the register file sample the assertion, the register file's reset follows the slave's view of `rst_n`, the request fields load only in `IDLE`, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, then RVT to LVT swaps on the worst paths, views in `views/resets/` |
 | 1.3 | 11b5723 | R8 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc`, `danube_duc_interval` and `danube_duc_leakage`, all own checks pass on all three layouts | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
 | 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
@@ -247,18 +252,19 @@ they equal those of development run V4 (runs/leakage.rst).
 
 ### Release 1.4: the ECO's targets
 
-Figures are from development run D2 (runs/resets.rst) against release run
+Figures are from development run D3 (runs/resets.rst) against release run
 R8. Release 1.4 has no release run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Reset split at the slave's registers | every case passes on release 1.4's RTL and the simulation fails on release 1.3's | 0 of 1,584 cases fail on 1.4; 90 of 1,584 fail on 1.3 | `make resets-split`, `make resets-split-fault` |
+| Reset split at the slave's registers | every case passes on release 1.4's RTL; the simulation fails on release 1.3's and on release 1.4's before the mend | 0 failing on 1.4; 129 on 1.3; 77 before the mend, among them handshakes while the register file was in reset at 4 offsets and a write of `ENABLE` that the master never offered | `make resets-split`, `make resets-split-fault` |
+| No transfer accepted while the register file is in reset | none, at every `clk` offset of `rst_n` | none | `make resets-split` (`accept-in-reset`) |
 | Testbench with the new reset bounds | every run passes | 16 of 16 | `bench` |
-| Sign-off of `danube_duc_resets` | `SIGNOFF PASS` with equivalence and `[frozen]` | `SIGNOFF FAIL`: 29 passed, `equiv` on 12,458 registers and `frozen` included; `record` failed (no release rows) and `goals` only on the pending row that 87608c1 removes | `signoff run signoff/danube_duc_resets.toml` |
-| Cells added, removed, moved | none | 0, 0, 0 (8 cells rewired, 275 resized to LVT, 29,112 nets rerouted) | `goals`, `frozen` |
-| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +21.4 ps; +4.7 ps in both modes | `goals`, `slack` |
-| Leakage and total power at TT | within release 1.3's bars, 1.4097 and 99.747 mW | 1.3600 and 98.725 mW | `goals` |
-| Clock skew and clock-pin slew | no goal; limits of the specification | 56.8 ps skew at SS (54.9 in 1.3), 42.5 ps slew at TT (38.8) | `clocks` |
+| Sign-off of `danube_duc_resets` | `SIGNOFF PASS` with equivalence and `[frozen]` | `SIGNOFF FAIL`: 29 passed, `equiv`, `frozen` and `rebuilt` included; `goals` open on the clock-pin slew (pending), `record` failed (no release rows) | `signoff run signoff/danube_duc_resets.toml` |
+| Cells added, removed, moved | the two NAND2 cells of the field selects, none removed or moved | 2, 0, 0 (17 cells rewired or added, 88 resized to LVT, 44,353 nets rerouted) | `goals`, `frozen` |
+| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +21.2 ps; +4.2 ps in func, +4.9 ps in shift | `goals`, `slack` |
+| Leakage and total power at TT | within release 1.3's bars, 1.4097 and 99.747 mW | 1.3597 and 98.712 mW | `goals` |
+| Clock skew at SS and clock-pin slew at TT | release 1.3's, 54.851 ps and 38.834 ps | 54.735 ps; 38.863 ps, missed by 0.029 ps (`signoff/pending`) | `goals`, `clocks` |
 | Real time on the final netlist | `block_cycles` at most 1,562.5 | 1,156.7 | `goals`, `gatesim` |
 
 ## Known weaknesses
@@ -351,23 +357,36 @@ R8. Release 1.4 has no release run yet.
   that the swaps slowed.
 - Release 1.4's AXI4-Lite slave takes resets through synchronizers on
   `aclk`, so under `rst_n` its readies stay high up to the second `aclk`
-  edge of the reset, after the register file has entered reset, and a
-  transfer accepted then is answered with SLVERR (doc/design_review.rst,
-  row T2). A mask word committed in the register file's last two cycles
-  before its reset stays in the memory although the transfer is answered
-  with SLVERR (row T4). A master that drops its valids asynchronously at
-  `aresetn` still reaches the slave's accept decision for two edges, and a
-  write offered then can reach the register file (row T5).
+  edge of the reset. A transfer accepted from the first edge is answered
+  with SLVERR, although the register file, which runs five or six `clk`
+  cycles longer than the datapath, may have performed it. The reset then
+  clears a register write, but a mask word committed in those cycles stays
+  in the memory (rows T2 and T4). A master that holds a valid high after
+  `aresetn` asserts can still have that transfer performed, and its
+  response is lost.
+- Sign-off's bench may not look inside the block, so the testbench's sweep
+  of transfers around `rst_n` judges only what the ports show, and passes
+  on release 1.4's RTL before the mend too. Only the split simulation
+  checks that no transfer is accepted while the register file is in reset.
 - Release 1.4's draw of mutants has a fourth survivor, 106, which holds
   `test_mode` at 1 in one datapath reset copy. By reasoning, that copy then
   releases two cycles early inside the bank clear, where no port shows it.
-  No better test was written (runs/resets.rst).
+  No better test was written (runs/resets.rst). In D3's draw the earlier
+  survivors 21 and 22 are numbered 22 and 23.
 - Release 1.4 keeps release 1.2's `ID` value, so software cannot tell it
   from releases 1.2 and 1.3.
-- Release 1.4's recovery stage spends 275 of release 1.3's swaps again: it
+- Release 1.4's recovery stage spends 88 of release 1.3's swaps again: it
   moves the RVT cells on the worst paths after the ECO's route to LVT,
-  which adds 2.3 uW of standard-cell leakage at SS (D2). Its per-candidate
+  which adds 0.7 uW of standard-cell leakage at SS (D3). Its per-candidate
   hold spare is a screen only, and the checks of the result decide.
+- Release 1.4's route lays every signal net again and keeps the clock
+  nets' wires, but the router re-lays 236 of those 1,427 nets where new
+  signal wires meet them. The clock-pin slew at TT is then 38.863 ps, 0.029
+  ps over release 1.3's 38.834 ps, at the same pin (D3, `signoff/pending`),
+  and `danube_duc_resets` cannot get past `SIGNOFF OPEN` with it. The route
+  takes about 1 h 45 min on this machine.
+- Release 1.4's `clk` skew at SS is 54.7 ps against the project's 30 ps
+  goal, within release 1.3's 54.9 ps (`signoff/pending`).
 - In the recovery stage, a round's floor check writes its own
   `spare_MODE_CORNER.txt` files under the names of the stage's hold spares,
   after the swap step has read them, so a round's spare files are lost.
@@ -379,8 +398,13 @@ R8. Release 1.4 has no release run yet.
   stage does not run again.
 - The reset split simulation (`make resets-split`, runs/resets.rst) splits
   the slave's registers only, at one offset of 1 ps either side of the
-  edge, with one reset at a time and two fixed transfers, and runs without
-  the RTL's concurrent assertions.
+  edge, with one reset at a time and three fixed transfers, and runs
+  without the RTL's concurrent assertions. Its cases with `rst_n` between
+  `aclk` edges split nothing, since no register of the slave samples there.
+- `flow/eco_resets.tcl` repeats the fill-placement helper of
+  `flow/eco_interval.tcl` and the detailed-route and check lines of
+  `flow/eco_route.tcl`, which stay as released. Its route keeps the clock
+  nets' wires, which the interval ECO's route step does not.
 
 ## Using the repository
 
@@ -406,13 +430,13 @@ need not match the views kept in `views/` or the figures in
 | `make views-check` | The four timing models against the port budgets and the routed slack, on every timed port |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; all three configurations took 294 minutes on eight threads in R8, with a peak of 29.9 GB in the ECO's detailed route. From release 1.4 on it also runs the reset ECO, writes its views and signs off `danube_duc_resets` with the own checks and the reset split simulations, and it runs two jobs, so that each configuration is signed off while the next is built. No release run has measured it yet; the ECO's route took 57 minutes and 30.6 GB in D1, and release 1.1's sign-off beside the interval ECO's route left at least 7.3 GB free (runs/resets.rst) |
+| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; all three configurations took 294 minutes on eight threads in R8, with a peak of 29.9 GB in the ECO's detailed route. From release 1.4 on it also runs the reset ECO, writes its views and signs off `danube_duc_resets` with the own checks and the reset split simulations, and it runs two jobs, so that each configuration is signed off while the next is built. In R9 all four sign-offs had run after about five and a half hours (runs/release.rst). The ECO's route took 57 minutes and 30.6 GB in D1, and 1 h 43 min in D3 on a machine whose router passes took about 1.5 times R9's CPU time, and release 1.1's sign-off beside the interval ECO's route left at least 7.3 GB free (runs/resets.rst) |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 | `make interval-sources`, `make interval-model-check`, `make interval-splice`, `make interval-synth` | Release 1.2: apply the patches of `eco/interval/` to copies in `build/interval/`, run the patched model's self-test and vector check, compare the patched register file with release 1.1's plus the ECO logic on random cycles, synthesise the patched RTL for the equivalence proof |
 | `make leakage-finish`, `make leakage-views`, `make leakage-clock-report`, `make leakage-picture` | Release 1.3: the swap stage on release 1.2's routed block and the GDS streamed again (about 35 minutes), its views in `build/leakage/views`, its clock figures at each corner, and `doc/layout_leakage.png` with the swapped cells by new flavour |
 | `make leakage-report LEAKAGE_DB=FILE [LEAKAGE_CORNER=typical] [LEAKAGE_SPEF=FILE]`, `make leakage-figures`, `make leakage-fault` | Standard-cell leakage of a database by flavour and kind at one corner (with a SPEF, also the setup slack of the LVT and SLVT data-path cells); the figure at SS of all three configurations; the stage's floor check on a block with every candidate swapped, which must fail |
 | `make resets-sources`, `make resets-synth`, `make resets-split`, `make resets-split-fault` | Release 1.4: apply the patches of `eco/resets/` to copies of release 1.2's patched sources in `build/resets/`, synthesise them for the equivalence proof, and run the reset split simulation on release 1.4's RTL (must pass) and on release 1.3's (must fail) |
-| `make resets-finish`, `make resets-views`, `make resets-clock-report`, `make resets-picture` | Release 1.4: the ECO on release 1.3's routed block (six synchronizer stages and two valid gates rewired in place, every net routed again, then the setup recovery stage), its views in `build/resets/views`, its clock figures at each corner, and `doc/layout_resets.png` |
+| `make resets-finish`, `make resets-views`, `make resets-clock-report`, `make resets-picture` | Release 1.4: the ECO on release 1.3's routed block (cells rewired in place and two NAND2 cells added, every signal net routed again with the clock nets' wires kept, then the setup recovery stage), its views in `build/resets/views`, its clock figures at each corner, and `doc/layout_resets.png` |
 | `make interval-finish`, `make interval-views`, `make interval-clock-report`, `make interval-picture` | Release 1.2: the ECO on release 1.1's routed block (about 75 minutes, an hour of it routing, 30 GB), its views in `build/interval/views`, its clock figures at each corner, and `doc/layout_interval.png` with the new cells marked |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`. The
