@@ -583,8 +583,8 @@ The ``clk`` domain counts as in reset until ``STATUS.READY`` rises, at most
 * Between the assertion of ``rst_n`` and its own reset, the register file
   runs on while the datapath is in reset, and performs a transfer that the
   slave passed to it. A register write in a transfer answered with SLVERR
-  may therefore have taken effect, and the reset then clears it. A mask word in such a transfer may already be in its
-  memory, where it stays.
+  may therefore have taken effect, and the reset then clears it. A mask
+  word in such a transfer may already be in its memory, where it stays.
 * The register file leaves reset one or two ``clk`` cycles after the
   datapath, well before ``STATUS.READY`` rises.
 
