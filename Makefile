@@ -24,6 +24,7 @@ include flow/flow.mk
 include eco/interval/interval.mk
 include eco/leakage/leakage.mk
 include eco/resets/resets.mk
+include flow/r14.mk
 
 # Hand-off views
 # Release 1.2 builds its own views from its database, by the same recipes with these set.
@@ -71,9 +72,14 @@ $(VIEWS_DIR)/danube_duc_fast.lib: $(VIEWS_DIR)/danube_duc_slow.lib
 	$(call spef_date,$(VIEWS_DIR)/danube_duc_fast.spef)
 
 # Sign-off from a clean checkout
-# Release 1.1, the release 1.2 ECO on its database, the release 1.3 swaps on that and the release 1.4 ECO on
-# the swapped block are signed off in one run, each in a folder of its own, and the project's own checks run
-# on each layout. The project's own standard-cell leakage figure at SS follows for each configuration.
+# Release 1.4's own layout is built from its RTL (flow/r14.mk) and signed off, with the project's own checks
+# on it and the reset split simulations, and the project's own standard-cell leakage figure at SS follows.
+#
+# make signoff-ecos is the release flow of releases 1.1 to 1.3 and of release 1.4's functional ECO, which
+# make signoff ran up to commit 4e09cd2: release 1.1, the release 1.2 ECO on its database, the release 1.3
+# swaps on that and the release 1.4 ECO on the swapped block, signed off in one run, each in a folder of
+# its own, with the project's own checks on each layout and the leakage figure of each configuration.
+R14_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_r14
 SIGNOFF_OUT := $(BUILD)/signoff/danube_duc
 INTERVAL_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_interval
 LEAKAGE_SIGNOFF_OUT := $(BUILD)/signoff/danube_duc_leakage
@@ -95,10 +101,19 @@ define signoff_configuration
 	echo $$status > $(2)-own/status
 endef
 
+signoff:
+	$(MAKE) --no-print-directory signoff-r14
+	$(MAKE) --no-print-directory leakage-figures LEAKAGE_FIGURE_DBS=danube_duc_r14=$(R14_FLOW)/6_final.odb
+	@test "$$(cat $(R14_SIGNOFF_OUT)-own/status)" = 0
+
+signoff-r14: r14-finish
+	$(MAKE) -j1 --no-print-directory r14-views
+	$(call signoff_configuration,signoff/danube_duc_r14.toml,$(R14_SIGNOFF_OUT),$(R14_LAYOUT),resets-split resets-split-fault)
+
 # Each configuration is signed off once its views are written, so that with two jobs the sign-off of one
 # release runs beside the build of the next, whose route is the longest step. The sign-off runs themselves
 # follow each other in release order.
-signoff:
+signoff-ecos:
 	$(MAKE) --no-print-directory -j2 signoff-base signoff-interval signoff-leakage signoff-resets
 	$(MAKE) --no-print-directory leakage-figures
 	@test "$$(cat $(SIGNOFF_OUT)-own/status)$$(cat $(INTERVAL_SIGNOFF_OUT)-own/status)$$(cat $(LEAKAGE_SIGNOFF_OUT)-own/status)$$(cat $(RESETS_SIGNOFF_OUT)-own/status)" = 0000
@@ -156,8 +171,8 @@ views-check: $(VIEWS_DIR)/danube_duc_fast.lib
 	  --routed slow=$(BUDGETS_DIR)/port_slack_slow.txt --routed fast=$(BUDGETS_DIR)/port_slack_fast.txt
 
 # Continuous integration
-CI_STEPS := ci-function ci-interval ci-resets ci-place ci-early ci-scripts
-CI_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_STEPS := ci-function ci-interval ci-resets r14-ci-place ci-early ci-scripts
+CI_PLACED_ODB = $(FLOW_WORK)/results/asap7/danube_duc/r14/3_3_place_gp.odb
 
 ci:
 	@pass=0; fail=0; \
@@ -178,18 +193,19 @@ ci-interval: interval-model-check
 
 # Release 1.4's patched RTL and testbench, and the reset split simulation on release 1.3's RTL and on 1.4's
 ci-resets: resets-split resets-split-fault
-	signoff run signoff/danube_duc_resets.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/resets-function
+	signoff run signoff/danube_duc_r14.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/resets-function
 
 # The view generator on a small model, good and bad inputs, and the sign-off configurations' keys
 ci-scripts:
 	$(PYTHON) scripts/test_liberty_views.py
 	for config in signoff/danube_duc.toml signoff/danube_duc_interval.toml signoff/danube_duc_leakage.toml \
-	  signoff/danube_duc_resets.toml; do \
+	  signoff/danube_duc_resets.toml signoff/danube_duc_r14.toml; do \
 	  signoff validate $$config || exit 1; \
 	done
 
-ci-early: $(CI_PLACED_ODB)
-	signoff run signoff/danube_duc.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
+# Release 1.4's own layout through global placement, and its constraints and taps there
+ci-early: r14-global-place
+	signoff run signoff/danube_duc_r14.toml --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
 .PHONY: help ci ci-function ci-interval ci-resets ci-early ci-scripts views views-check signoff $(OWN_CHECKS) \
-	signoff-base signoff-interval signoff-leakage signoff-resets
+	signoff-r14 signoff-ecos signoff-base signoff-interval signoff-leakage signoff-resets

@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
 # The resets are asynchronous and bounded by a maximum delay, so they are the only inputs allowed without
 # an input delay.
 set left_to_signoff 0
+set reset_samplers 0
 set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
 foreach problem $problems {
   set objects [lrange $problem 1 end]
@@ -113,6 +114,20 @@ foreach problem $problems {
         incr left_to_signoff
         continue
       }
+
+      # A synchronizer's first stage that samples a reset pin has no timing relation to it, as sign-off's
+      # reset crossing expects (release 1.4's level synchronizers).
+      set starts [sta::get_fanin -to [get_pins $pin] -startpoints_only -flat]
+      set from_resets [expr { [llength $starts] > 0 }]
+      foreach start $starts {
+        if { ![$start is_top_level_port] || [get_full_name $start] ni {rst_n aresetn} } {
+          set from_resets 0
+        }
+      }
+      if { $from_resets } {
+        incr reset_samplers
+        continue
+      }
       set pin
     }]
   }
@@ -123,6 +138,9 @@ foreach problem $problems {
 }
 if { $left_to_signoff > 0 } {
   utl::info FLW 941 "$left_to_signoff endpoints behind $held_gates clock gates with a held test enable are left to sign-off."
+}
+if { $reset_samplers > 0 } {
+  utl::info FLW 942 "$reset_samplers synchronizer stages that sample a reset pin are left to sign-off's reset crossing."
 }
 
 # Check the macros

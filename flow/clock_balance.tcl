@@ -351,6 +351,11 @@ foreach pin [sta::get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat
   if { $inst eq "NULL" } {
     continue
   }
+  # An output port that an input reaches through gates (release 1.4's response valids, gated by the
+  # aresetn pin) is no register.
+  if { [$pin is_top_level_port] } {
+    continue
+  }
   set register [sta::sta_to_db_inst $inst]
   if { [[$register getMaster] isBlock] } {
     continue

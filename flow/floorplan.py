@@ -89,6 +89,8 @@ def main():
     parser = argparse.ArgumentParser(description="Size the core from the synthesized cells and place macros and pins.")
     parser.add_argument("--db", required=True, help="synthesized database")
     parser.add_argument("--output", required=True, help="folder for the floorplan files")
+    parser.add_argument("--cells-um2", type=float,
+                        help="size the core for this standard-cell area, in um2, instead of the database's own")
     args = parser.parse_args()
 
     # Read the synthesized design
@@ -137,7 +139,10 @@ def main():
             master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
             flops += 1
         cells += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    print(f"floorplan: {flops} flip-flops to become scan cells, standard cells {cells:.0f} um2")
+    print(f"floorplan: {flops} flip-flops to become scan cells, standard cells {cells:.3f} um2")
+    if args.cells_um2 is not None:
+        cells = args.cells_um2
+        print(f"floorplan: core sized for standard cells of {cells:.3f} um2")
 
     # Size the core for the cells, the taps and the SRAMs
     area = (cells + macro_area) / TARGET_UTILIZATION

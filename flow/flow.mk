@@ -2,10 +2,20 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath $(BUILD)/flow)
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/danube_duc/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/danube_duc/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/danube_duc/base
-FLOW_FLOORPLAN := $(FLOW_WORK)/floorplan
+# The layout that the flow's targets build: release 1.1's in the variants base and eco, by default, or
+# release 1.4's own (flow/r14.mk), which sets these on a make of its own.
+LAYOUT ?= base
+LAYOUT_ECO ?= eco
+# The sources, by their design file; another design than release 1.1's also names its source files.
+FLOW_DESIGN ?= design.json
+FLOW_VERILOG ?=
+# Further arguments of flow/floorplan.py
+FLOORPLAN_ARGS ?=
+LAYOUT_SUFFIX := $(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/danube_duc/$(LAYOUT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/danube_duc/$(LAYOUT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/danube_duc/$(LAYOUT)
+FLOW_FLOORPLAN := $(FLOW_WORK)/floorplan$(LAYOUT_SUFFIX)
 FLOW_PYTHON := openroad -no_splash -exit -python
 # The layout repeats exactly only at a fixed thread count.
 NUM_CORES ?= 8
@@ -16,17 +26,19 @@ PYTHON_EXE ?= python3
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# The flow's steps run one at a time, also when make signoff runs two jobs side by side.
+# The flow's steps run one at a time, also when make signoff runs two jobs side by side. A recipe that
+# names another FLOW_VARIANT overrides the layout's.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=$(LAYOUT) DUC_FLOORPLAN=$(FLOW_FLOORPLAN) \
+	$(if $(FLOW_VERILOG),VERILOG_FILES='$(FLOW_VERILOG)') $(FLOW_ARGS)
 
-FLOW_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
 
 # Content stamps
 # A stage runs again when the content of its committed inputs changes, not their dates, so that a fresh
 # checkout over a kept build folder reruns only the stages that changed.
-STAMPS := $(FLOW_WORK)/stamps
+STAMPS := $(FLOW_WORK)/stamps$(LAYOUT_SUFFIX)
 stamp = $(STAMPS)/$(1).sha256
 
 $(STAMPS)/%.sha256: FORCE
@@ -38,7 +50,7 @@ $(STAMPS)/%.sha256: FORCE
 FORCE:
 
 # Synthesis
-STAMP_synth := design.json $(FLOW_RTL) constraints/func.sdc flow/config.mk
+STAMP_synth := $(FLOW_DESIGN) $(FLOW_RTL) constraints/func.sdc flow/config.mk
 $(FLOW_RESULTS)/1_synth.odb: $(call stamp,synth)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -46,7 +58,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(call stamp,synth)
 # floorplan.py rewrites only the files that change, so the stamp stands for the run.
 STAMP_floorplan_script := flow/floorplan.py
 $(FLOW_FLOORPLAN)/floorplan.stamp: $(FLOW_RESULTS)/1_synth.odb $(call stamp,floorplan_script)
-	$(FLOW_PYTHON) flow/floorplan.py --db $< --output $(FLOW_FLOORPLAN)
+	$(FLOW_PYTHON) flow/floorplan.py --db $< --output $(FLOW_FLOORPLAN) $(FLOORPLAN_ARGS)
 	touch $@
 
 $(FLOW_FLOORPLAN)/floorplan.mk $(FLOW_FLOORPLAN)/macros.txt $(FLOW_FLOORPLAN)/pin_order.txt: $(FLOW_FLOORPLAN)/floorplan.stamp ;
@@ -87,57 +99,57 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(call stamp,finish)
 # A session of its own extracts the routed wires once, and both ECO steps read that SPEF. The clock step
 # works at the typical corner, where sign-off limits clock-pin slew, and the hold step at the fast corner
 # alone, where sign-off finds the hold misses.
-FLOW_ECO := $(FLOW_WORK)/results/asap7/danube_duc/eco
-FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/danube_duc/eco
+FLOW_ECO := $(FLOW_WORK)/results/asap7/danube_duc/$(LAYOUT_ECO)
+FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/danube_duc/$(LAYOUT_ECO)
 
 STAMP_corner_report := flow/corner_report.tcl
 $(FLOW_ECO)/6_base.spef: $(FLOW_RESULTS)/6_final.gds $(call stamp,corner_report)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/corner_report.tcl) RUN_LOG_NAME_STEM=7_base_fast \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath flow/corner_report.tcl) RUN_LOG_NAME_STEM=7_base_fast \
 		CORNERS=fast DUC_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb DUC_SPEF=$@ DUC_REPORT=$(FLOW_ECO_REPORTS)/7_base_fast.rpt
 
 # The skew step works at the slow corner, where sign-off judges the skew of the flip-flops.
 STAMP_clock_skew := flow/clock_skew.tcl
 $(FLOW_ECO)/6_skew.odb: $(FLOW_ECO)/6_base.spef $(call stamp,clock_skew)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) RUN_LOG_NAME_STEM=7_clock_skew \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) RUN_LOG_NAME_STEM=7_clock_skew \
 		CORNERS=slow DUC_ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb DUC_ECO_SPEF=$< DUC_SKEW_ODB=$@
 
 STAMP_clock_slew := flow/clock_slew.tcl
 $(FLOW_ECO)/6_clock.odb: $(FLOW_ECO)/6_skew.odb $(call stamp,clock_slew)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/clock_slew.tcl) RUN_LOG_NAME_STEM=7_clock_slew \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath flow/clock_slew.tcl) RUN_LOG_NAME_STEM=7_clock_slew \
 		CORNERS=typical DUC_ROUTED_ODB=$< DUC_ECO_SPEF=$(FLOW_ECO)/6_base.spef DUC_CLOCK_ODB=$@
 
 STAMP_eco := flow/eco.tcl
 $(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/6_clock.odb $(call stamp,eco)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 		CORNERS=fast DUC_ROUTED_ODB=$< DUC_ECO_SPEF=$(FLOW_ECO)/6_base.spef DUC_ECO_HOLD_MARGIN=5
 
 $(FLOW_ECO)/6_final.gds: $(FLOW_ECO)/6_final.odb
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) do-gds
 
 # Timing of the ECO's result, one corner to a session as sign-off times it
 $(FLOW_ECO_REPORTS)/7_corner_%.rpt: $(FLOW_ECO)/6_final.odb $(call stamp,corner_report)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/corner_report.tcl) RUN_LOG_NAME_STEM=7_corner_$* \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath flow/corner_report.tcl) RUN_LOG_NAME_STEM=7_corner_$* \
 		CORNERS=$* DUC_FINAL_ODB=$< DUC_SPEF=$(FLOW_ECO)/6_final_$*.spef DUC_REPORT=$@
 
 # Hold endpoints and hold buffers of the final layout at the fast corner
 $(FLOW_ECO_REPORTS)/7_hold_census.log: $(FLOW_ECO_REPORTS)/7_corner_fast.rpt flow/hold_census.tcl
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/hold_census.tcl) RUN_LOG_NAME_STEM=7_hold_census \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath flow/hold_census.tcl) RUN_LOG_NAME_STEM=7_hold_census \
 		CORNERS=fast DUC_CENSUS_ODB=$(FLOW_ECO)/6_final.odb DUC_CENSUS_SPEF=$(FLOW_ECO)/6_final_fast.spef
-	grep FLW-0940 $(FLOW_LOGS)/../eco/7_hold_census.log > $@
+	grep FLW-0940 $(FLOW_LOGS)/../$(LAYOUT_ECO)/7_hold_census.log > $@
 
 # Functional hold buffers of the final layout by class at the fast corner
 hold-classes: $(FLOW_ECO_REPORTS)/7_corner_fast.rpt
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/hold_classes.tcl) RUN_LOG_NAME_STEM=7_hold_classes \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath scripts/hold_classes.tcl) RUN_LOG_NAME_STEM=7_hold_classes \
 		CORNERS=fast DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_fast.spef \
 		DUC_REPORT=$(FLOW_ECO_REPORTS)/7_hold_classes.txt
 	cat $(FLOW_ECO_REPORTS)/7_hold_classes.txt
 
 # Ten worst setup endpoints at the slow corner and hold endpoints at the fast corner
 worst-paths: $(FLOW_ECO_REPORTS)/7_corner_slow.rpt $(FLOW_ECO_REPORTS)/7_corner_fast.rpt
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=7_worst_setup \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=7_worst_setup \
 		CORNERS=slow DUC_PATH_KIND=max DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_slow.spef \
 		DUC_REPORT=$(FLOW_ECO_REPORTS)/7_worst_setup.txt
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=7_worst_hold \
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=7_worst_hold \
 		CORNERS=fast DUC_PATH_KIND=min DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_fast.spef \
 		DUC_REPORT=$(FLOW_ECO_REPORTS)/7_worst_hold.txt
 	cat $(FLOW_ECO_REPORTS)/7_worst_setup.txt $(FLOW_ECO_REPORTS)/7_worst_hold.txt
@@ -146,11 +158,21 @@ worst-paths: $(FLOW_ECO_REPORTS)/7_corner_slow.rpt $(FLOW_ECO_REPORTS)/7_corner_
 # One extraction serves every corner, since the platform has one set of extraction rules.
 clock-report: $(FLOW_ECO_REPORTS)/7_corner_slow.rpt
 	for corner in slow typical fast; do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=7_clock_$$corner \
+	  $(ORFS) FLOW_VARIANT=$(LAYOUT_ECO) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=7_clock_$$corner \
 	    CORNERS=$$corner DUC_FINAL_ODB=$(FLOW_ECO)/6_final.odb DUC_SPEF=$(FLOW_ECO)/6_final_slow.spef \
 	    DUC_REPORT=$(FLOW_ECO_REPORTS)/7_clock_$$corner.txt || exit 1; \
 	done
 	cat $(FLOW_ECO_REPORTS)/7_clock_slow.txt $(FLOW_ECO_REPORTS)/7_clock_typical.txt $(FLOW_ECO_REPORTS)/7_clock_fast.txt
+
+# The same report of a later layout, from the parasitics that its views were written with: variant,
+# database, SPEF, prefix of the logs and reports, report folder
+define clock_reports
+	for corner in slow typical fast; do \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=$(4)_clock_$$corner \
+	    CORNERS=$$corner DUC_FINAL_ODB=$(2) DUC_SPEF=$(3) DUC_REPORT=$(5)/$(4)_clock_$$corner.txt || exit 1; \
+	done
+	cat $(addprefix $(5)/$(4)_clock_,slow.txt typical.txt fast.txt)
+endef
 
 # Layout picture for the documents, cells coloured by unit
 PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

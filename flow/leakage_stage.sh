@@ -59,7 +59,7 @@ mkdir -p "$WORK/round_0"
 : > "$WORK/stage.log"
 run 8_0_extract DUC_LEAKAGE_STEP=extract CORNERS=slow DUC_LEAKAGE_ODB="$START_ODB"
 checks 8_0_check "$START_ODB" "$WORK/round_0"
-met "$WORK/round_0" || { say "release 1.2's block misses the floor"; exit 1; }
+met "$WORK/round_0" || { say "the start block misses the floor"; exit 1; }
 
 # Swap and check, round by round
 # A round whose checks miss the floor is dropped, and the stage ends with the last database that met it.

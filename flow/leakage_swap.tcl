@@ -12,8 +12,8 @@ set step $::env(DUC_LEAKAGE_STEP)
 set corner $::env(CORNERS)
 
 # Set the floors, in ps
-# Hold at the typical and slow corners is held to release 1.2's worst in each mode, as the first check on
-# the start database reads it.
+# Hold at the typical and slow corners is held to the start block's worst in each mode, as the first check
+# on the start database reads it.
 set setup_floor $::env(DUC_LEAKAGE_SETUP_FLOOR)
 set hold_floor_fast $::env(DUC_LEAKAGE_HOLD_FLOOR)
 
@@ -107,7 +107,7 @@ if { $step eq "final" } {
   if { $moved > 0 || $added != 0 } {
     utl::error FLW 1215 "The swaps moved $moved cells and added $added."
   }
-  utl::info FLW 1216 "Swaps against release 1.2: [join [lmap {key value} $swaps { format "%s %d" $key $value }] {, }]; no cell moved, added or removed."
+  utl::info FLW 1216 "Swaps against the start block: [join [lmap {key value} $swaps { format "%s %d" $key $value }] {, }]; no cell moved, added or removed."
   orfs_write_db $::env(RESULTS_DIR)/6_final.odb
   write_def $::env(RESULTS_DIR)/6_final.def
   write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]

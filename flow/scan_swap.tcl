@@ -15,12 +15,18 @@ if { $scan_enable eq "NULL" } {
 
 # Rebuild each flip-flop as a scan cell with the same name and nets
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour] } {
     continue
   }
-  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
   set name [$inst getName]
+  # Release 1.4's level synchronizers have no reset pin, so their stages are plain flip-flops by name.
+  if { [regexp {u_\w*reset} $name] } {
+    incr kept
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
   set clock [[$inst findITerm CLK] getNet]
   set data [[$inst findITerm D] getNet]
   set output [[$inst findITerm QN] getNet]
@@ -35,4 +41,4 @@ foreach inst [$block getInsts] {
   [$scan findITerm SI] connect $data
   incr swapped
 }
-utl::info FLW 903 "Replaced $swapped flip-flops by scan cells."
+utl::info FLW 903 "Replaced $swapped flip-flops by scan cells, kept $kept synchronizer stages."

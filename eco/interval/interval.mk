@@ -72,12 +72,7 @@ interval-model-check: $(INTERVAL)/sources.stamp
 INTERVAL_REPORTS_DIR := $(FLOW_WORK)/reports/asap7/danube_duc/interval
 
 interval-clock-report: $(INTERVAL)/views/danube_duc_fast.lib
-	for corner in slow typical fast; do \
-	  $(ORFS) FLOW_VARIANT=interval run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=7_clock_$$corner \
-	    CORNERS=$$corner DUC_FINAL_ODB=$(INTERVAL_FLOW)/6_final.odb DUC_SPEF=$(INTERVAL)/views/danube_duc_slow.spef \
-	    DUC_REPORT=$(INTERVAL_REPORTS_DIR)/7_clock_$$corner.txt || exit 1; \
-	done
-	cat $(addprefix $(INTERVAL_REPORTS_DIR)/7_clock_,slow.txt typical.txt fast.txt)
+	$(call clock_reports,interval,$(INTERVAL_FLOW)/6_final.odb,$(INTERVAL)/views/danube_duc_slow.spef,7,$(INTERVAL_REPORTS_DIR))
 
 .PHONY: interval-clock-report
 

@@ -11,9 +11,9 @@ LEAKAGE_SWAP := $(LEAKAGE)/swap
 # Each swap keeps 1 ps above the setup floor on every path through the cell and its drivers, as the swap
 # session times it, and a candidate needs 2 ps of hold above the floor in each mode and corner. The slew
 # limit keeps three quarters of Liberty's 320 ps.
-LEAKAGE_RUN = $(ORFS) FLOW_VARIANT=leakage run RUN_SCRIPT=$(abspath flow/leakage_swap.tcl) \
-	DUC_LEAKAGE_SETUP_FLOOR=20 DUC_LEAKAGE_HOLD_FLOOR=3 DUC_LEAKAGE_SETUP_MARGIN=1 DUC_LEAKAGE_HOLD_MARGIN=2 \
-	DUC_LEAKAGE_SLEW_LIMIT=240
+LEAKAGE_FLOORS = DUC_LEAKAGE_SETUP_FLOOR=20 DUC_LEAKAGE_HOLD_FLOOR=3 DUC_LEAKAGE_SETUP_MARGIN=1 \
+	DUC_LEAKAGE_HOLD_MARGIN=2 DUC_LEAKAGE_SLEW_LIMIT=240
+LEAKAGE_RUN = $(ORFS) FLOW_VARIANT=leakage run RUN_SCRIPT=$(abspath flow/leakage_swap.tcl) $(LEAKAGE_FLOORS)
 LEAKAGE_ROUNDS := 3
 
 STAMP_leakage := flow/leakage_swap.tcl flow/leakage_common.tcl flow/leakage_stage.sh constraints/func.sdc constraints/shift.sdc
@@ -63,7 +63,7 @@ leakage-report:
 
 # The project's own standard-cell leakage figure at the slow corner, for each configuration's final database
 # Each line comes from the report's closing message; a database whose figure cannot be read fails.
-LEAKAGE_FIGURE_DBS = danube_duc=$(FLOW_ECO)/6_final.odb danube_duc_interval=$(INTERVAL_FLOW)/6_final.odb \
+LEAKAGE_FIGURE_DBS ?= danube_duc=$(FLOW_ECO)/6_final.odb danube_duc_interval=$(INTERVAL_FLOW)/6_final.odb \
 	danube_duc_leakage=$(LEAKAGE_FLOW)/6_final.odb danube_duc_resets=$(RESETS_FLOW)/6_final.odb
 
 leakage-figures:
@@ -116,11 +116,6 @@ leakage-fault: $(LEAKAGE_FLOW)/6_final.odb
 LEAKAGE_REPORTS_DIR := $(FLOW_WORK)/reports/asap7/danube_duc/leakage
 
 leakage-clock-report: $(LEAKAGE)/views/danube_duc_fast.lib
-	for corner in slow typical fast; do \
-	  $(ORFS) FLOW_VARIANT=leakage run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=8_clock_$$corner \
-	    CORNERS=$$corner DUC_FINAL_ODB=$(LEAKAGE_FLOW)/6_final.odb DUC_SPEF=$(LEAKAGE)/views/danube_duc_slow.spef \
-	    DUC_REPORT=$(LEAKAGE_REPORTS_DIR)/8_clock_$$corner.txt || exit 1; \
-	done
-	cat $(addprefix $(LEAKAGE_REPORTS_DIR)/8_clock_,slow.txt typical.txt fast.txt)
+	$(call clock_reports,leakage,$(LEAKAGE_FLOW)/6_final.odb,$(LEAKAGE)/views/danube_duc_slow.spef,8,$(LEAKAGE_REPORTS_DIR))
 
 .PHONY: leakage-clock-report

@@ -94,12 +94,7 @@ resets-views: resets-finish
 RESETS_REPORTS_DIR := $(FLOW_WORK)/reports/asap7/danube_duc/resets
 
 resets-clock-report: $(RESETS)/views/danube_duc_fast.lib
-	for corner in slow typical fast; do \
-	  $(ORFS) FLOW_VARIANT=resets run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=8_clock_$$corner \
-	    CORNERS=$$corner DUC_FINAL_ODB=$(RESETS_FLOW)/6_final.odb DUC_SPEF=$(RESETS)/views/danube_duc_slow.spef \
-	    DUC_REPORT=$(RESETS_REPORTS_DIR)/8_clock_$$corner.txt || exit 1; \
-	done
-	cat $(addprefix $(RESETS_REPORTS_DIR)/8_clock_,slow.txt typical.txt fast.txt)
+	$(call clock_reports,resets,$(RESETS_FLOW)/6_final.odb,$(RESETS)/views/danube_duc_slow.spef,8,$(RESETS_REPORTS_DIR))
 
 .PHONY: resets-clock-report
 
