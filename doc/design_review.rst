@@ -8,9 +8,9 @@ review of the release 1.2 plan, which adds the block interval monitor as a
 functional ECO. Rows L1 to L3 come from a review of the release 1.3 plan,
 which swaps the threshold flavour of data-path cells on release 1.2's routed
 block to cut leakage. Row T1 is a fault of releases 1.1 to 1.3 at the
-boundary between the AXI slave and the register file, mended in release 1.4
-as a functional ECO on release 1.3's routed block. Rows T2 to T5 come from a
-review of that mend. Each row gives a case that failed on the plan as it stood,
+boundary between the AXI slave and the register file, mended in release 1.4,
+whose layout is made from its own RTL. Rows T2 to T5 come from a review of
+that mend. Each row gives a case that failed on the plan as it stood,
 how serious it was, what changed, and the test or run that checks it. Test
 names are runs of the testbench (``+test=NAME``) unless another tool is
 named.

@@ -630,3 +630,25 @@ checks of release 1.4, before ``make leakage-figures``, to end the session.
 0f54002 makes the ECO's edit step wait for the synthesis of the patched
 sources, which applies the patches first, and makes ``signoff-resets``
 depend on it. Release 1.4 needs a new release run at that commit or later.
+
+Run R10 (commit 4e09cd2), release 1.4, stopped
+----------------------------------------------
+
+R10 was to be the release run of the mended release 1.4 by the ECO chain:
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in a fresh clone of
+4e09cd2 with an empty build folder and the locked folder beside it, from
+09:30 UTC. It was stopped at about 11:14, in release 1.1's detailed route,
+and wrote no report. This machine ran the same steps more slowly than R9's:
+synthesis took 1:56 (1:46 in R9), placement reached detailed placement 14
+minutes 50 seconds after the start (12 minutes 23 seconds in R9), the clock
+tree stage ended 27 minutes 35 seconds after it (23 minutes 28 seconds), and
+the detailed route had not ended its third optimization pass after 67
+minutes, where the dev build's took 51 minutes in all. At that rate the four
+layouts of the chain and their sign-offs would have needed about 7 h 45 min,
+more than a working session gives a run, and R9 had needed about 5 h 45 min
+on its faster machine. The chain builds four layouts one after another,
+three of them with a full detailed route, so no setting of the run shortens
+it without changing the layouts that releases 1.1 to 1.3 released.
+Release 1.4 is therefore laid out again from its own RTL in one flow
+(runs/resets.rst, development run D4), and ``make signoff`` builds and signs
+off that layout alone.

@@ -581,3 +581,95 @@ What was not run: a release run of this layout, and the ECO's new checks
 on a block that lacks the structure they expect, but for the search for the
 ``IDLE`` bit (FLW-1323), which stopped the first trial edit of this step
 when a name was escaped wrongly.
+
+Release 1.4's own layout
+------------------------
+
+The ECO chain builds four layouts one after another, three of them with a
+full detailed route, and release run R10 showed that it needs about 7 h
+45 min on a slower machine (runs/release.rst). Release 1.4 is therefore laid
+out again from its own RTL: ``flow/r14.mk`` runs release 1.1's flow and
+timing ECO on the patched sources of ``build/resets/rtl`` in the variants
+``r14`` and ``r14_eco``, and then release 1.3's swap stage, with its floors
+and rounds, in ``r14_swap``. ``make signoff`` builds and signs off that layout
+alone (``signoff/danube_duc_r14.toml``). ``flow/floorplan.py`` sizes the
+core for release 1.1's standard cells (``--cells-um2 9604.517``, the area
+that it measures on release 1.1's netlist), so the floorplan files equal
+release 1.1's but for their paths: the same core, SRAM sites and pin order.
+Release 1.4's netlist has 12,430 flip-flops and 9,717 um2 of standard cells
+against release 1.1's 12,317 and 9,604.
+
+The fresh run needed three changes to the flow, each found by a stage that
+stopped or a check that failed:
+
+- ``flow/clock_balance.tcl`` looks for the registers that capture inputs.
+  Release 1.4 gates the response valids with the ``aresetn`` pin, so an
+  output port is now an endpoint of an input, and the clock tree stage
+  stopped on it (``invalid command name "NULL"``). Ports are skipped.
+- The stages of ``duc_reset_level_sync`` have no reset pin, so synthesis
+  maps them to plain flip-flops, and ``flow/scan_swap.tcl`` made them scan
+  cells on the chains, against the RTL's own comment. The placement check
+  of ``scripts/check_floorplan.py`` failed on it (``chain 0 has clk
+  synchronizer, wants clk``). The swap now keeps flip-flops under a reset
+  synchronizer's name off the chains: 6 stages are kept, and 12,424 scan
+  cells lie on eight chains.
+- ``flow/ci_checks.tcl`` failed the first stages of the two ``aclk``
+  synchronizers as unconstrained endpoints, since their D pins sample
+  ``aresetn`` and ``rst_n``. An endpoint whose every startpoint is one of
+  the reset pins is now left to sign-off's reset crossing (FLW-0942). This
+  exclusion was not tried on a bad input.
+
+Development run D4: release 1.4's own layout
+--------------------------------------------
+
+D4 ran ``make r14-views`` at the tree of 4ad9a3d in the development build,
+on eight threads, from 11:52 UTC: synthesis and the floorplan, placement
+(global placement 4 min 54 s), the clock tree stage (13 min 26 s), global
+route (8 min 27 s) and detailed route (1 h 12 min 35 s, peak 28.0 GB, no
+violation left), the finishing report and release 1.1's timing ECO steps,
+then the swap stage.
+
+.. code-block:: text
+
+   [INFO FLW-0903] Replaced 12424 flip-flops by scan cells, kept 6 synchronizer stages.
+   [INFO FLW-0911] Scan chain 7 on aclk: 96 cells.
+   [INFO FLW-1013] Flip-flop skew 73.2 ps after 97 leaf driver swaps, 73.2 ps before.
+   [INFO FLW-0950] After the ECO, fast corner: setup wns 167.4 ps tns 0.0 ps, hold wns 5.0 ps tns 0.0 ps, 0 hold endpoints below 0.
+   [INFO FLW-0940] 6_final.odb at the fast corner: hold endpoints under 8 ps 23 at scan inputs, 77 elsewhere, worst 5.0 ps; hold buffers 171 on scan links, 1501 on functional paths, 8 on both; 66042 cells.
+   [INFO FLW-1218] Floor met: func mode, slow corner: setup 22.8 ps, hold 6.1 ps (floor 6.1), 0 slew, 0 capacitance, 0 fanout misses.
+   [INFO FLW-1224] Round 1: setup at the slow corner 22.79 ps before, 22.79 ps after; standard-cell leakage at the slow corner 1287.224 uW before, 702.790 uW after.
+   [INFO FLW-1224] Round 2: setup at the slow corner 22.79 ps before, 21.17 ps after; standard-cell leakage at the slow corner 702.790 uW before, 618.520 uW after.
+   [INFO FLW-1224] Round 3: setup at the slow corner 21.17 ps before, 21.02 ps after; standard-cell leakage at the slow corner 618.520 uW before, 618.347 uW after.
+   [INFO FLW-1216] Swaps against the start block: L to R 4687, SL to R 11346, SL to L 430; no cell moved, added or removed.
+   leakage stage: final database from round_3, floor met in both modes at every corner.
+
+Setup at SS was +27.1 ps in the flow's finishing report, against +34.2 ps for
+release 1.1's layout in the same build, and +22.8 ps in the swap stage's
+first check, so the stage worked with 2.8 ps above its +20 ps floor where
+release 1.3 had 13. It still swapped 16,463 cells, about as many as release
+1.3's 17,155, and ended at 618.3 uW of standard-cell leakage at SS, against
+release 1.3's 623.9 uW. The views took 29 minutes; their LEF and pin order
+equal those of ``views/`` byte for byte, and the timing models are now in
+``views/r14/``.
+
+``make r14-clock-report`` on D4's layout:
+
+.. code-block:: text
+
+   clk: 12358 registers, mean insertion 322.2 ps, earliest 297.3 ps, latest 370.5 ps, skew 73.2 ps
+   clock pins: 12468, worst slew 36.6 ps at gen_bank[6].u_bank/write_data[1][37]$_DFFE_PP_/CLK
+   clk: 12358 registers, mean insertion 250.7 ps, earliest 231.2 ps, latest 289.1 ps, skew 57.8 ps
+   clock pins: 12468, worst slew 30.1 ps at gen_bank[6].u_bank/write_data[1][37]$_DFFE_PP_/CLK
+   clk: 12358 registers, mean insertion 210.0 ps, earliest 193.7 ps, latest 243.7 ps, skew 50.0 ps
+   clock pins: 12468, worst slew 27.9 ps at u_scheduler/gen_beat[1].gen_group[1].stored[16]$_DFF_P_/CLK
+
+(slow, typical and fast corner). The clock-pin slew at TT, 30.1 ps, is
+within release 1.3's 38.834 ps. The ``clk`` skew at SS, 73.2 ps, misses
+release 1.3's 54.85 ps and the project's 30 ps: the latest leaves are those
+of ``u_scheduler/head_bins``, behind the clock gate ``u_scheduler/u_head_gate``,
+whose branch the clock tree stage put behind two delay buffers
+(``delaybuf_6_clk``, ``delaybuf_7_clk``), and the earliest are the intake's
+input-capture leaves, which run 10 ps ahead by design. The skew step on the
+routed block swapped 97 leaf drivers and left 73.2 ps. The miss stands in
+``signoff/pending``; why the balancing put that branch deeper on release
+1.4's netlist than the same recipes did on release 1.1's was not traced.

@@ -109,45 +109,61 @@ reset, and the register file, which takes its reset from the slave's view of
 while it is in reset (row T2). The slave loads the request fields only in
 `IDLE`, so a master that drops its valids and clears its channel at the
 assertion of `aresetn` leaves the whole transfer or none (row T5). The RTL
-and testbench changes are patches in `eco/resets/`. `flow/eco_resets.tcl`
-rewires cells in place on release 1.3's routed block (six synchronizer
+and testbench changes are patches in `eco/resets/`. Its first layout was a
+functional ECO: `flow/eco_resets.tcl` rewires cells in place on release
+1.3's routed block (six synchronizer
 stages, a test-mode select, two valid gates and six cells of the request
 fields), adds two NAND2 cells in the fill for the fields' selects, and
 routes every signal net again with the clock nets' wires kept. A recovery
 stage (`flow/recovery_stage.sh`) then moves the RVT data-path cells on the
 worst paths to LVT, with the hold floor checked in both modes at every
-corner. `signoff/danube_duc_resets.toml` (design `danube_duc_resets`) signs
-it off. The reset split simulation (`make resets-split`, runs/resets.rst)
-fails on release 1.3's RTL and on release 1.4's RTL before the mend, and
-passes on release 1.4's. Development run D3 (runs/resets.rst) made the
-layout at 75e8e1a: setup at SS +21.2 ps after 88 swaps, hold at FF +4.2 ps,
-and sign-off passed every check but `record`, which needs a release run,
-and `goals`, open on the clock-pin slew at TT, 38.863 ps against release
-1.3's 38.834 ps, which stands in `signoff/pending`. With that row release
-1.4 can reach `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release run R9 at 87608c1 (runs/release.rst)
-signed off releases 1.1 to 1.3 again, and release 1.4 needs a new release
-run.
-doc/layout_resets.png marks the rewired cells.
+corner. The reset split simulation (`make resets-split`, runs/resets.rst)
+fails on release 1.3's RTL and on release 1.4's RTL before the mend, and passes on
+release 1.4's. That ECO (`signoff/danube_duc_resets.toml`, development run
+D3) reached every target but the clock-pin slew at TT, 38.863 ps against
+release 1.3's 38.834 ps, but the chain of four layouts that it needs could
+not be built in one release run on the slower machines (R10,
+runs/release.rst). Release 1.4 is therefore laid out again from its own RTL
+(`flow/r14.mk`, `signoff/danube_duc_r14.toml`): release 1.1's flow and
+timing ECO, with the core sized for release 1.1's cells so that outline,
+SRAM sites and pins are release 1.1's, then release 1.3's swap stage.
+Development run D4 (runs/resets.rst) made that layout at 4ad9a3d: the LEF
+and pin order equal release 1.1's byte for byte, setup at SS is +21.0 ps in
+the swap stage's own timing, hold at FF +5.0 ps, and the swaps cut the
+standard-cell leakage at SS from 1,287.2 to 618.3 uW. Its `clk` skew at SS
+is 73.2 ps, against release 1.3's 54.85 ps and the project's 30 ps: the
+clock tree stage put the scheduler's gated head branch behind two delay
+buffers, its leaves up to 48 ps after the mean (`signoff/pending`).
+Clock-pin slew at TT is 30.1 ps, within release 1.3's 38.834 ps. No release run has been made of this
+layout, so release 1.4 is not signed off. The ECO's scripts
+(`flow/eco_resets.tcl`, `eco/resets/resets.mk`) stay in the tree as
+`make signoff-ecos`, which `make signoff` ran up to 4e09cd2.
+doc/layout_resets.png marks the ECO's rewired cells, and doc/layout_r14.png
+shows D4's layout with the swapped cells by their new flavour.
 
 ## Releases
 
 Each release is built by `make signoff SIGNOFF_FLAGS=--record` in a fresh
 clone of its commit, with the locked limits beside it, on eight threads
-(`git clone`, `git checkout COMMIT`, `make signoff ...`). That one command
-builds and signs off every configuration: release 1.1's block
-(`signoff/danube_duc.toml`, views in `views/`), the ECO on it
-(`signoff/danube_duc_interval.toml`, views in `views/interval/`), from
-release 1.3 on the threshold swaps on that
-(`signoff/danube_duc_leakage.toml`, views in `views/leakage/`) and, from
-release 1.4 on, the reset ECO on the swapped block
+(`git clone`, `git checkout COMMIT`, `make signoff ...`). Up to release 1.3
+(and commit 4e09cd2) that one command builds and signs off every
+configuration: release 1.1's block (`signoff/danube_duc.toml`, views in
+`views/`), the ECO on it (`signoff/danube_duc_interval.toml`, views in
+`views/interval/`), from release 1.3 on the threshold swaps on that
+(`signoff/danube_duc_leakage.toml`, views in `views/leakage/`) and, up to
+4e09cd2, the reset ECO on the swapped block
 (`signoff/danube_duc_resets.toml`, views in `views/resets/`), each with
-the project's own checks, in `build/signoff/danube_duc`,
-`build/signoff/danube_duc_interval`, `build/signoff/danube_duc_leakage` and
-`build/signoff/danube_duc_resets`. From release 1.4 on it runs two jobs, so
-that each configuration is signed off while the next one is built, and the
-sign-off runs follow each other in release order. It then prints the
-project's own standard-cell leakage figure at SS for each configuration
-(`make leakage-figures`), and fails if one cannot be read.
+the project's own checks, in `build/signoff/danube_duc` and the folders
+beside it, and then prints each configuration's standard-cell leakage at SS
+(`make leakage-figures`). That chain of four layouts needs more time than a
+working session gives one run on the slower machines (runs/release.rst,
+R10), so from release 1.4 on `make signoff` builds release 1.4's own layout
+from its RTL (`flow/r14.mk`, `signoff/danube_duc_r14.toml`, views in
+`views/r14/`), signs it off with the project's own checks and the reset
+split simulations in `build/signoff/danube_duc_r14`, and prints its
+standard-cell leakage at SS, failing if the figure cannot be read. The
+chain stays in the tree as `make signoff-ecos`, outside `make signoff` and
+CI.
 
 The views of release 1.1 (`danube_duc`) are in `views/` and stay as
 released; those of release 1.2 (`danube_duc_interval`) are in
@@ -161,7 +177,7 @@ rebuilt them byte for byte.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.4 | not released | R9 (runs/release.rst), at 87608c1, before the mend of 521c369 and 75e8e1a | `SIGNOFF FAIL` for `danube_duc_resets`: the patched sources and their synthesis were not built by `make signoff` (fixed in 0f54002), so 11 checks of the design's files could not run; the other 18 passed with D2's figures, and the first three configurations passed again. No release run has been made of the mended release | Reset synchronizers of the slave and the register file sample the assertion, the register file's reset follows the slave's view of `rst_n`, the request fields load only in `IDLE`, response valids gated by `aresetn`, as a functional ECO on release 1.3's routed block, then RVT to LVT swaps on the worst paths, views in `views/resets/` |
+| 1.4 | not released | R10 (runs/release.rst), at 4e09cd2, stopped in release 1.1's route: the ECO chain would have needed about 7 h 45 min. Development run D4 made release 1.4's own layout at 4ad9a3d (runs/resets.rst); no release run has been made of it | Reset synchronizers of the slave and the register file sample the assertion, the register file's reset follows the slave's view of `rst_n`, the request fields load only in `IDLE`, response valids gated by `aresetn`; laid out from its own RTL by release 1.1's flow with release 1.3's swaps, views in `views/r14/` (the functional ECO's in `views/resets/`) |
 | 1.3 | 11b5723 | R8 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc`, `danube_duc_interval` and `danube_duc_leakage`, all own checks pass on all three layouts | Threshold-voltage swaps of 17,155 data-path cells on release 1.2's routed block, views in `views/leakage/` |
 | 1.2 | a3a6afe | R7 (runs/release.rst) | `SIGNOFF PASS` for `danube_duc` and `danube_duc_interval`, all own checks pass on both layouts | Block interval monitor (four registers and `IRQ_STATUS.SLOW`) as a functional ECO on release 1.1's routed block, views in `views/interval/` |
 | 1.1 | a7df04d | R6 (runs/release.rst) | `SIGNOFF PASS`, all own checks pass | Clock tree balanced across the clock gates, hold repair with the HB cells, skew step on the routed block, input arcs with the derates, capture leaf swaps in the ECO |
@@ -267,8 +283,37 @@ R8. Release 1.4 has no release run yet.
 | Clock skew at SS and clock-pin slew at TT | release 1.3's, 54.851 ps and 38.834 ps | 54.735 ps; 38.863 ps, missed by 0.029 ps (`signoff/pending`) | `goals`, `clocks` |
 | Real time on the final netlist | `block_cycles` at most 1,562.5 | 1,156.7 | `goals`, `gatesim` |
 
+### Release 1.4's own layout: targets
+
+Figures are from development run D4 (runs/resets.rst): the flow's own
+reports, the swap stage's checks and `make r14-clock-report`. Release 1.4
+has no release run yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Outline, SRAM sites and pins | release 1.1's | LEF and pin order equal to `views/` byte for byte | `cmp`, `rebuilt` |
+| Scan chains | every scan cell on a chain, no synchronizer stage on one | 12,424 scan cells on 8 chains, 6 synchronizer stages kept off | `own-floorplan` |
+| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +21.0 ps and +5.0 ps in the swap stage's checks | swap stage |
+| Standard-cell leakage at SS | release 1.3's 623.9 uW or less | 618.3 uW (1,287.2 before the swaps) | swap stage |
+| Clock skew at SS and clock-pin slew at TT | release 1.3's, 54.851 ps and 38.834 ps | 73.2 ps, missed (`signoff/pending`); 30.1 ps | `make r14-clock-report` |
+
 ## Known weaknesses
 
+- Release 1.4's own layout (D4) has 73.2 ps of `clk` skew at SS, against
+  release 1.3's 54.85 ps and the project's 30 ps: the clock tree stage put
+  the scheduler's gated head branch behind two delay buffers. It stands in
+  `signoff/pending`, and mending it needs another layout run.
+- Release 1.4's own layout has no release run, so release 1.4 is not
+  signed off.
+- `flow/scan_swap.tcl` keeps release 1.4's synchronizer stages off the
+  chains by their instance names (`u_*reset`); a plain flip-flop under such
+  a name would stay off the chains too, and no check counts plain
+  flip-flops that are not synchronizer stages.
+- The CI placement check leaves an endpoint whose every startpoint is
+  `rst_n` or `aresetn` to sign-off's reset crossing (FLW-0942). That
+  exclusion was not tried on a bad input.
+- D4's swap stage started 2.8 ps above its +20 ps setup floor, where
+  release 1.3's had 13 ps.
 - Mutant survivors 21, 22 and 103 change a field that is not used or the
   swap by a cycle, which the specification does not fix (runs/mutants.rst).
   No better test was found.
@@ -421,7 +466,7 @@ need not match the views kept in `views/` or the figures in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage`, runs the patched model's self-test and `signoff run --only lock,design,bench` on release 1.2's patched design, runs the reset split simulation on release 1.3's RTL (which must fail) and on release 1.4's, and `signoff run --only lock,design,bench` on release 1.4's patched design, runs the flow through global placement with its checks, runs `signoff run --early` on that database, tests the view generator (`scripts/test_liberty_views.py`) and validates the four sign-off configurations |
+| `make ci` | The test command that CI runs. It calls `signoff run --only lock,design,bench,mutants,coverage` on release 1.1's design, runs the patched model's self-test and `signoff run --only lock,design,bench` on release 1.2's patched design, runs the reset split simulation on release 1.3's RTL (which must fail) and on release 1.4's, and `signoff run --only lock,design,bench` on release 1.4's patched design, runs release 1.4's own flow through global placement with its checks, runs `signoff run --early` on that database, tests the view generator (`scripts/test_liberty_views.py`) and validates the five sign-off configurations |
 | `make bench` | All testbench runs on the RTL (`TEST=name` for one) |
 | `make model`, `make model-check`, `make model-banks`, `make model-queue`, `make model-queue-bench`, `make model-queue-rtl` | Protocol models, reference model self-test, bank conflicts, queue depth, queue depth on the testbench workload, queue depth against the RTL |
 | `make vectors` | Rewrites `tests/cases` from the reference model |
@@ -430,13 +475,15 @@ need not match the views kept in `views/` or the figures in
 | `make views-check` | The four timing models against the port budgets and the routed slack, on every timed port |
 | `make clock-report`, `make worst-paths` | Clock insertion, skew, handshake skew and clock-pin slew at each corner, and the ten worst setup and hold endpoints, on the final layout |
 | `make layout-picture` | `doc/layout.png` from the final layout |
-| `make signoff` | The flow from a clean checkout to the ECO's GDS, the views, `signoff run` and the project's own checks (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; all three configurations took 294 minutes on eight threads in R8, with a peak of 29.9 GB in the ECO's detailed route. From release 1.4 on it also runs the reset ECO, writes its views and signs off `danube_duc_resets` with the own checks and the reset split simulations, and it runs two jobs, so that each configuration is signed off while the next is built. In R9 all four sign-offs had run after about five and a half hours (runs/release.rst). The ECO's route took 57 minutes and 30.6 GB in D1, and 1 h 43 min in D3 on a machine whose router passes took about 1.5 times R9's CPU time, and release 1.1's sign-off beside the interval ECO's route left at least 7.3 GB free (runs/resets.rst) |
+| `make signoff` | Release 1.4's own layout from a clean checkout (`make r14-finish`), its views (`make r14-views`), `signoff run signoff/danube_duc_r14.toml` and the project's own checks on that layout (four-state reset check, scan flush, floorplan and pins, SLVT share, `views-check`, both reset split simulations), then its standard-cell leakage at SS. `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff-ecos` | The release flow of releases 1.1 to 1.3 and of release 1.4's functional ECO, which `make signoff` ran up to commit 4e09cd2: the flow from a clean checkout to release 1.1's ECO's GDS, the views, `signoff run` and the project's own checks. From release 1.2 on it also applies the interval ECO, writes its views and signs off `danube_duc_interval` with the own checks on its layout: 197 minutes on eight threads in R7, with a peak of 29.7 GB (release 1.1 alone took 128 to 209 minutes on the machines it ran on). From release 1.3 on it also runs the swap stage, writes its views, signs off `danube_duc_leakage` with the own checks on its layout and prints each configuration's standard-cell leakage at SS; all three configurations took 294 minutes on eight threads in R8, with a peak of 29.9 GB in the ECO's detailed route. From release 1.4 on it also runs the reset ECO, writes its views and signs off `danube_duc_resets` with the own checks and the reset split simulations, and it runs two jobs, so that each configuration is signed off while the next is built. In R9 all four sign-offs had run after about five and a half hours (runs/release.rst). The ECO's route took 57 minutes and 30.6 GB in D1, and 1 h 43 min in D3 on a machine whose router passes took about 1.5 times R9's CPU time, and release 1.1's sign-off beside the interval ECO's route left at least 7.3 GB free (runs/resets.rst) |
 | `python3 scripts/gate_sim.py xcheck --netlist FILE` | Four-state reset check of a netlist in Icarus |
 | `make interval-sources`, `make interval-model-check`, `make interval-splice`, `make interval-synth` | Release 1.2: apply the patches of `eco/interval/` to copies in `build/interval/`, run the patched model's self-test and vector check, compare the patched register file with release 1.1's plus the ECO logic on random cycles, synthesise the patched RTL for the equivalence proof |
 | `make leakage-finish`, `make leakage-views`, `make leakage-clock-report`, `make leakage-picture` | Release 1.3: the swap stage on release 1.2's routed block and the GDS streamed again (about 35 minutes), its views in `build/leakage/views`, its clock figures at each corner, and `doc/layout_leakage.png` with the swapped cells by new flavour |
 | `make leakage-report LEAKAGE_DB=FILE [LEAKAGE_CORNER=typical] [LEAKAGE_SPEF=FILE]`, `make leakage-figures`, `make leakage-fault` | Standard-cell leakage of a database by flavour and kind at one corner (with a SPEF, also the setup slack of the LVT and SLVT data-path cells); the figure at SS of all three configurations; the stage's floor check on a block with every candidate swapped, which must fail |
 | `make resets-sources`, `make resets-synth`, `make resets-split`, `make resets-split-fault` | Release 1.4: apply the patches of `eco/resets/` to copies of release 1.2's patched sources in `build/resets/`, synthesise them for the equivalence proof, and run the reset split simulation on release 1.4's RTL (must pass) and on release 1.3's (must fail) |
-| `make resets-finish`, `make resets-views`, `make resets-clock-report`, `make resets-picture` | Release 1.4: the ECO on release 1.3's routed block (cells rewired in place and two NAND2 cells added, every signal net routed again with the clock nets' wires kept, then the setup recovery stage), its views in `build/resets/views`, its clock figures at each corner, and `doc/layout_resets.png` |
+| `make r14-finish`, `make r14-views`, `make r14-clock-report`, `make r14-picture`, `make r14-place` | Release 1.4's own layout: release 1.1's flow and timing ECO on release 1.4's patched RTL in the variants `r14` and `r14_eco`, with the core sized for release 1.1's cells, then release 1.3's swap stage in `r14_swap`; its views in `build/r14/views`, its clock figures at each corner, `doc/layout_r14.png` with the swapped cells by new flavour, and the flow through placement with its reports |
+| `make resets-finish`, `make resets-views`, `make resets-clock-report`, `make resets-picture` | Release 1.4's functional ECO, outside `make signoff` and CI: the ECO on release 1.3's routed block (cells rewired in place and two NAND2 cells added, every signal net routed again with the clock nets' wires kept, then the setup recovery stage), its views in `build/resets/views`, its clock figures at each corner, and `doc/layout_resets.png` |
 | `make interval-finish`, `make interval-views`, `make interval-clock-report`, `make interval-picture` | Release 1.2: the ECO on release 1.1's routed block (about 75 minutes, an hour of it routing, 30 GB), its views in `build/interval/views`, its clock figures at each corner, and `doc/layout_interval.png` with the new cells marked |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`. The

@@ -81,6 +81,23 @@ development run D3 at `NUM_CORES=8`, and no release run has rebuilt them
 yet. Release 1.4 is not signed off (runs/resets.rst), so a top should take
 release 1.3's views until it is.
 
+## Release 1.4's own layout (`views/r14/`)
+
+`views/r14/` holds the views of `danube_duc_r14`, release 1.4 laid out from
+its own RTL by `flow/r14.mk`: release 1.1's flow and timing ECO, with the
+core sized for release 1.1's cells, then release 1.3's swap stage
+(runs/resets.rst). `make r14-views` writes them into `build/r14/views` by
+the same recipe, from
+`build/flow/results/asap7/danube_duc/r14_swap/6_final.odb`. The outline,
+the SRAM sites and the pins are release 1.1's, and the LEF and the pin
+order are byte for byte those of the earlier releases; the four timing
+models are the new layout's. The files kept here were written by
+development run D4 at `NUM_CORES=8`, and no release run has rebuilt them
+yet. Release 1.4 is not signed off, so a top should take release 1.3's
+views until it is. The views in `views/resets/` are those of release 1.4's
+functional ECO on release 1.3's block (development run D3), which
+`make signoff` no longer builds.
+
 ## Which model serves which check
 
 Each corner has two models of one cell, `danube_duc`. They are the same but
