@@ -673,3 +673,22 @@ input-capture leaves, which run 10 ps ahead by design. The skew step on the
 routed block swapped 97 leaf drivers and left 73.2 ps. The miss stands in
 ``signoff/pending``; why the balancing put that branch deeper on release
 1.4's netlist than the same recipes did on release 1.1's was not traced.
+
+Sign-off of D4 ran ``signoff run signoff/danube_duc_r14.toml`` with the
+layout's own checks beside it (the commands of ``make signoff-r14``, run
+side by side from a script outside the tree, eight threads). The own checks
+``own-xcheck``, ``own-flush``, ``own-floorplan``, ``own-slvt``,
+``resets-split`` and ``resets-split-fault`` passed. ``views-check`` failed
+on the port ``cb_ready``:
+
+.. code-block:: text
+
+   clock clk at SS: mean arrival 314.0 ps, model tree 233.5 to 372.4 ps  PASS
+   ERROR: SS cb_ready: load 10.0 fF lies outside the table (11.52 to 737.28003 fF)
+
+In D4's netlist ``cb_ready`` is driven by ``wire3931``, a BUFx16f that
+repair inserted at the port, where release 1.1 has the BUFx2
+``output519``, so the model's load index for that pin starts above the
+SDC's load. The check refuses to read a model outside its table, and the
+fault stays until a smaller driver is put at that port and the views are
+written again.

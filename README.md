@@ -296,6 +296,8 @@ has no release run yet.
 | Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +21.0 ps and +5.0 ps in the swap stage's checks | swap stage |
 | Standard-cell leakage at SS | release 1.3's 623.9 uW or less | 618.3 uW (1,287.2 before the swaps) | swap stage |
 | Clock skew at SS and clock-pin slew at TT | release 1.3's, 54.851 ps and 38.834 ps | 73.2 ps, missed (`signoff/pending`); 30.1 ps | `make r14-clock-report` |
+| `views-check` on the release's views | all timed ports | failed: `cb_ready`'s SDC load of 10 fF lies below the slow model's table (11.52 fF and up) | `views-check` |
+| Own checks on the layout | all pass | `own-xcheck`, `own-flush`, `own-floorplan`, `own-slvt` and both reset split simulations pass; `views-check` fails | `make signoff-r14`'s own checks |
 
 ## Known weaknesses
 
@@ -303,6 +305,12 @@ has no release run yet.
   release 1.3's 54.85 ps and the project's 30 ps: the clock tree stage put
   the scheduler's gated head branch behind two delay buffers. It stands in
   `signoff/pending`, and mending it needs another layout run.
+- On release 1.4's own layout (D4) `views-check` fails: `cb_ready` is
+  driven by a BUFx16f that repair inserted at the port (`wire3931`, where
+  release 1.1 has the BUFx2 output buffer), so the slow model's load table
+  for that pin starts at 11.52 fF, above the SDC's 10 fF, and the check
+  refuses to read outside the table. Mending it needs a smaller driver at
+  that port and new views.
 - Release 1.4's own layout has no release run, so release 1.4 is not
   signed off.
 - `flow/scan_swap.tcl` keeps release 1.4's synchronizer stages off the
