@@ -430,3 +430,25 @@ clocks.
      - resets.rst (28 passed; failed goals on the clock-pin slew, 38.863
        against 38.834 ps, rebuilt before the new views and record; own
        checks pass)
+   * - Release run R10, clean clone, release 1.4's ECO chain
+     - 4e09cd2
+     - Stopped in release 1.1's detailed route (about 7 h 45 min needed)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - release.rst (no report)
+   * - Development run D4, release 1.4's own layout from its RTL, with
+       release 1.3's swaps
+     - 4ad9a3d
+     - Swapped layout, views, ``signoff run`` of ``danube_duc_r14``
+     - +21.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,133 (65,934 synthesised cells, 16,463 swapped)
+     - resets.rst (28 passed; failed goals on the clk skew, 73.2 ps, and
+       record; views-check fails on cb_ready, other own checks pass)

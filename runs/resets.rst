@@ -692,3 +692,27 @@ repair inserted at the port, where release 1.1 has the BUFx2
 SDC's load. The check refuses to read a model outside its table, and the
 fault stays until a smaller driver is put at that port and the views are
 written again.
+
+Sign-off passed 28 checks, ``equiv`` (the final netlist against release
+1.4's synthesised RTL), ``drc``, ``lvs``, ``slack``, ``gatesim``,
+``mutants`` (survivors 22, 23, 103 and 106, as in D3's draw), ``crossings``,
+``structure`` and ``rebuilt`` (on the views just copied to ``views/r14/``)
+among them. It failed ``record``, which needs a release run, and ``goals``
+on the skew; the pending row for that skew was added after the run had
+read ``signoff/pending``, so the run shows it as failed, not open:
+
+.. code-block:: text
+
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail clock_skew_ns: 0.073222 (at most 0.054851)
+   figures: bench_block_cycles=1156.7 synth_cells=65934 die_area_um2=38152 core_area_um2=36462 cell_area_um2=10133 wire_length_um=4.0951e+05 power_mw=98.719 period_ns=1 setup_slack_ns=0.021022 hold_slack_ns=0.005006 ...
+   SIGNOFF FAIL danube_duc_r14 (not signed off): 28 passed; failed: goals, record; not applicable: frozen, antenna, levels, faults
+
+Its other goals: ``leakage_power_mw`` 1.3591 (at most 1.4097), ``power_mw``
+98.719 (at most 99.747), setup at SS in func +21.022 ps, hold at FF
++5.006 ps in both modes, ``clock_slew_ps`` 30.066 (at most 38.834),
+``die_area_um2`` 38,152.5 and ``bench_block_cycles`` 1,156.7.
+
+What was not run: a release run of this layout, ``signoff run`` again with
+the pending row in place, and the fixes of the skew and of ``cb_ready``'s
+driver, which both need another layout run.

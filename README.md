@@ -285,18 +285,21 @@ R8. Release 1.4 has no release run yet.
 
 ### Release 1.4's own layout: targets
 
-Figures are from development run D4 (runs/resets.rst): the flow's own
-reports, the swap stage's checks and `make r14-clock-report`. Release 1.4
+Figures are from development run D4 (runs/resets.rst): its sign-off
+report, the swap stage's checks and `make r14-clock-report`. Release 1.4
 has no release run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline, SRAM sites and pins | release 1.1's | LEF and pin order equal to `views/` byte for byte | `cmp`, `rebuilt` |
 | Scan chains | every scan cell on a chain, no synchronizer stage on one | 12,424 scan cells on 8 chains, 6 synchronizer stages kept off | `own-floorplan` |
-| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +21.0 ps and +5.0 ps in the swap stage's checks | swap stage |
+| Worst setup at SS, hold at FF | at least +20 ps and +3 ps (release 1.3's floor) | +21.0 ps; +5.0 ps in func and shift | `goals`, `slack` |
 | Standard-cell leakage at SS | release 1.3's 623.9 uW or less | 618.3 uW (1,287.2 before the swaps) | swap stage |
 | Clock skew at SS and clock-pin slew at TT | release 1.3's, 54.851 ps and 38.834 ps | 73.2 ps, missed (`signoff/pending`); 30.1 ps | `make r14-clock-report` |
 | `views-check` on the release's views | all timed ports | failed: `cb_ready`'s SDC load of 10 fF lies below the slow model's table (11.52 fF and up) | `views-check` |
+| Sign-off of `danube_duc_r14` | `SIGNOFF PASS` | `SIGNOFF FAIL`: 28 passed, `equiv`, `drc`, `lvs`, `slack`, `gatesim`, `mutants` and `rebuilt` included; failed `goals` on the skew (the pending row was written after the run read the list) and `record` (no release run) | `signoff run signoff/danube_duc_r14.toml` |
+| Leakage and total power at TT | within release 1.3's bars, 1.4097 and 99.747 mW | 1.3591 and 98.719 mW | `goals` |
+| Real time on the final netlist | `block_cycles` at most 1,562.5 | 1,156.7 | `goals`, `gatesim` |
 | Own checks on the layout | all pass | `own-xcheck`, `own-flush`, `own-floorplan`, `own-slvt` and both reset split simulations pass; `views-check` fails | `make signoff-r14`'s own checks |
 
 ## Known weaknesses
